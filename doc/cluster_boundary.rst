@@ -1,0 +1,115 @@
+Cluster boundary
+================
+
+Each of the four ``tte_cluster`` copies talks to the top over the band along
+the strip's south edge. Every cluster input goes to a register right at the
+cluster's edge, and every output comes from one, so a boundary path is a
+register in one level, the band wire, and a register in the other. The cluster
+has no parameters: its lane count is ``tte_pkg::LANES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``ck_core``
+     - in
+     - 1
+     - engine clock
+   * - ``rst``
+     - in
+     - 1
+     - synchronous reset, active high, held for at least 16 cycles
+   * - ``cmd_valid``
+     - in
+     - 1
+     - a command for this cluster
+   * - ``cmd_op``
+     - in
+     - 2
+     - 0 sample beat, 1 node write
+   * - ``cmd_addr``
+     - in
+     - 10
+     - sample beat: beat number in bits 1:0; node write: pair address
+   * - ``cmd_data``
+     - in
+     - 64
+     - sample beat: eight features; node write: pair word
+   * - ``cfg_trees``
+     - in
+     - 12
+     - trees in this cluster, 1 to 2,048
+   * - ``cfg_forest``
+     - in
+     - 1
+     - comparison kind, as ``MODE.forest``
+   * - ``credit_valid``
+     - out
+     - 1
+     - one-cycle pulse for each lane that becomes free
+   * - ``res_valid``
+     - out
+     - 1
+     - a result beat
+   * - ``res_sum``
+     - out
+     - 28
+     - one class sum, signed
+   * - ``res_credit``
+     - in
+     - 1
+     - one-cycle pulse: the top has freed room for one sum vector
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 2
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 2
+     - chain outputs, 0 in the RTL
+
+Commands
+--------
+
+A sample is four commands with ``cmd_op`` 0 and beat numbers 0 to 3, in that
+order. No other command for the cluster comes between beat 0 and beat 3 of a
+sample, though cycles without a command may. The top sends a sample only while
+it holds a lane credit for the cluster. The cluster puts the sample into its
+lowest-numbered free lane at beat 0, and the lane starts its walks after beat
+3.
+
+A node write carries one pair word for one pair address. The top sends node
+writes only while the cluster holds no sample, at most one a cycle. A write
+reaches its bank within four cycles, so a sample whose beat 0 follows it reads
+the new word.
+
+``cfg_trees`` and ``cfg_forest`` pass through as many band registers as the
+commands, and change only while no sample is in the engine, so they are
+stable from a sample's beat 0 to its last result beat.
+
+Results and credits
+-------------------
+
+For every sample, the cluster sends a sum vector: eight beats with
+``res_valid`` at 1 in eight consecutive cycles, holding the class sums of
+classes 0 to 7 in that order. Vectors leave in the order in which their
+samples' beat 0 arrived. The cluster starts a vector only while it holds a
+result credit. It holds two after ``rst``, spends one for each vector, and
+gets one back with each ``res_credit`` pulse.
+
+When a lane's last result beat has been sent, the lane is free again and
+``credit_valid`` pulses for one cycle. The top's credit counter for each
+cluster starts at ``LANES`` after reset, and a credit pulse is never sent for
+a lane that was free at reset.
+
+While ``rst`` is 1, ``credit_valid`` and ``res_valid`` are 0, every lane is
+free, and the result credit count returns to two. The top resets the clusters
+first and leaves its own logic in reset for four more cycles, so nothing sent
+by a cluster before or during its reset is seen by the top after its own.
