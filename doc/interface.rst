@@ -205,19 +205,21 @@ set and ``DROPPED`` counts the packet.
    * - a sample whose length is not 4, or a node image whose length is 0 or
        over 1,024
      - 1 (``LENGTH``)
+   * - a node image with ``start + length`` over 1,024
+     - 2 (``RANGE``)
    * - ``tlast`` on a beat before the last payload beat (a short packet),
        the header included
      - 1 (``LENGTH``)
    * - no ``tlast`` on the last payload beat (a long packet)
      - 1 (``LENGTH``)
-   * - a node image with ``start + length`` over 1,024
-     - 2 (``RANGE``)
 
 The checks are made in the order of the table, and only the first that
-holds sets its bit. A dropped sample writes nothing and gives no result. A
-short node image has already written the payload beats that came before its
-``tlast``. A long node image has written all of its ``length`` beats, and the
-beats after them up to ``tlast`` are dropped.
+holds sets its bit. The first three are decided by the header alone, and a
+packet that fails one of them writes nothing. A dropped sample writes nothing
+and gives no result. A short node image has written the payload beats ahead
+of the one that carries ``tlast``, and that beat is not written. A long node
+image has written all of its ``length`` beats, and the beats after them up to
+``tlast`` are dropped.
 
 Note that a payload beat whose bits 63:32 look like a valid header is taken
 as one when the parser expects a header, after a reset in mid-packet for
@@ -499,5 +501,5 @@ Throughput
 
 With 128 trees of 8 records on average and four lanes in each cluster, the
 engine sustains at least one sample every 80 ``ck_core`` cycles while
-``m_axis_tready`` is 1. The time from a sample's last beat to its result
-beat is about 300 cycles at that load.
+``m_axis_tready`` is 1. At that load, a result beat leaves about 330 cycles after its
+sample's last beat.

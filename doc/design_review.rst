@@ -1,0 +1,144 @@
+Design review
+=============
+
+The architecture of Lazulite-TTE was reviewed against its requirements
+before design work started, by working concrete cases through its data flow,
+budgets, floorplan, clocking and resets. Twelve faults were shown, each with a
+failing case, and each is fixed in Lazulite-TTE specification. The test names
+below are testbench runs selected by their ``test=`` plusarg.
+
+At this revision the specification's Node memory section and the node-image
+builder exist, and the make target of the equivalence run is written but has
+not run, because there is no RTL yet. The testbench, the cycle-level model,
+the floorplan check script and the flat timing script are planned, and so is
+every item of the table that rests on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 22 8
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-1
+     - A 3-class boosted model with class sums of -1,200, -340 and -2,100
+       leaves classes 3 to 7 at 0, so an argmax over all eight classes
+       returns class 3 with score 0 instead of class 1.
+     - serious
+     - ``CLASSES`` register (1 to 8), and the argmax takes only the classes
+       below it.
+     - ``test=classes``, with a 3-class model whose sums are all negative and
+       a 1-class model
+     - planned
+   * - DR-2
+     - 400 trees of depth 3 (6,000 records) fit the node memory, but the
+       plan allowed 64 trees per cluster and 22-bit lane sums, and
+       100 x 32,767 = 3.28 M overflows 2^21.
+     - serious
+     - ``TREES0`` to ``TREES3`` (1 to 2,048 each), root pair k at bank k mod 8
+       and word k div 8, 28-bit lane sums and 30-bit scores, and a builder
+       that keeps every cluster within 2,048 records.
+     - ``test=fullcluster``, with 2,048 single-leaf trees in one cluster at
+       full-scale scores of one sign, and a case of a few hundred small trees
+     - planned
+   * - DR-3
+     - Nothing in the base design read a per-thread root flag, so synthesis
+       would remove it and the B-stepping ECO would need new flops on a
+       frozen clock tree.
+     - serious
+     - Every request carries a root bit through C0 to C3, and the record
+       select reads it. The ECO only wires the bit to the arbiters and adds
+       the masks.
+     - equivalence run of the base netlist (``make equiv-synth``), then the
+       B-stepping sign-off run with its ``[frozen]`` table
+     - planned
+   * - DR-4
+     - A ``ck_core`` reset after beat 300 of a 1,000-beat node packet, with the
+       source going on at beat 301, makes the parser take a pair word as a
+       header and overwrite another cluster's image. A sample packet with
+       ``tlast`` on its third payload beat shifts every later packet.
+     - serious
+     - Header marker and length checked against ``tlast``. A packet that fails
+       is dropped up to its ``tlast`` and sets an error flag.
+     - ``test=packets`` (short, long and bad-marker packets) and
+       ``test=reset_core`` (reset in mid-packet), each followed by checked
+       traffic
+     - planned
+   * - DR-5
+     - With the reset registered on both sides of the boundary, a pulse
+       shorter than a cycle resets the top at edges 1 and 2 and the clusters
+       at edges 3 and 4. Stale credits and sums then reach a top that is out
+       of reset, and a sample is lost or the results shift by one.
+     - serious
+     - Reset sequencer that stretches every ``ck_core`` reset to at least
+       16 cycles and releases the clusters first and the top 4 cycles later.
+       Credits start full, and a cluster sends credits only for lanes that
+       finish.
+     - ``test=reset_core``, with a single-cycle reset pulse in mid-traffic
+       followed by checked traffic
+     - planned
+   * - DR-6
+     - ``s_axis_tready`` comes from a flop with a synchronous reset, so a beat
+       offered at the edge where the reset asserts is accepted and then lost.
+     - minor
+     - ``s_axis_tready`` gated by the reset synchronizer output.
+     - ``test=reset_core``, with a reset asserted while ``s_axis_tvalid`` is
+       high and an assertion on the port
+     - planned
+   * - DR-7
+     - Dealt round robin in boosting order (tree t = 8 x round + class),
+       cluster 0 gets only classes 0 and 4. At 9 records per path for those
+       classes it needs 288 reads per lane and sample, which gives 85 cycles
+       per sample.
+     - serious
+     - The node-image builder deals each class's trees evenly over the
+       clusters and balances the expected reads per sample.
+     - ``test=workload``, on an image built by the node-image builder with
+       depths that differ by class
+     - builder exists, testbench planned
+   * - DR-8
+     - A short model of the owner-first scheme granted 92% at 4 lanes but 86%
+       at 5, so 5 lanes give (256 / 0.86 + 20) / 5 = 63.5 cycles against a
+       target of 64.
+     - minor
+     - 5 lanes is taken only with a margin measured by the cycle-level model.
+     - cycle-level model (``model/cycle_model.py``) at the chosen ``LANES``,
+       and the ``FIGURE cycles_per_sample`` of ``test=workload``
+     - planned
+   * - DR-9
+     - Global trees 0 and 1 go to different clusters, so they cannot share
+       a root pair.
+     - minor
+     - Trees are numbered within their cluster.
+     - the specification's Node memory section, and the node-image builder
+     - exists
+   * - DR-10
+     - 1.25 - 0.035 - 0.85 - 0.35 leaves 15 ps for skew and OCV on a
+       boundary path, while the easternmost cluster's clock pin is about
+       456 um down the trunk and 5% OCV on 0.5 ns of unshared latency costs
+       50 ps.
+     - serious
+     - One register stage beside each cluster on its trunk tap, and a split
+       of 0.6 ns for the top, 0.3 ns for the cluster and 0.3 ns for
+       uncertainty, skew and OCV.
+     - flat timing script across the hierarchy at SS and FF
+     - planned for the first routed run, not yet run
+   * - DR-11
+     - At 0.149 um2 a cell, the top's 15,000 cells need 2,235 um2, which is
+       59% of a 65 x 124 um region after its SRAMs and the band.
+     - minor
+     - A top region of about 74 um at most 50% utilization.
+     - floorplan check script at the first placement
+     - planned
+   * - DR-12
+     - With the bank pin edges 64.6 um apart and the control pins spread over
+       64.8 um, no lane can be within 60 um of every bank, although C2 closes
+       at about 110 um.
+     - minor
+     - A lane-to-bank bound of about 110 um, derived from the C0 and C2 slack
+       at SS.
+     - the floorplan check script's lane-to-bank bound, and placed timing
+     - planned

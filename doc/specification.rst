@@ -1,0 +1,641 @@
+Lazulite-TTE specification
+==========================
+
+Lazulite-TTE classifies sensor samples of 32 signed 8-bit features with a
+boosted or random-forest ensemble of up to 8,192 node records and 8 classes.
+It is built in ASAP7 at 800 MHz as two levels. The top level,
+``lazulite_tte``, parses the input stream, buffers samples and results, and
+adds the class scores. Four copies of the hardened cluster ``tte_cluster``
+hold the trees and walk them. What you can see at the block's ports is
+specified in Lazulite-TTE interface, and the signals between the two levels
+in Cluster boundary. This page gives the design behind them.
+
+The evaluation is the one described in 52.5 TOPS/W 1.7GHz Reconfigurable
+XGBoost Inference Accelerator based on Modular-Unit-Tree with Dynamic Data
+and Compute Gating (Song et al., the description of Fig. 1), referred to
+below as the modular-unit-tree paper. Every tree gives one leaf, the leaf
+scores are summed per class, and the class with the largest sum is the
+result. Tree weights are folded into the 16-bit leaf scores when the node
+image is built, and the engine has no multiplier.
+
+Data flow
+---------
+
+The stream input checks the header of every packet on ``s_axis`` and drops a
+packet whose marker, type or length is wrong up to and including its last
+beat (see Lazulite-TTE interface, Packet checks). The four payload beats of a
+sample are assembled into one 256-bit word and written to the sample buffer,
+and the tag goes to a tag FIFO.
+
+The dispatcher keeps one read pointer and one lane credit count for each
+cluster. It sends each sample as four 64-bit beats on the shared command bus
+to a free lane of every cluster that has one. One beat can be taken by
+several clusters in the same cycle. A sample leaves the buffer once all four
+clusters have taken it.
+
+A lane holds its sample's features in flops and walks every tree of its
+cluster for that sample, adding each leaf score to a 28-bit sum for the
+leaf's class. The cluster returns the eight class sums of each sample in
+sample order. The result path keeps up to two sum vectors from each cluster,
+adds the heads of all four for each class, picks the largest of the classes
+below ``CLASSES`` (the lowest index on a tie), and writes class, score and tag
+to the result queue. The queue drains to ``m_axis`` in the order in which the
+samples arrived.
+
+A node image packet names a cluster and a start pair address. The node loader
+waits until no sample is in flight and then writes one pair word per beat over
+the command bus into that cluster's banks. An image therefore applies to every
+sample behind it on the stream and to none ahead of it. Node memory keeps its
+contents over a reset of either domain.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - contents
+   * - stream input
+     - ``s_axis`` skid buffer, header marker and length check against
+       ``tlast``, sample assembly from four beats to 256 bits, tag FIFO
+   * - node loader
+     - node packet writes over the command bus, one pair word per beat
+   * - sample buffer
+     - two ``fakeram7_64x256`` macros holding 128 samples, even samples in
+       one and odd samples in the other. A write goes ahead of a read that
+       meets it on one macro.
+   * - dispatcher
+     - lane credits and read pointers for each cluster, in-order dispatch of
+       every sample to all four clusters
+   * - result path
+     - a two-entry sum FIFO for each cluster, adder tree over the four
+       clusters, argmax over the configured classes
+   * - result queue
+     - one ``fakeram7_128x64`` holding 128 results, drained to ``m_axis``
+   * - register block
+     - ``ck_reg`` front end (port flops, ``ID``, ``RESET_STATUS``) and
+       ``ck_core`` registers (control, configuration, counters, error flags),
+       joined by one request/acknowledge crossing
+   * - reset and test
+     - one reset synchronizer for each domain, the ``ck_core`` reset
+       sequencer, pipelined synchronous reset to each cluster, scan ports
+
+Cluster units
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - unit
+     - contents
+   * - command port
+     - registered command bus input, lane load, bank write for node packets
+   * - lane (``LANES`` copies)
+     - 256 feature flops, eight thread contexts, thread picker, record select
+       and compare, eight class sums, clock gate
+   * - bank arbiter (8 copies)
+     - owner first, then round robin among the other lanes, and node writes
+       while the engine is idle
+   * - bank (8 copies)
+     - ``fakeram7_128x64`` behind the ``tte_ram_128x64`` wrapper, read data
+       registered beside the bank
+   * - return crossbar
+     - 64 bits wide, 8 banks to ``LANES`` lanes, registered at the lane
+   * - result port
+     - in-order lane results, eight beats of one class sum each, with credit
+       flow control
+
+An idle lane has its clock gated off. This follows the shape-based disabling
+of unused units in the modular-unit-tree paper (the description of Fig. 2),
+applied here to whole lanes.
+
+Node memory
+-----------
+
+A record follows the node of the modular-unit-tree paper (the description of
+Fig. 2). A node holds a feature index, a threshold and a reference to its
+children, and a leaf holds an output score. The paper places nodes in fixed
+hardware units. Here the records sit in SRAM, and any tree shape fits as long
+as the cluster's records do. Two sibling records share one 64-bit pair word,
+one read returns both children, and a node's child pointer names a pair
+rather than a record. The field layout is given in Lazulite-TTE interface,
+Node memory. Features and thresholds are 8-bit, as in the paper's fixed-point
+evaluation (the description of Fig. 5).
+
+The sizes follow from the eight ``fakeram7_128x64`` banks of each cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - quantity
+     - derivation
+     - value
+   * - pair words per cluster
+     - 8 banks x 128 words
+     - 1,024
+   * - records per cluster
+     - 1,024 x 2
+     - 2,048
+   * - records in the engine
+     - 4 clusters x 2,048
+     - 8,192
+   * - pair address, child pointer
+     - 3 bits of bank, 7 bits of word
+     - 10 bits
+   * - feature index
+     - 32 features
+     - 5 bits
+   * - tree count per cluster
+     - 1 to 2,048
+     - 12 bits
+   * - feature flops per lane
+     - 32 x 8 bits
+     - 256
+   * - sample buffer
+     - 2 macros x 64 words of 256 bits
+     - 128 samples
+   * - result queue
+     - 128 words of 64 bits
+     - 128 results
+
+Trees are numbered within their cluster. The roots of trees 2k and 2k+1 share
+pair word k, which lies in bank k mod 8 at word k div 8. Consecutive root
+pairs therefore lie in different banks, and no root table is needed. Global
+tree numbers cannot be used for this because consecutive global trees go to
+different clusters (DR-9).
+
+The node-image builder in the model packs the trees into clusters so that
+none holds more than 2,048 records. Boosting libraries list trees round by
+round, one tree per class. Dealing them round robin would give some
+clusters only a few classes and uneven read counts (DR-7). The builder deals
+each class's trees evenly over the clusters and balances the expected reads
+per sample.
+
+Sum widths
+~~~~~~~~~~
+
+A leaf score is a signed 16-bit value, at most 2^15 in magnitude. A cluster
+holds at most 2,048 records, and one sample's walks in one cluster reach at
+most 2,048 leaves (2,048 single-leaf trees). A lane's class sum stays within
+2,048 x 2^15 = 2^26 in magnitude and needs 27 bits with its sign. The lane
+sums are 28 bits, which keeps one spare bit. The final score adds four
+cluster sums and needs two more bits than a lane sum, which gives 28 + 2 = 30
+bits. Neither can overflow for any image that fits the node memory.
+
+The node loop
+-------------
+
+A thread's next request must follow its last by at most 4 cycles. Every lane
+issues at most one request a cycle, and the loop is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - work
+   * - C0
+     - lane request register to the bank arbiter, grant, address mux, SRAM
+       address and enable pins
+   * - C1
+     - SRAM read (218 ps from the macro model plus 10% derate, 240 ps), read
+       data registered beside the bank
+   * - C2
+     - return crossbar to the lane's return register
+   * - C3
+     - record select from the pair, then either the node's child pointer
+       issued as the thread's next request or the leaf's score added to its
+       class sum
+
+The child-pair address does not depend on the comparison. In C3 the child
+pointer is issued at once, while the feature mux (32 to 1, 8 bits wide) and
+the compare run beside it and store only the direction bit. When the child
+pair returns, that bit selects the record. A root fetch selects by tree parity
+instead, and every request carries a root bit through C0 to C3 to tell the two
+cases apart.
+
+No stage can be added to this loop. Four stages already take the whole
+4-cycle limit, and a fifth would break it for every thread. Extra pipelining
+cannot absorb the wire between a lane and a far bank either, so the floorplan
+holds every lane-to-bank path to the length that C0 and C2 allow at the slow
+corner (see Floorplan).
+
+Each lane runs eight threads, which cover the 4-cycle loop twice. A lane
+therefore still finds a ready thread after a lost grant.
+
+The walk itself is node by node, the sequential evaluation that the
+modular-unit-tree paper sets out to shorten (the description of Fig. 1). The
+paper evaluates several levels at once in parallel units, while this design
+hides the latency of each walk behind the other threads and lanes.
+
+Throughput
+----------
+
+With 128 trees, each cluster holds 32. At an average path of 8 records, a
+lane makes 32 x 8 = 256 reads per sample, at most one a cycle, so four lanes
+give one sample per 64 cycles when no request is refused. The specification
+requires one sample per 80 cycles sustained.
+
+Random requests from 4 lanes to 8 banks would be granted only
+8 x (1 - (7/8)^4) / 4 = 83% of the time. To raise the rate, bank b is owned in
+each cycle by lane (b + cycle) mod ``LANES``. The thread picker prefers a
+ready thread whose bank the lane owns next, and the arbiter serves its owner
+first. Each cluster is fed on its own and may run up to ``LANES`` + 2 samples
+ahead of the slowest (its lanes and the two sum vectors that the result path
+holds for it). The rate is therefore set by the slowest cluster's average, not
+by the slowest cluster of each sample.
+
+The budget takes 90% of requests as granted and 20 cycles of tail and sample
+load per lane and sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - term
+     - value
+   * - reads per lane and sample
+     - 256
+   * - cycles at 90% grants
+     - 256 / 0.9 = 284.4
+   * - tail and load
+     - 20
+   * - cycles per sample at 4 lanes
+     - (284.4 + 20) / 4 = 76.1
+   * - target
+     - 80, a margin of 4.9%
+
+The target scales with the lane count as 80 x 4 / ``LANES`` cycles per sample.
+A short model of the owner-first scheme granted 92% at 4 lanes and 86% at 5
+(DR-8). At 3 lanes the 4-lane budget of 90% is used, because fewer lanes
+contend less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - target
+     - grants
+     - budget
+     - margin
+   * - 3
+     - 106.7
+     - 90%
+     - (284.4 + 20) / 3 = 101.5
+     - 4.9%
+   * - 4
+     - 80.0
+     - 90%
+     - (284.4 + 20) / 4 = 76.1
+     - 4.9%
+   * - 5
+     - 64.0
+     - 86%
+     - (297.7 + 20) / 5 = 63.5
+     - 0.7%
+
+The lane count is 4, as planned, and trial synthesis may set it anywhere from
+3 to 5. Because 5 lanes leave less than 1% of margin, 5 is taken only with a
+margin that the cycle-level model (``model/cycle_model.py``) has measured
+before the RTL is frozen.
+
+The testbench workload run (``test=workload``) uses 128 trees, 8 classes and
+an average path of 8 records, with depths that differ by class. It prints
+``FIGURE cycles_per_sample`` and ``FIGURE lanes``, which are held to the
+scaled target.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - domain
+   * - ``ck_core``
+     - 1.25 ns
+     - 10 ns
+     - everything except the register port front end
+   * - ``ck_reg``
+     - 10 ns
+     - 10 ns
+     - register port front end, ``ID`` and ``RESET_STATUS``
+
+The two clocks are asynchronous to each other in both modes. In ``shift``,
+``scan_en`` and ``scan_mode`` are 1. The clusters have ``ck_core`` alone.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous, active low and
+independent. Each goes to a synchronizer on its own clock that asserts
+asynchronously and releases synchronously. The synchronizer flops are the only
+flops with an asynchronous reset, because the ASAP7 scan flop has none. Every
+other flop that needs a reset has a synchronous one, and every flop but the
+reset synchronizers is scanned.
+
+The ``ck_core`` reset sequencer stretches every reset to at least 16 cycles,
+however short the pulse on the pin. The clusters get their reset through the
+band's pipeline and are released first. The top's own logic is released
+4 cycles after them, so the boundary registers are empty when the top leaves
+reset and nothing that a cluster sent before or during its reset reaches the
+top after its own (DR-5). The top's credit counters start full at reset, and a
+cluster sends a credit only for a lane that finishes.
+
+``s_axis_tready`` is gated by the synchronizer output to avoid taking a beat
+at the edge where the reset asserts (DR-6). The stream parser starts at a
+header after every reset, and the header marker and length check limit the
+damage of a packet cut off by the reset to that packet (DR-4).
+
+A ``ck_reg`` reset alone clears the register port front end, and the engine
+goes on. What each reset does at the ports is given in Lazulite-TTE interface,
+Resets.
+
+Clock-domain crossing
+---------------------
+
+One request/acknowledge pair joins the ``ck_reg`` front end to the ``ck_core``
+registers. The request and the acknowledge each pass a two-flop synchronizer.
+The address, write data and read data are held stable from before the request
+rises until the acknowledge has been seen, and they cross without
+synchronizers. The ``ck_core`` reset state is a level that the front end takes
+through its own two-flop synchronizer, for ``RESET_STATUS`` and to answer an
+access to a ``ck_core`` register with ``reg_err`` while that domain is in
+reset.
+
+Every crossing path is bounded by ``set_max_delay`` of one ``ck_core`` period
+(1.25 ns) rather than cut. The first synchronizer flop can sample the
+request just after it is launched and the second one period later, so data
+that arrives within one ``ck_core`` period has settled when it is used.
+
+Scan
+----
+
+Scan flops (ASAP7 ``SDFH``, with a ``QN`` output only) are swapped in after
+the floorplan and stitched by location after a first placement. The plain
+ASAP7 flops that they replace (``DFFHQN``) also have only ``QN``. The swap
+therefore keeps every functional connection, and every chain stage inverts the
+data it shifts. The scan shift simulation must allow for that inversion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top chain
+     - clock
+     - contents
+   * - 0
+     - ``ck_core``
+     - top flops, then chain 0 of each cluster
+   * - 1
+     - ``ck_core``
+     - top flops, then chain 1 of each cluster
+   * - 2
+     - ``ck_reg``
+     - register port front end
+
+Every cluster has two chains, and the top's two ``ck_core`` chains run through
+them. The ``ck_reg`` flops stay on a chain of their own, and no chain mixes
+clocks. All scan ports enter and leave on the west edge.
+
+Floorplan
+---------
+
+The block is a strip about four times as long as it is high, between the
+audio DSP to the north and the application cores to the south. From west to
+east it holds the top's logic, the top's SRAMs, and the four clusters in a row
+with channels of at most 12 um between them. All signal pins are on the west
+edge.
+
+Above the clusters the top has only M7, which runs north to south, so no
+top-level signal can cross a cluster. A routing band about 12 um high
+therefore runs along the whole south edge. It carries the command bus, result
+beats, credits, resets, scan and the ``ck_core`` trunk on M2 to M6, with the
+top's repeaters in its rows, and every cluster pin faces it. The command and
+result buses have one register stage beside each cluster, clocked from the
+trunk tap that feeds that cluster. No boundary path is then longer than about
+120 um.
+
+The sizes below rest on the estimated cell counts (25,000 per cluster and
+15,000 in the top) and on an average of 0.149 um2 a cell, and are estimates
+until RTL freeze fixes the strip from the synthesized areas.
+
+Cluster
+~~~~~~~
+
+The eight banks stand in two columns of four on the west and east edges of the
+cluster. A bank (16.72 x 21.6 um) has its pins on one 21.6 um edge, about
+0.14 um apart on M4. The east column is placed unmirrored with its pins facing
+west, and the west column is mirrored so that its pins face east. Every pin
+edge then faces the centre column of lanes, arbiters and crossbar. A placement
+halo of a few um is kept in front of every pin edge for escape routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - area
+   * - cluster outline, 98 x 112 um
+     - 10,976 um2
+   * - eight banks, 8 x 16.72 x 21.6 um
+     - 2,889 um2
+   * - area left for cells
+     - 8,087 um2
+   * - cells, 25,000 x 0.149 um2
+     - 3,725 um2
+   * - starting utilization
+     - 3,725 / 8,087 = 46%
+
+The columns take 4 x 21.6 = 86.4 um of the 112 um height, and the pin edges
+stand 98 - 2 x 16.72 = 64.6 um apart. Each um of halo along both pin columns
+takes 2 x 86.4 = 173 um2 and raises the utilization by about one point.
+
+Top region
+~~~~~~~~~~
+
+The two 64x256 SRAMs (33.25 x 46.8 um each) are stacked against the east side
+of the top region with their pins facing west, and take 93.6 um of height. The
+result queue sits beside the output logic, and the interface logic sits
+against the west pins on a short local clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - 65 um wide
+     - 74 um wide
+   * - region above the band, width x 112 um
+     - 7,280 um2
+     - 8,288 um2
+   * - two 64x256 SRAMs and the result queue
+     - 3,473 um2
+     - 3,473 um2
+   * - area left for cells
+     - 3,807 um2
+     - 4,815 um2
+   * - utilization of 15,000 x 0.149 = 2,235 um2
+     - 59%
+     - 46%
+
+A 65 um region would run at 59% (DR-11). At 74 um the top runs at 46%, and at
+most 50% leaves about 345 um2 for halos and keep-outs.
+
+Strip
+~~~~~
+
+With a channel of 12 um west of each cluster, the strip is
+74 + 4 x 98 + 4 x 12 = 514 um long, taken as about 515 um, and
+112 + 12 = 124 um high with the band. That is a ratio of about 4.2 to 1.
+
+Lane-to-bank paths
+~~~~~~~~~~~~~~~~~~
+
+C0 and C2 each carry the wire between a lane and a bank. From their slack at
+the slow corner, at the estimated sizes, a lane-to-bank path may be about 110
+um long (Manhattan). A lane at the middle of the centre column is about 32 um
+from either pin edge and about 32 um along the 64.8 um spread of the banks'
+control pins, about 65 um in all from the farthest bank. A lane in a corner of
+the column would be up to 64.6 + 64.8 = 129 um away, so the lanes must be kept
+toward the middle. The floorplan check script holds every lane-to-bank path to
+the bound, and placed timing confirms it (DR-12).
+
+Boundary timing
+~~~~~~~~~~~~~~~
+
+Of every 1.25 ns boundary path, the top owns 0.6 ns, the cluster 0.3 ns, and
+0.3 ns is kept for uncertainty, skew and OCV between the two clock trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - ns
+   * - top
+     - 0.600
+   * - cluster
+     - 0.300
+   * - setup uncertainty
+     - 0.035
+   * - skew and OCV
+     - 0.265
+   * - not assigned
+     - 0.050
+
+An earlier split gave the top 0.85 ns and the cluster 0.35 ns, which left
+1.25 - 0.035 - 0.85 - 0.35 = 0.015 ns for skew and OCV (DR-10). The
+easternmost cluster's clock pin is about 456 um down the trunk, about 0.3 ns
+of buffered M6, and 5% OCV on 0.5 ns of unshared latency at both ends of a
+path costs 50 ps. The register stage beside each cluster, on the same trunk
+tap as the cluster, removes the trunk from the unshared latency, and the
+0.265 ns left now covers the skew and OCV of the local branches.
+
+Power
+-----
+
+The clusters have M1 and M2 rails and M5 and M6 straps, with their supply pins
+on M6. The top adds M7, M8 and M9 straps and joins the clusters' M6 through
+M7. In a hierarchy the drops of the levels add, so the specification's static
+IR-drop limit of 3% per rail is shared out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - static drop
+   * - inside a cluster
+     - 1%
+   * - top grid
+     - 2%
+
+The grid analysis takes 1.5 mW for each 128x64 macro and 3 mW for each 64x256
+macro. These figures are estimates, and the SRAM models are typical-only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - macros
+     - macro power
+   * - one cluster
+     - 8 x 1.5 mW
+     - 12.0 mW
+   * - four clusters
+     - 4 x 12 mW
+     - 48.0 mW
+   * - top
+     - 2 x 3 mW + 1 x 1.5 mW
+     - 7.5 mW
+   * - block
+     - 35 macros
+     - 55.5 mW
+
+The logic power is taken from the activity of the workload run once the
+netlist exists.
+
+Targets
+-------
+
+These are the specification's targets. Setup is checked at SS (0.63 V,
+100 C), and hold at SS and at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - item
+     - target
+   * - ``ck_core``
+     - 800 MHz (1.25 ns) in ``func``, 100 MHz in ``shift``
+   * - ``ck_reg``
+     - 100 MHz (10 ns), asynchronous to ``ck_core``
+   * - setup uncertainty
+     - 35 ps on ``ck_core``, 300 ps on ``ck_reg``
+   * - hold uncertainty
+     - 10 ps
+   * - stream ports (``s_axis_*``, ``m_axis_*``)
+     - input delay 500 ps, output delay 550 ps, on ``ck_core``
+   * - register port (``reg_*``)
+     - 4 ns input and output delay, on ``ck_reg``
+   * - modes
+     - ``func``, and ``shift`` at 100 MHz
+   * - threshold voltage mix
+     - SLVT at most 32% of cells, LVT unrestricted
+   * - cluster starting utilization
+     - 46%
+   * - channels between clusters
+     - at most 12 um
+   * - static IR drop
+     - at most 3% per rail (1% cluster, 2% top)
+   * - sustained throughput
+     - at most 80 x 4 / ``LANES`` cycles per sample
+   * - B-stepping ECO
+     - at most 300 cells added or moved per cluster
+
+B stepping
+----------
+
+After netlist freeze, each bank arbiter of the B stepping masks root requests
+while a mid-walk request for its bank is waiting. Threads in mid-walk then
+finish sooner, which shortens the tail of each sample. Both steppings are
+delivered.
+
+The root bit that every request already carries for the record select is the
+flag. The change is therefore wires from each lane's request register to the
+eight arbiters and about 130 mask gates, with no flop. The base design keeps
+the bit because the record select reads it, and synthesis cannot remove it
+(DR-3). The mask sits in C0 ahead of the arbiter, so the base C0 path must
+keep slack at SS for a few more gate levels.
+
+The change is made as an ECO on the routed cluster database. Macros, power
+grid, clock tree and pins stay frozen, and at most 300 cells per cluster may be
+added or moved. The floorplan leaves whitespace beside the arbiters for it.
+The base RTL and scripts stay as they are, and the base database can still be
+rebuilt from them. The ECO is proved equivalent to the changed RTL and signed
+off again at the same limits.
