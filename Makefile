@@ -1,0 +1,129 @@
+# Lazulite-TTE build
+
+include tools/tools.mk
+-include flow/flow.mk
+
+BUILD := build
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+LEVELS := tte_cluster lazulite_tte
+
+.PHONY: all synth equiv-synth lint test versions clean FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+# RTL in compile order, package first
+RTL_PACKAGE := rtl/common/tte_pkg.sv
+RTL_COMMON := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/common/*.sv)))
+RTL_CLUSTER := $(sort $(wildcard rtl/cluster/*.sv))
+RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+RTL_MODELS := $(sort $(wildcard rtl/models/*.sv)) tb/models/asap7_icg.sv
+
+# Levels
+tte_cluster_RTL := $(RTL_COMMON) $(RTL_CLUSTER)
+tte_cluster_BLACKBOXES :=
+tte_cluster_RESETS := rst
+tte_cluster_MACROS := fakeram7_128x64
+tte_cluster_CLOCKS := ck_core
+tte_cluster_HELD := scan_en
+
+lazulite_tte_RTL := $(RTL_COMMON) $(RTL_CLUSTER) $(RTL_TOP)
+lazulite_tte_BLACKBOXES := tte_cluster
+lazulite_tte_RESETS := rst_core_n rst_reg_n
+lazulite_tte_MACROS := fakeram7_128x64 fakeram7_64x256
+lazulite_tte_CLOCKS := ck_core ck_reg
+lazulite_tte_HELD := scan_en scan_mode
+
+# The hardened cluster's timing view, once layout has written one
+TTE_CLUSTER_LIB ?=
+
+# Standard cells at the slow corner
+# LVT is read first and alone gives the registers, SLVT adds fast logic.
+SYNTH_VTS ?= LVT SLVT
+vt_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
+STD_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(foreach vt,$(SYNTH_VTS),$(call vt_libs,$(vt)))
+vt_tag = $(patsubst LVT,L,$(patsubst SLVT,SL,$(patsubst RVT,R,$(1))))
+STD_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,$(SYNTH_VTS),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+# Cells that synthesis must not map to
+# The platform bars the *x1p* and *xp* sizes. DFFHQx4 and DFFLQx4 have no scan
+# twin, and scan flops are swapped in after the floorplan.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
+
+level_views = $(if $(filter tte_cluster,$($(1)_BLACKBOXES)),$(TTE_CLUSTER_LIB))
+level_libs = $(STD_LIBS) $(foreach macro,$($(1)_MACROS),$(LIB_DIR)/$(macro).lib) $(call level_views,$(1))
+level_lefs = $(STD_LEFS) $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef)
+
+# Synthesis of one level
+# Each stage has a content stamp in front of it, so that it reruns when an
+# input's content or a setting changes and never for a new date alone.
+define synth_level
+$(BUILD)/$(1)/1_synth.sha: FORCE
+	@scripts/stamp.sh $$@ tools/synth.tcl constraints/$(1).func.sdc $$($(1)_RTL) $$(call level_views,$(1)) \
+	  --vars "$$(call level_libs,$(1))" "$$(call level_lefs,$(1))" "$(SYNTH_DONT_USE)" "$$($(1)_BLACKBOXES)" "$$($(1)_RESETS)" "$$(shell $(SYNTH_VERSION))"
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sha
+	@echo "synth: $(1)"
+	@rm -rf $(BUILD)/$(1)/1_synth.stages
+	SYNTH_TOP=$(1) \
+	SYNTH_OUT=$(BUILD)/$(1) \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_RTL="$$($(1)_RTL)" \
+	SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	SYNTH_RESETS="$$($(1)_RESETS)" \
+	SYNTH_LIBS="$$(call level_libs,$(1))" \
+	SYNTH_LEFS="$$(call level_lefs,$(1))" \
+	SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_SDC=constraints/$(1).func.sdc \
+	SYNTH_SDC_DIR=/opt/signoff \
+	$(SYNTH_RUN) > $(BUILD)/$(1)/1_synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/1_synth.log; exit 1; }
+	@cp constraints/$(1).func.sdc $(BUILD)/$(1)/1_synth.sdc
+	@$(call synth_estimate,$(BUILD)/$(1)/1_synth.log) >> $(BUILD)/$(1)/1_synth.cells.rpt
+	@cat $(BUILD)/$(1)/1_synth.cells.rpt
+
+$(BUILD)/$(1)/1_equiv.sha: FORCE
+	@scripts/stamp.sh $$@ $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/1_synth.ref.v \
+	  --vars "$$($(1)_CLOCKS)" "$$($(1)_HELD)" "$$(shell $(EQUIV_VERSION))"
+
+$(BUILD)/$(1)/1_equiv.pass: $(BUILD)/$(1)/1_equiv.sha
+	@$$(call equiv_run,$(1),$(BUILD)/$(1)/1_synth.v,$(BUILD)/$(1)/1_synth.ref.v,$(BUILD)/$(1)/1_synth.stages,$$(call level_libs,$(1)),$$($(1)_CLOCKS),$$($(1)_HELD),$(BUILD)/$(1)/1_equiv)
+	@touch $$@
+
+$(BUILD)/$(1)/1_equiv.sha: $(BUILD)/$(1)/1_synth.v
+
+lint-$(1):
+	@echo "lint: $(1)"
+	@$(LINT_RUN) --top $(1) $$(call lint_trusted,$(RTL_MODELS)) $$($(1)_RTL)
+
+synth-$(1): $(BUILD)/$(1)/1_synth.v
+equiv-$(1): $(BUILD)/$(1)/1_equiv.pass
+.PHONY: lint-$(1) synth-$(1) equiv-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
+
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
+
+equiv-synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_equiv.pass)
+
+# Lint
+# Memory and cell models are read as trusted declarations, not judged.
+lint: $(foreach level,$(LEVELS),lint-$(level))
+	@echo "lint: clean"
+
+test:
+	@echo "test: the testbench target is not written yet, so nothing was tested" >&2
+	@exit 1
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean::
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_*) $(BUILD)/synth
+
+FORCE:

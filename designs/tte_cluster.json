@@ -1,0 +1,94 @@
+{
+  "top": "tte_cluster",
+  "files": [
+    "rtl/common/tte_pkg.sv",
+    "rtl/common/tte_clock_gate.sv",
+    "rtl/common/tte_ram_128x64.sv",
+    "rtl/cluster/tte_bank.sv",
+    "rtl/cluster/tte_bank_arbiter.sv",
+    "rtl/cluster/tte_class_sums.sv",
+    "rtl/cluster/tte_cluster.sv",
+    "rtl/cluster/tte_command_port.sv",
+    "rtl/cluster/tte_lane.sv",
+    "rtl/cluster/tte_node_compare.sv",
+    "rtl/cluster/tte_result_port.sv",
+    "rtl/cluster/tte_return_crossbar.sv",
+    "rtl/cluster/tte_thread_picker.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "ck_core",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "tte_tb",
+    "files": [
+      "rtl/common/tte_ram_64x256.sv",
+      "rtl/common/tte_reset_sync.sv",
+      "rtl/common/tte_sync.sv",
+      "rtl/top/lazulite_tte.sv",
+      "rtl/top/tte_band_stage.sv",
+      "rtl/top/tte_dispatcher.sv",
+      "rtl/top/tte_node_loader.sv",
+      "rtl/top/tte_reg_core.sv",
+      "rtl/top/tte_reg_front.sv",
+      "rtl/top/tte_reset_seq.sv",
+      "rtl/top/tte_result_path.sv",
+      "rtl/top/tte_result_queue.sv",
+      "rtl/top/tte_sample_buffer.sv",
+      "rtl/top/tte_stream_in.sv",
+      "rtl/top/tte_sum_fifo.sv",
+      "rtl/top/tte_tag_fifo.sv",
+      "tb/tte_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_cluster0",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=reload",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=packets",
+      "+test=classes",
+      "+test=fullcluster",
+      "+test=forest"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tte_model.py",
+  "macros": [
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tte_cluster/setup.tcl",
+    "sdc": [
+      "constraints/tte_cluster.func.sdc",
+      "constraints/tte_cluster.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "sustained_cycles_per_sample_at_4_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "52.5 TOPS/W 1.7GHz Reconfigurable XGBoost Inference Accelerator based on Modular-Unit-Tree with Dynamic Data and Compute Gating"
+    ]
+  }
+}

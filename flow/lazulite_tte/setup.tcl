@@ -1,0 +1,60 @@
+# Top settings
+
+# Inputs
+set VT_LIST {LVT SLVT}
+set MACRO_NAMES {fakeram7_64x256 fakeram7_128x64}
+set BLOCK_NAMES {tte_cluster}
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR*}
+
+# Floorplan
+set SITE asap7sc7p5t
+set TOP_UTILIZATION 50
+set CORE_MARGIN 2.16
+set BAND_HEIGHT 12.42
+set CHANNEL_WIDTH 10.08
+set SAMPLE_BUFFER_MASTER fakeram7_64x256
+set RESULT_QUEUE_MASTER fakeram7_128x64
+set SRAM_PIN_HALO 3.0
+set SRAM_ROW_HALO 1.08
+set BAND_STAGE_PATTERN {^u_band(\d+)\.}
+set BAND_REGION_SHARE 0.6
+set RESULT_PATH_PATTERN {^u_result_path\.}
+set RESULT_PATH_DENSITY 0.55
+set TAP_CELL TAPCELL_ASAP7_75t_L
+set TAP_DISTANCE 25
+
+# Pins
+set PIN_LAYER M4
+set PIN_STEP 0.384
+set PIN_GAP 1.92
+set PINS_NORTH_OF_CLOCK {m_axis_tready m_axis_tlast m_axis_tvalid m_axis_tdata* s_axis_tready s_axis_tlast s_axis_tvalid s_axis_tdata*}
+set PIN_CLOCK ck_core
+set PINS_SOUTH_OF_CLOCK {rst_core_n ck_reg rst_reg_n reg_req reg_we reg_addr* reg_wdata* reg_rdata* reg_ack reg_err scan_en scan_mode scan_in* scan_out*}
+
+# Power grid
+set RAIL_WIDTH 0.018
+set RAIL_PITCH 0.54
+set M5_STRAP {0.12 0.072 5.4 1.2}
+set M6_STRAP {0.288 0.096 5.4 1.5}
+set M7_STRAP {0.544 0.384 10.8 2.0}
+set M8_STRAP {1.6 0.8 21.6 4.0}
+set M9_STRAP {1.6 0.8 21.6 4.0}
+set SUPPLY_PIN_LAYER M9
+
+# Scan
+set SCAN_ENABLE_PORT scan_en
+set SCAN_CHAINS {
+  {scan_in[0] scan_out[0] ck_core scan_in[0] scan_out[0]}
+  {scan_in[1] scan_out[1] ck_core scan_in[1] scan_out[1]}
+  {scan_in[2] scan_out[2] ck_reg}
+}
+set SCAN_STRIP_WIDTH 6.0
+set SCAN_NOT_LAST_PATTERN {\.meta\M}
+set SCAN_ENABLE_MAX_LOADS 100
+set SCAN_BUFFER_CELL BUFx2_ASAP7_75t_L
+
+# Placement
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+set MIN_CLK_ROUTING_LAYER M4
+set PLACE_DENSITY 0.60

@@ -1,0 +1,9 @@
+# First placement and scan stitch
+
+source $::env(FLOW_DIR)/lib/start.tcl
+
+# Spread the cells for their locations only
+global_placement -density $PLACE_DENSITY
+
+source $flow_dir/lib/scan_stitch.tcl
+save_stage 3_1_scan

@@ -1,0 +1,21 @@
+# Placement stage
+
+source $::env(FLOW_DIR)/lib/start.tcl
+
+# Place for timing
+global_placement -timing_driven -density $PLACE_DENSITY
+estimate_parasitics -placement
+report_stage 3_2_global
+
+# Repair slew, load and fanout, then setup
+repair_design
+repair_timing -setup
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 3_2_place
+save_stage 3_2_place

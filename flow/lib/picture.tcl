@@ -1,0 +1,24 @@
+# Layout picture
+
+set flow_dir $::env(FLOW_DIR)
+source $flow_dir/$::env(DESIGN)/setup.tcl
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+
+# Read the views and the stage's DEF
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt $VT_LIST {
+  read_lef $lef_dir/asap7sc7p5t_28_[string range $vt 0 end-2]_1x_220121a.lef
+}
+foreach macro $MACRO_NAMES {
+  read_lef $lef_dir/$macro.lef
+}
+foreach block $BLOCK_NAMES {
+  read_lef $::env(BUILD_ROOT)/$block/$block.lef
+}
+read_def $::env(STAGE_DEF)
+
+# Save the picture beside the DEF
+set image [file rootname $::env(STAGE_DEF)].png
+save_image -resolution 0.08 -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} $image
+puts "picture: $image"

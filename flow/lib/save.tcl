@@ -1,0 +1,51 @@
+# Write a stage
+
+proc save_stage {name} {
+  set out $::env(BUILD_DIR)/$name
+  write_db $out.odb
+  write_def $out.def
+  puts "saved $out.odb and $out.def"
+}
+
+proc report_stage {name} {
+  set out $::env(BUILD_DIR)/$name
+  set block [ord::get_db_block]
+
+  # Count cells by kind
+  set cells 0
+  set area 0.0
+  set taps 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      incr taps
+      continue
+    }
+    incr cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+  set flops [llength [all_registers -edge_triggered -cells]]
+
+  # Write timing and area
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $out.timing.rpt
+  report_checks -path_delay max -from [all_registers] -to [all_registers] -group_path_count 5 \
+    -fields {slew cap input_pins fanout} -digits 1 >> $out.timing.rpt
+  report_checks -path_delay min -group_path_count 3 -digits 1 >> $out.timing.rpt
+  set wns [sta::worst_slack -max]
+  set tns [sta::total_negative_slack -max]
+  set fh [open $out.summary.rpt w]
+  puts $fh [format "stage %s" $name]
+  puts $fh [format "cells %d" $cells]
+  puts $fh [format "flops %d" $flops]
+  puts $fh [format "taps %d" $taps]
+  puts $fh [format "cell_area_um2 %.1f" $area]
+  puts $fh [format "wns_ps %.1f" $wns]
+  puts $fh [format "tns_ps %.1f" $tns]
+  close $fh
+  report_design_area
+  puts "[format {%s: %d cells, %d flops, %.1f um2, WNS %.1f ps, TNS %.1f ps} $name $cells $flops $area $wns $tns]"
+}

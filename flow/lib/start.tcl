@@ -1,0 +1,18 @@
+# Stage start
+
+set flow_dir $::env(FLOW_DIR)
+source $flow_dir/$::env(DESIGN)/setup.tcl
+source $flow_dir/lib/query.tcl
+source $flow_dir/lib/save.tcl
+source $flow_dir/lib/pins.tcl
+source $flow_dir/lib/inputs.tcl
+
+# Limit routing layers once tracks exist
+proc set_layer_range {} {
+  global MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+  set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
+    -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+}
+if {[info exists ::env(STAGE_IN)]} {
+  set_layer_range
+}

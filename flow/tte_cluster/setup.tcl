@@ -1,0 +1,56 @@
+# Cluster settings
+
+# Inputs
+set VT_LIST {LVT SLVT}
+set MACRO_NAMES {fakeram7_128x64}
+set BLOCK_NAMES {}
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR*}
+
+# Floorplan
+set SITE asap7sc7p5t
+set CORE_UTILIZATION 46
+set CORE_ASPECT_RATIO 1.14
+set CORE_MARGIN 2.16
+set BANK_MASTER fakeram7_128x64
+set BANK_PIN_HALO 3.0
+set BANK_ROW_HALO 1.08
+set MIN_TAP_ROW_HEIGHT 14.0
+set ECO_STRIP_WIDTH 3.0
+set ECO_STRIP_GAP 0.54
+set ECO_STRIP_DENSITY 50
+set LANE_REQUEST_PATTERN {lane\D{0,3}(\d+)\W{0,3}u_lane\.request_}
+set LANE_REQUEST_DENSITY 0.5
+set TAP_CELL TAPCELL_ASAP7_75t_L
+set TAP_DISTANCE 25
+
+# Pins
+set PIN_LAYER M5
+set PIN_STEP 0.384
+set PIN_GAP 1.92
+set PINS_WEST_OF_CLOCK {cmd_valid cmd_op* cmd_addr* cmd_data* cfg_trees* cfg_forest}
+set PIN_CLOCK ck_core
+set PINS_EAST_OF_CLOCK {rst credit_valid res_valid res_sum* res_credit scan_en scan_in* scan_out*}
+
+# Power grid
+set RAIL_WIDTH 0.018
+set RAIL_PITCH 0.54
+set M5_STRAP {0.12 0.072 5.4 1.2}
+set M6_STRAP {0.288 0.096 5.4 1.5}
+set SUPPLY_PIN_LAYER M6
+
+# Scan
+set SCAN_ENABLE_PORT scan_en
+set SCAN_CHAINS {
+  {scan_in[0] scan_out[0] ck_core}
+  {scan_in[1] scan_out[1] ck_core}
+}
+set SCAN_STRIP_WIDTH 6.0
+set SCAN_NOT_LAST_PATTERN {\.meta\M}
+set SCAN_ENABLE_MAX_LOADS 100
+set SCAN_BUFFER_CELL BUFx2_ASAP7_75t_L
+
+# Placement
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M6
+set MIN_CLK_ROUTING_LAYER M4
+set PLACE_DENSITY 0.70

@@ -1,0 +1,535 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check"""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+# Lane-to-bank bound. C0 is the part of the node loop that crosses the channel
+# with the most logic. At SS, 1250 ps less 35 ps of uncertainty, 58 ps of
+# register launch, 50 ps of SRAM address setup and up to 360 ps of arbiter,
+# grant and address mux leaves about 750 ps, and 700 ps after 5% OCV. Half of
+# it is kept for the clock tree, the hold buffers on the SRAM inputs and
+# detours, so a path may spend about 350 ps on wire and repeaters. Placed nets
+# into the bank pins take up to 1.9 ps/um, which allows 184 um, and C2 allows
+# more. The bound is held at the floorplan's own 110 um, so that a lane or a
+# bank that drifts outward is caught long before the loop runs short.
+LANE_BANK_BOUND_UM = 110.0
+
+failures = []
+
+
+def report(name, ok, detail):
+    status = "ok" if ok else "FAIL"
+    print(f"check_floorplan: {status} {name}: {detail}")
+    if not ok:
+        failures.append(name)
+
+
+# Read the flow settings
+def read_setup(path):
+    text = open(path).read()
+    settings = {}
+    position = 0
+    pattern = re.compile(r"^set (\w+) ", re.M)
+    while True:
+        match = pattern.search(text, position)
+        if not match:
+            break
+        start = match.end()
+        if text[start] == "{":
+            depth = 0
+            end = start
+            while True:
+                if text[end] == "{":
+                    depth += 1
+                elif text[end] == "}":
+                    depth -= 1
+                    if depth == 0:
+                        break
+                end += 1
+            value = text[start + 1:end]
+            position = end + 1
+        else:
+            end = text.index("\n", start)
+            value = text[start:end].strip()
+            position = end
+        settings[match.group(1)] = value
+    return settings
+
+
+# Read cell sizes, classes and pin boxes from LEF
+def read_lefs(paths):
+    macros = {}
+    for path in paths:
+        name = None
+        pin = None
+        layer = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                macros[name] = {"class": "", "size": (0.0, 0.0), "pins": {}}
+            elif name is None:
+                continue
+            elif words[0] == "CLASS":
+                macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif words[0] == "SIZE":
+                macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+                macros[name]["pins"][pin] = []
+            elif words[0] == "LAYER" and pin:
+                layer = words[1]
+            elif words[0] == "RECT" and pin:
+                box = tuple(float(value) for value in words[1:5])
+                macros[name]["pins"][pin].append((layer, box))
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    return macros
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+    return match.group(1) if match else ""
+
+
+# Read the parts of a DEF that the checks need
+def read_def(path):
+    text = open(path).read()
+    design = {}
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / units for value in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design["die"] = die
+    design["rows"] = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y = int(match.group(2)) / units, int(match.group(3)) / units
+        count_x, count_y = int(match.group(5)), int(match.group(6))
+        step_x, step_y = int(match.group(7)) / units, int(match.group(8)) / units
+        design["rows"].append((x, y, x + count_x * max(step_x, 0.054), y + 0.27 * count_y))
+
+    design["components"] = {}
+    for entry in section(text, "COMPONENTS").split(";"):
+        match = re.search(r"- (\S+) (\S+).*?\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry, re.S)
+        if match:
+            name = match.group(1).replace("\\", "")
+            design["components"][name] = {
+                "master": match.group(2),
+                "x": int(match.group(4)) / units,
+                "y": int(match.group(5)) / units,
+                "orient": match.group(6),
+            }
+        else:
+            match = re.search(r"- (\S+) (\S+)", entry)
+            if match:
+                design["components"][match.group(1).replace("\\", "")] = {
+                    "master": match.group(2), "x": None, "y": None, "orient": None}
+
+    design["pins"] = {}
+    for entry in section(text, "PINS").split(";"):
+        match = re.search(r"- (\S+) \+ NET (\S+)", entry)
+        if not match:
+            continue
+        use = re.search(r"\+ USE (\w+)", entry)
+        layer = re.search(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        pin = {"use": use.group(1) if use else "SIGNAL", "layer": None, "box": None}
+        if layer and place:
+            x, y = int(place.group(2)), int(place.group(3))
+            offsets = [int(value) for value in layer.group(2, 3, 4, 5)]
+            pin["layer"] = layer.group(1)
+            pin["box"] = ((x + offsets[0]) / units, (y + offsets[1]) / units,
+                          (x + offsets[2]) / units, (y + offsets[3]) / units)
+        design["pins"][match.group(1).replace("\\", "")] = pin
+
+    design["blockages"] = []
+    for match in re.finditer(r"- PLACEMENT( \+ PARTIAL [\d.]+)? RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                             section(text, "BLOCKAGES")):
+        design["blockages"].append((match.group(1) is not None,
+                                    tuple(int(value) / units for value in match.group(2, 3, 4, 5))))
+
+    design["nets"] = {}
+    for entry in section(text, "NETS").split(";"):
+        match = re.match(r"\s*- (\S+)", entry)
+        if not match:
+            continue
+        head = entry.split("+")[0]
+        terms = [(inst.replace("\\", ""), pin.replace("\\", ""))
+                 for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
+        design["nets"][match.group(1).replace("\\", "")] = terms
+    return design
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+# Place a macro pin box by the instance's orientation
+def placed_box(component, macro, box):
+    width, height = macro["size"]
+    x1, y1, x2, y2 = box
+    orient = component["orient"]
+    if orient in ("FN", "MY"):
+        x1, x2 = width - x2, width - x1
+    elif orient in ("FS", "MX"):
+        y1, y2 = height - y2, height - y1
+    elif orient in ("S", "R180"):
+        x1, x2, y1, y2 = width - x2, width - x1, height - y2, height - y1
+    return (component["x"] + x1, component["y"] + y1, component["x"] + x2, component["y"] + y2)
+
+
+def signal_pin_boxes(component, macro):
+    boxes = []
+    for pin, shapes in macro["pins"].items():
+        if pin in ("VDD", "VSS"):
+            continue
+        for layer, box in shapes:
+            boxes.append((pin, placed_box(component, macro, box)))
+    return boxes
+
+
+def by_index(names, keyword):
+    keyed = []
+    for name in names:
+        match = re.search(keyword + r"\D{0,3}(\d+)", name, re.I)
+        keyed.append((int(match.group(1)) if match else -1, name))
+    return [name for index, name in sorted(keyed)]
+
+
+# Check the start utilization of the floorplan
+def check_utilization(design, macros, settings):
+    rows = design["rows"]
+    if not rows:
+        report("utilization", False, "no rows in the floorplan")
+        return
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cell_area = 0.0
+    macro_area = 0.0
+    for component in design["components"].values():
+        macro = macros.get(component["master"])
+        if macro is None:
+            report("utilization", False, f"no LEF for {component['master']}")
+            return
+        area = macro["size"][0] * macro["size"][1]
+        if macro["class"].startswith("BLOCK"):
+            macro_area += area
+        elif not macro["class"].startswith("CORE WELLTAP") and not macro["class"].startswith("ENDCAP"):
+            cell_area += area
+    target = float(settings.get("CORE_UTILIZATION", "nan"))
+    utilization = 100.0 * cell_area / (core_area - macro_area)
+    report("utilization", abs(utilization - 46.0) <= 1.0 and target == 46.0,
+           f"{utilization:.1f}% of the core left after macros (setting {target:g}%, target 46 +/- 1)")
+
+
+# Check the keep-outs in front of each bank's pin edge
+def check_keepouts(design, macros, settings, master):
+    halo = float(settings.get("BANK_PIN_HALO", "0"))
+    banks = [name for name, c in design["components"].items() if c["master"] == master]
+    if not banks or halo < 2.0:
+        report("keepouts", False, f"{len(banks)} {master}, pin halo {halo} um (at least 2 um)")
+        return
+    cells = [(name, c) for name, c in design["components"].items()
+             if c["x"] is not None and not macros[c["master"]]["class"].startswith("BLOCK")
+             and not macros[c["master"]]["class"].startswith("CORE WELLTAP")]
+    bad = []
+    for bank in banks:
+        component = design["components"][bank]
+        macro = macros[master]
+        boxes = [box for pin, box in signal_pin_boxes(component, macro)]
+        edge_x = boxes[0][0] if abs(boxes[0][0] - component["x"]) < 0.1 else boxes[0][2]
+        low_y = component["y"]
+        high_y = component["y"] + macro["size"][1]
+        if edge_x > component["x"] + macro["size"][0] / 2:
+            keepout = (edge_x, low_y, edge_x + halo - 0.01, high_y)
+        else:
+            keepout = (edge_x - halo + 0.01, low_y, edge_x, high_y)
+        rows = [row for row in design["rows"] if overlaps(row, keepout)]
+        placed = [name for name, c in cells
+                  if overlaps((c["x"], c["y"], c["x"] + macros[c["master"]]["size"][0],
+                               c["y"] + macros[c["master"]]["size"][1]), keepout)]
+        if rows or placed:
+            bad.append(f"{bank}: {len(rows)} rows, {len(placed)} cells")
+    report("keepouts", not bad, f"{len(banks)} banks, {halo} um clear of rows and cells in front of the pins"
+           + ("; " + ", ".join(bad[:4]) if bad else ""))
+
+
+# Check that macro pin edges face the right way
+def check_orientation(design, macros, master, facing):
+    die = design["die"]
+    centre_x = (die[0] + die[2]) / 2
+    names = [name for name, c in design["components"].items() if c["master"] == master]
+    bad = []
+    for name in names:
+        component = design["components"][name]
+        macro = macros[master]
+        boxes = [box for pin, box in signal_pin_boxes(component, macro)]
+        pin_x = sum((box[0] + box[2]) / 2 for box in boxes) / len(boxes)
+        mid_x = component["x"] + macro["size"][0] / 2
+        if facing == "centre":
+            ok = abs(pin_x - centre_x) < abs(mid_x - centre_x)
+        else:
+            ok = pin_x < mid_x
+        if not ok:
+            bad.append(f"{name} {component['orient']}")
+    report(f"orientation {master}", bool(names) and not bad,
+           f"{len(names)} placed, pins facing the {facing}" + ("; wrong: " + ", ".join(bad[:4]) if bad else ""))
+
+
+# Check that every signal pin is on its edge and supply pins on their layer
+def check_pins(design, edge, supply_layer, max_layer):
+    die = design["die"]
+    layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+    off_edge = []
+    high = []
+    supply_bad = []
+    count = 0
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            if pin["layer"] is not None and pin["layer"] != supply_layer:
+                supply_bad.append(name)
+            continue
+        count += 1
+        box = pin["box"]
+        if box is None:
+            off_edge.append(name)
+            continue
+        on_edge = {"south": box[1] <= die[1] + 0.01, "west": box[0] <= die[0] + 0.01}[edge]
+        if not on_edge:
+            off_edge.append(name)
+        if layers.index(pin["layer"]) > layers.index(max_layer):
+            high.append(name)
+    report("pin edge", count > 0 and not off_edge,
+           f"{count} signal pins on the {edge} edge" + ("; off: " + ", ".join(off_edge[:5]) if off_edge else ""))
+    report("pin layers", not high, f"signal pins at or below {max_layer}" + ("; above: " + ", ".join(high[:5]) if high else ""))
+    supply = [pin for pin in design["pins"].values() if pin["use"] in ("POWER", "GROUND")]
+    report("supply pins", bool(supply) and not supply_bad, f"{len(supply)} supply pin shapes on {supply_layer}")
+
+
+# Check the routing layer settings
+def check_layers(settings, top_layer):
+    low = settings.get("MIN_ROUTING_LAYER", "")
+    high = settings.get("MAX_ROUTING_LAYER", "")
+    report("routing layers", low in ("M1", "M2") and high == top_layer,
+           f"signal routing {low} to {high} (M1 to {top_layer} allowed)")
+
+
+# Trace the scan chains from their input ports
+def check_chains(design, macros, settings, block_masters):
+    chains = re.findall(r"\{(\S+) (\S+) ([^\s}]+)[^}]*\}", settings.get("SCAN_CHAINS", ""))
+    driver_of = {}
+    loads_of = {}
+    for net, terms in design["nets"].items():
+        for inst, pin in terms:
+            loads_of.setdefault(net, []).append((inst, pin))
+    net_of = {}
+    for net, terms in design["nets"].items():
+        for term in terms:
+            net_of[term] = net
+    components = design["components"]
+
+    def is_buffer(inst):
+        master = components[inst]["master"]
+        return master.startswith(("BUF", "INV", "HB"))
+
+    def next_net(inst, pin_out):
+        return net_of.get((inst, pin_out))
+
+    flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    plain = [name for name, c in components.items() if c["master"].startswith("DFFHQN")]
+    asynchronous = [name for name, c in components.items() if c["master"].startswith("DFFASR")]
+    seen = {}
+    lengths = []
+    broken = []
+    for scan_in, scan_out, clock in chains:
+        net = net_of.get(("PIN", scan_in))
+        length = 0
+        ended = False
+        steps = 0
+        while net and steps < 10 * len(components):
+            steps += 1
+
+            # Follow buffers from this net to the next scan input
+            targets = []
+            pending = [net]
+            visited = set()
+            while pending:
+                current = pending.pop()
+                if current is None or current in visited:
+                    continue
+                visited.add(current)
+                for inst, pin in loads_of.get(current, []):
+                    if inst == "PIN" and pin == scan_out:
+                        targets.append(("end", None))
+                    elif inst in flops and pin == "SI":
+                        targets.append(("flop", inst))
+                    elif components.get(inst, {}).get("master") in block_masters and pin.startswith("scan_in"):
+                        targets.append(("block", (inst, pin.replace("scan_in", "scan_out"))))
+                    elif inst in components and is_buffer(inst) and pin == "A":
+                        pending.append(next_net(inst, "Y"))
+            if len(targets) != 1:
+                break
+            kind, target = targets[0]
+            if kind == "end":
+                ended = True
+                break
+            if kind == "flop":
+                seen[target] = seen.get(target, 0) + 1
+                length += 1
+                net = next_net(target, "QN")
+            else:
+                net = next_net(*target)
+        if not ended:
+            broken.append(scan_in)
+        lengths.append(length)
+    twice = [name for name, count in seen.items() if count > 1]
+    missing = [name for name in flops if name not in seen]
+    expected = {"tte_cluster": 2}.get(settings.get("_level"), len(chains))
+    balanced = bool(lengths)
+    for clock in {chain[2] for chain in chains}:
+        group = [length for chain, length in zip(chains, lengths) if chain[2] == clock]
+        balanced = balanced and max(group) - min(group) <= max(1, 0.02 * max(group))
+    detail = f"{len(chains)} chains of {lengths} flops, {len(flops)} scan flops"
+    if not balanced:
+        detail += "; chains of one clock differ by over 2%"
+    if broken:
+        detail += "; broken: " + ", ".join(broken)
+    if missing:
+        detail += f"; {len(missing)} off every chain, as {missing[0]}"
+    if twice:
+        detail += f"; {len(twice)} on two chains"
+    if plain:
+        detail += f"; {len(plain)} flops without scan, as {plain[0]}"
+    if asynchronous:
+        detail += f"; {len(asynchronous)} reset synchronizer flops left off, as no scan flop has an asynchronous reset"
+    report("scan chains", len(chains) == expected and not broken and not missing and not twice
+           and not plain and balanced and len(flops) > 0, detail)
+
+    # Scan enable reaches every scan flop through a buffer tree
+    enable = settings.get("SCAN_ENABLE_PORT", "scan_en")
+    reached = set()
+    widest = 0
+    port_net = net_of.get(("PIN", enable))
+    port_loads = [term for term in loads_of.get(port_net, []) if term[0] != "PIN"]
+    buffers = [inst for inst, pin in port_loads if inst in components and is_buffer(inst)]
+    pending = [port_net]
+    while pending:
+        net = pending.pop()
+        if net is None:
+            continue
+        loads = [term for term in loads_of.get(net, []) if term[0] != "PIN"]
+        widest = max(widest, len(loads))
+        for inst, pin in loads:
+            if inst in components and is_buffer(inst) and pin == "A":
+                pending.append(next_net(inst, "Y"))
+            else:
+                reached.add((inst, pin))
+    unreached = [name for name in flops if (name, "SE") not in reached]
+    gates = [name for name, c in components.items() if c["master"].startswith("ICG")]
+    open_gates = [name for name in gates if (name, "SE") not in reached]
+    limit = int(settings.get("SCAN_ENABLE_MAX_LOADS", "0"))
+    report("scan enable", not unreached and not open_gates and buffers and 0 < widest <= limit,
+           f"{enable} reaches {len(flops) - len(unreached)} of {len(flops)} scan flops and "
+           f"{len(gates) - len(open_gates)} of {len(gates)} clock gates through buffers, "
+           f"widest net {widest} loads (at most {limit})")
+
+
+# Check lane request registers against the bank pins
+def check_lane_distance(design, macros, settings):
+    pattern = settings.get("LANE_REQUEST_PATTERN", "")
+    master = settings.get("BANK_MASTER", "")
+    requests = {}
+    for name, component in design["components"].items():
+        match = re.search(pattern, name) if pattern else None
+        if match and component["x"] is not None:
+            requests.setdefault(match.group(1), []).append(component)
+    banks = [(name, c) for name, c in design["components"].items() if c["master"] == master]
+    if not requests or not banks:
+        report("lane to bank", False, f"{len(requests)} lanes found by '{pattern}', {len(banks)} banks")
+        return
+    worst = (0.0, "", "")
+    for bank, component in banks:
+        boxes = [box for pin, box in signal_pin_boxes(component, macros[master])
+                 if pin.startswith(("addr_in", "ce_in", "we_in"))]
+        pin_x = sum((box[0] + box[2]) / 2 for box in boxes) / len(boxes)
+        pin_y = sum((box[1] + box[3]) / 2 for box in boxes) / len(boxes)
+        for lane, registers in requests.items():
+            for register in registers:
+                size = macros[register["master"]]["size"]
+                distance = abs(register["x"] + size[0] / 2 - pin_x) + abs(register["y"] + size[1] / 2 - pin_y)
+                if distance > worst[0]:
+                    worst = (distance, lane, bank)
+    report("lane to bank", worst[0] <= LANE_BANK_BOUND_UM,
+           f"{len(requests)} lanes, {len(banks)} banks, longest {worst[0]:.1f} um (lane {worst[1]} to {worst[2]}), "
+           f"bound {LANE_BANK_BOUND_UM:g} um")
+
+
+# Check the channels between hardened blocks
+def check_channels(design, macros, block_master, limit):
+    names = by_index([name for name, c in design["components"].items() if c["master"] == block_master], "cluster")
+    if len(names) < 2:
+        report("channels", False, f"{len(names)} {block_master} placed")
+        return
+    width = macros[block_master]["size"][0]
+    gaps = []
+    ordered = sorted(names, key=lambda name: design["components"][name]["x"])
+    for west, east in zip(ordered, ordered[1:]):
+        gaps.append(design["components"][east]["x"] - design["components"][west]["x"] - width)
+    report("channels", all(0 <= gap <= limit for gap in gaps),
+           f"{len(gaps)} channels between {block_master}, " + ", ".join(f"{gap:.2f}" for gap in gaps)
+           + f" um (at most {limit:g})")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=["tte_cluster", "lazulite_tte"])
+    parser.add_argument("--setup", required=True)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    args = parser.parse_args()
+
+    print(f"check_floorplan: {args.level}, floorplan {args.floorplan}, placed {args.placed}")
+    settings = read_setup(args.setup)
+    settings["_level"] = args.level
+    lefs = sorted(glob.glob(os.path.join(args.lef_dir, "*.lef"))) + [path for path in args.lef if os.path.exists(path)]
+    macros = read_lefs(lefs)
+    floorplan = read_def(args.floorplan)
+    placed = read_def(args.placed)
+    missing = {c["master"] for c in placed["components"].values()} - set(macros)
+    if missing:
+        report("views", False, "no LEF for " + ", ".join(sorted(missing)))
+        return 1
+
+    if args.level == "tte_cluster":
+        check_utilization(floorplan, macros, settings)
+        check_keepouts(placed, macros, settings, settings.get("BANK_MASTER", ""))
+        check_orientation(placed, macros, settings.get("BANK_MASTER", ""), "centre")
+        check_pins(placed, "south", "M6", "M6")
+        check_layers(settings, "M6")
+        check_chains(placed, macros, settings, set())
+        check_lane_distance(placed, macros, settings)
+    else:
+        check_orientation(placed, macros, settings.get("SAMPLE_BUFFER_MASTER", ""), "west")
+        check_pins(placed, "west", "M9", "M7")
+        check_layers(settings, "M7")
+        check_chains(placed, macros, settings, set(settings.get("BLOCK_NAMES", "").split()))
+        check_channels(placed, macros, "tte_cluster", 12.0)
+
+    if failures:
+        print(f"check_floorplan: {args.level} FAILED: {', '.join(failures)}")
+        return 1
+    print(f"check_floorplan: {args.level} passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,41 @@
+include = "signoff/tte_cluster.limits.toml"
+design = "designs/tte_cluster.json"
+
+[files]
+synth = "build/tte_cluster/1_synth.v"
+def = "build/tte_cluster/6_final.def"
+gds = "build/tte_cluster/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tte_cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tte_cluster.shift.sdc"]
+
+# Port budgets from the boundary split: of each 1.25 ns path the top owns
+# 0.6 ns, the cluster 0.3 ns, and 0.3 ns is kept for skew and OCV between the
+# two clock trees, so the outside takes 0.95 ns.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.95]
+output_ns = [0.0, 0.95]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
