@@ -58,14 +58,14 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
-      "+test=reload",
+      "+test=reload +reg_period_ns=10.07 +reg_phase_ns=4.113",
       "+test=registers",
-      "+test=reset_core",
-      "+test=reset_reg",
+      "+test=reset_core +reg_period_ns=9.93 +reg_phase_ns=6.271 +seed=2",
+      "+test=reset_reg +reg_period_ns=10.07 +reg_phase_ns=1.459 +seed=3",
       "+test=packets",
       "+test=classes",
       "+test=fullcluster",
-      "+test=forest"
+      "+test=forest +reg_period_ns=9.95 +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

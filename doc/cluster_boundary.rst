@@ -49,7 +49,7 @@ has no parameters: its lane count is ``tte_pkg::LANES``.
    * - ``credit_valid``
      - out
      - 1
-     - one-cycle pulse for each lane that becomes free
+     - one-cycle pulse that returns one lane credit
    * - ``res_valid``
      - out
      - 1
@@ -81,9 +81,14 @@ Commands
 A sample is four commands with ``cmd_op`` 0 and beat numbers 0 to 3, in that
 order. No other command for the cluster comes between beat 0 and beat 3 of a
 sample, though cycles without a command may. The top sends a sample only while
-it holds a lane credit for the cluster. The cluster puts the sample into its
-lowest-numbered free lane at beat 0, and the lane starts its walks after beat
-3.
+it holds a lane credit for the cluster.
+
+The cluster assembles every sample in a staging register and copies it whole
+into its lowest-numbered free lane in the cycle after beat 3 has been taken.
+If no lane is free then, the sample waits in the staging register until one
+is. The lane starts its walks in the cycle after the copy. A cluster can
+therefore hold ``LANES`` + 1 samples, and no beat may arrive while a full
+sample is still waiting in the staging register.
 
 A node write carries one pair word for one pair address. The top sends node
 writes only while the cluster holds no sample, at most one a cycle. A write
@@ -104,12 +109,23 @@ samples' beat 0 arrived. The cluster starts a vector only while it holds a
 result credit. It holds two after ``rst``, spends one for each vector, and
 gets one back with each ``res_credit`` pulse.
 
-When a lane's last result beat has been sent, the lane is free again and
-``credit_valid`` pulses for one cycle. The top's credit counter for each
-cluster starts at ``LANES`` after reset, and a credit pulse is never sent for
-a lane that was free at reset.
+A lane that has finished its walks copies its eight class sums into its own
+holding registers and is free in the next cycle. The vector is sent from the
+holding registers, so a lane waits only while they still hold an older vector
+of its own. Up to 2 x ``LANES`` vectors can wait in a cluster.
+
+Each ``credit_valid`` pulse returns one lane credit, and at most one pulse is
+sent a cycle. The cluster owes a credit for every lane that becomes free, and
+one more for the staging register while it holds any sample. That extra
+credit is sent when a sample reaches an empty cluster. It is taken back when
+the cluster empties, because no pulse is sent for the lane whose release
+leaves every lane free and the staging register empty. The top's credit
+counter for each cluster starts at ``LANES`` after reset, reaches at most
+``LANES`` + 1, and is back at ``LANES`` whenever the cluster is empty. A
+credit pulse is never sent for a lane that was free at reset.
 
 While ``rst`` is 1, ``credit_valid`` and ``res_valid`` are 0, every lane is
-free, and the result credit count returns to two. The top resets the clusters
-first and leaves its own logic in reset for four more cycles, so nothing sent
-by a cluster before or during its reset is seen by the top after its own.
+free, the staging and holding registers are empty, and the result credit
+count returns to two. The top resets the clusters first and leaves its own
+logic in reset for four more cycles, so nothing sent by a cluster before or
+during its reset is seen by the top after its own.

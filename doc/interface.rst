@@ -423,8 +423,8 @@ An access completes with ``reg_err`` and changes nothing when:
 - it reads or writes a ``ck_core`` register while the ``ck_core`` domain is
   in reset
 
-Writing 1 to a bit of ``ERRORS`` clears it. Reserved bits read as 0 and
-must be written as 0 in ``MODE``; other registers ignore them.
+Writing 1 to a bit of ``ERRORS`` clears it. Reserved bits of ``MODE`` and
+``ERRORS`` are ignored on writing and read as 0.
 
 A configuration write takes effect for every sample accepted after its
 ``reg_ack``.
@@ -457,7 +457,11 @@ released inside the block on its own clock, two cycles after its pin rises.
        taken effect.
 
 A ``ck_core`` reset of any length, down to one cycle, is stretched inside the
-block to at least 16 cycles. A sample beat offered at the edge where
+block to at least 16 cycles. A register access to a ``ck_core`` register that
+is in progress when ``rst_core_n`` falls, or that starts before the domain has
+left reset, completes with ``reg_err``, and a write in it may or may not have
+taken effect. ``RESET_STATUS.core_in_reset`` tells you when the domain is out
+of reset. A sample beat offered at the edge where
 ``rst_core_n`` falls is not taken, and the source must offer it again after
 the reset. A packet cut off by a ``ck_core`` reset is lost, and the source
 must send whole packets after it.

@@ -11,6 +11,11 @@ package tte_pkg;
   localparam int FEATURES = 32;
   localparam int CLASSES = 8;
   localparam int THREADS = 8;
+  localparam int TREE_BITS = 12;
+
+  // record fields
+  localparam logic [7:0] FEATURE_MISSING = 8'h80;
+  localparam int LEAF_SCORE_BITS = 16;
 
   // sum widths
   localparam int LANE_SUM_BITS = 28;

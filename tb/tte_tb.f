@@ -1,0 +1,1 @@
+tb/tte_tb.sv

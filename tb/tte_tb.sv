@@ -1,0 +1,1735 @@
+// Lazulite-TTE top-level testbench
+
+module tte_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // packet format
+  localparam logic [15:0] MARKER = 16'h4C5A;
+  localparam logic [3:0] TYPE_SAMPLE = 4'd1;
+  localparam logic [3:0] TYPE_NODE = 4'd2;
+  localparam int MAX_NODE_BEATS = 1024;
+  localparam int PAIR_WORDS = 1024;
+
+  // register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_RESET_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_MODE = 12'h100;
+  localparam logic [11:0] ADDR_CLASSES = 12'h104;
+  localparam logic [11:0] ADDR_TREES0 = 12'h110;
+  localparam logic [11:0] ADDR_STATUS = 12'h120;
+  localparam logic [11:0] ADDR_ERRORS = 12'h124;
+  localparam logic [11:0] ADDR_SAMPLES = 12'h130;
+  localparam logic [11:0] ADDR_RESULTS = 12'h134;
+  localparam logic [11:0] ADDR_DROPPED = 12'h138;
+  localparam logic [23:0] ID_PREFIX = 24'h4C5A01;
+  localparam int EXPECTED_LANES = 4;
+
+  // ERRORS bits
+  localparam logic [31:0] ERR_MARKER = 32'h1;
+  localparam logic [31:0] ERR_LENGTH = 32'h2;
+  localparam logic [31:0] ERR_RANGE = 32'h4;
+
+  // engine limits
+  localparam int ACK_CYCLES = 16;
+  localparam int READY_HOLDOFF = 16;
+  localparam int ENGINE_SLOTS = 128;
+  localparam int QUEUE_SLOTS = 128;
+  localparam int MAX_SAMPLES = 4096;
+  localparam int MAX_ERRORS = 20;
+
+  // m_axis_tready patterns
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_STALL = 2;
+  localparam int READY_BURSTS = 3;
+
+  // design ports
+  logic ck_core;
+  logic ck_reg;
+  logic rst_core_n;
+  logic rst_reg_n;
+  logic [63:0] s_axis_tdata;
+  logic s_axis_tvalid;
+  logic s_axis_tlast;
+  wire s_axis_tready;
+  wire [63:0] m_axis_tdata;
+  wire m_axis_tvalid;
+  wire m_axis_tlast;
+  logic m_axis_tready;
+  logic reg_req;
+  logic reg_we;
+  logic [9:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire [31:0] reg_rdata;
+  wire reg_ack;
+  wire reg_err;
+  logic scan_en;
+  logic scan_mode;
+  logic [2:0] scan_in;
+  wire [2:0] scan_out;
+
+  lazulite_tte dut (
+    .ck_core(ck_core),
+    .ck_reg(ck_reg),
+    .rst_core_n(rst_core_n),
+    .rst_reg_n(rst_reg_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tready(m_axis_tready),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .reg_ack(reg_ack),
+    .reg_err(reg_err),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  string case_dir = "tests/cases";
+  string case_name = "";
+  real core_period = 1.25;
+  real reg_period = 10.0;
+  real reg_phase = 3.37;
+  real core_drive = 0.3;
+  real reg_drive = 2.0;
+  int watchdog_us = 100;
+  int chunk_beats = MAX_NODE_BEATS;
+  int gap_percent = 0;
+  bit random_reserved = 1'b1;
+  int seed = 1;
+
+  // case data
+  logic [31:0] config_a [0:5];
+  logic [31:0] config_b [0:5];
+  logic [63:0] image_a [0:4095];
+  logic [63:0] image_b [0:4095];
+  logic [11:0] used_a [0:3];
+  logic [11:0] used_b [0:3];
+  logic [63:0] sample_words [0:5*MAX_SAMPLES-1];
+  logic [63:0] expect_a [0:MAX_SAMPLES-1];
+  logic [63:0] expect_b [0:MAX_SAMPLES-1];
+  logic [31:0] count_word [0:0];
+  int sample_count = 0;
+  string loaded_case = "";
+
+  // bench state
+  int errors = 0;
+  longint core_cycle = 0;
+  int core_resets = 0;
+  int core_releases = 0;
+  int reg_releases = 0;
+  bit core_checks = 1'b0;
+  bit reg_checks = 1'b0;
+  bit in_reset_checks = 1'b0;
+  int ready_mode = READY_ALWAYS;
+  int ready_percent = 50;
+  int expected [$];
+  logic [64:0] packet [$];
+  int packet_epoch = 0;
+  int beats_taken = 0;
+  int samples_sent = 0;
+  int results_seen = 0;
+  int dropped_sent = 0;
+  int results_total = 0;
+  longint last_accept_cycle = 0;
+  longint result_cycle [0:MAX_SAMPLES];
+  int next_sample = 0;
+  bit reg_active = 1'b0;
+  bit bench_ready = 1'b0;
+  logic [31:0] config_now [0:5];
+
+  // report and stop
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= MAX_ERRORS)
+      $display("ERROR at %0.3f ns: %s", $realtime, text);
+    if (errors == MAX_ERRORS) begin
+      $display("BENCH FAIL after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    #(core_period * 4);
+    if (errors == 0) begin
+      $display("run %s done at %0.1f ns", test_name, $realtime);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL with %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // generate the clocks
+  task automatic run_core_clock();
+    ck_core = 1'b0;
+    #(core_period * 0.5);
+    forever begin
+      ck_core = 1'b1;
+      #(core_period * 0.5);
+      ck_core = 1'b0;
+      #(core_period * 0.5);
+    end
+  endtask
+
+  task automatic run_reg_clock();
+    ck_reg = 1'b0;
+    #(reg_phase);
+    forever begin
+      ck_reg = 1'b1;
+      #(reg_period * 0.5);
+      ck_reg = 1'b0;
+      #(reg_period * 0.5);
+    end
+  endtask
+
+  realtime last_core_edge = 0.0;
+
+  always @(posedge ck_core) begin
+    core_cycle++;
+    last_core_edge = $realtime;
+  end
+
+  // count resets and forget lost samples
+  always @(negedge rst_core_n) begin
+    core_resets++;
+    expected.delete();
+    samples_sent = 0;
+    results_seen = 0;
+    dropped_sent = 0;
+  end
+
+  always @(posedge rst_core_n) core_releases++;
+  always @(posedge rst_reg_n) reg_releases++;
+
+  // step to the next drive point
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(posedge ck_core);
+    #(core_drive);
+  endtask
+
+  task automatic reg_wait(int cycles);
+    repeat (cycles) @(posedge ck_reg);
+    #(reg_drive);
+  endtask
+
+  // compare each result with the next one expected
+  function automatic logic [63:0] expected_beat(int entry);
+    int index = entry >> 1;
+    return entry[0] ? expect_b[index] : expect_a[index];
+  endfunction
+
+  function automatic void take_result(logic [63:0] data);
+    int entry;
+    logic [63:0] want;
+    if (expected.size() == 0) begin
+      fail($sformatf("result %016h with no sample outstanding", data));
+      return;
+    end
+    entry = expected.pop_front();
+    want = expected_beat(entry);
+    if (data !== want)
+      fail($sformatf("sample %0d (image %s): result %016h, expected %016h", entry >> 1, entry[0] ? "b" : "a", data, want));
+    results_seen++;
+    results_total++;
+    if (results_total <= MAX_SAMPLES)
+      result_cycle[results_total] = core_cycle;
+  endfunction
+
+  // check the stream ports at every ck_core edge
+  bit out_held = 1'b0;
+  logic [63:0] out_data = '0;
+  int core_epoch_seen = 0;
+  int release_epoch_seen = 0;
+  int since_release = 1000;
+
+  always @(posedge ck_core) begin
+    if (core_epoch_seen != core_resets) begin
+      core_epoch_seen = core_resets;
+      out_held = 1'b0;
+    end
+    if (release_epoch_seen != core_releases) begin
+      release_epoch_seen = core_releases;
+      since_release = 0;
+    end
+    if (core_checks) begin
+      if (rst_core_n !== 1'b1) begin
+        if (in_reset_checks && s_axis_tready !== 1'b0)
+          fail($sformatf("s_axis_tready is %b while rst_core_n is low", s_axis_tready));
+        if (in_reset_checks && m_axis_tvalid !== 1'b0)
+          fail($sformatf("m_axis_tvalid is %b while rst_core_n is low", m_axis_tvalid));
+        out_held = 1'b0;
+      end else begin
+        since_release++;
+        if (since_release <= READY_HOLDOFF && s_axis_tready !== 1'b0)
+          fail($sformatf("s_axis_tready is %b %0d cycles after rst_core_n rose", s_axis_tready, since_release));
+        if ($isunknown(s_axis_tready))
+          fail("s_axis_tready is unknown");
+        if ($isunknown(m_axis_tvalid))
+          fail("m_axis_tvalid is unknown");
+        if (out_held && m_axis_tvalid !== 1'b1)
+          fail("m_axis_tvalid fell before its beat was taken");
+        if (out_held && m_axis_tvalid === 1'b1 && m_axis_tdata !== out_data)
+          fail($sformatf("m_axis_tdata changed from %016h to %016h while waiting", out_data, m_axis_tdata));
+        out_held = 1'b0;
+        if (m_axis_tvalid === 1'b1) begin
+          if (m_axis_tlast !== 1'b1)
+            fail($sformatf("m_axis_tlast is %b with m_axis_tvalid", m_axis_tlast));
+          if (m_axis_tready === 1'b1) begin
+            take_result(m_axis_tdata);
+          end else begin
+            out_held = 1'b1;
+            out_data = m_axis_tdata;
+          end
+        end
+      end
+    end
+  end
+
+  // check the register port at every ck_reg edge
+  always @(posedge ck_reg) begin
+    if (reg_checks) begin
+      if (rst_reg_n !== 1'b1) begin
+        if (in_reset_checks && reg_ack !== 1'b0)
+          fail($sformatf("reg_ack is %b while rst_reg_n is low", reg_ack));
+      end else begin
+        if ($isunknown(reg_ack))
+          fail("reg_ack is unknown");
+        if (!reg_active && reg_ack === 1'b1)
+          fail("reg_ack is 1 with no request");
+      end
+    end
+  end
+
+  // drive m_axis_tready
+  task automatic drive_ready();
+    int stretch = 0;
+    bit level = 1'b1;
+    forever begin
+      @(posedge ck_core);
+      #(core_drive);
+      case (ready_mode)
+        READY_ALWAYS: m_axis_tready = 1'b1;
+        READY_STALL: m_axis_tready = 1'b0;
+        READY_RANDOM: m_axis_tready = $urandom_range(99) < ready_percent;
+        default: begin
+          if (stretch == 0) begin
+            level = !level;
+            stretch = level ? $urandom_range(40, 300) : $urandom_range(100, 700);
+          end
+          stretch--;
+          m_axis_tready = level ? ($urandom_range(99) < ready_percent) : 1'b0;
+        end
+      endcase
+    end
+  endtask
+
+  // drive s_axis
+  task automatic s_idle();
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = {$urandom, $urandom};
+    s_axis_tlast = $urandom_range(1);
+  endtask
+
+  // Offer one beat until it is taken, from a drive point to the next one. A
+  // ck_core reset ends the wait, and the packet is then lost.
+  task automatic send_beat(logic [63:0] data, bit last, output bit taken);
+    int epoch = core_resets;
+    if (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
+      s_idle();
+      core_wait($urandom_range(1, 4));
+    end
+    s_axis_tdata = data;
+    s_axis_tlast = last;
+    s_axis_tvalid = 1'b1;
+    taken = 1'b0;
+    forever begin
+      @(posedge ck_core);
+      if (core_resets != epoch)
+        break;
+      if (s_axis_tready === 1'b1 && rst_core_n === 1'b1) begin
+        taken = 1'b1;
+        packet_epoch = epoch;
+        last_accept_cycle = core_cycle;
+        break;
+      end
+    end
+
+    // keep a cut-off beat offered over two more edges of the reset
+    if (!taken)
+      repeat (2) @(posedge ck_core);
+    #(core_drive);
+    s_idle();
+  endtask
+
+  // Packets are sent by one process, for the same reason as register
+  // accesses.
+  int packet_requests = 0;
+  int packet_replies = 0;
+  int request_samples = 0;
+  bit request_use_b = 1'b0;
+  bit packet_complete = 1'b0;
+
+  task automatic stream_packet();
+    bit taken = 1'b0;
+    packet_complete = 1'b0;
+    beats_taken = 0;
+    foreach (packet[n]) begin
+      send_beat(packet[n][63:0], packet[n][64], taken);
+      if (!taken)
+        break;
+      beats_taken++;
+    end
+    packet_complete = taken && packet_epoch == core_resets;
+  endtask
+
+  // Samples are numbered through the case and wrap around it. A ck_core
+  // reset stops the run.
+  task automatic stream_samples();
+    repeat (request_samples) begin
+      build_sample(next_sample);
+      stream_packet();
+      if (!packet_complete)
+        break;
+      expected.push_back((next_sample % sample_count) * 2 + request_use_b);
+      samples_sent++;
+      next_sample++;
+    end
+  endtask
+
+  task automatic serve_stream();
+    forever begin
+      wait (packet_requests != packet_replies);
+
+      // start on a drive point
+      if ($realtime - last_core_edge > core_drive + 0.001 || $realtime - last_core_edge < core_drive - 0.001)
+        core_wait(1);
+
+      if (request_samples > 0)
+        stream_samples();
+      else
+        stream_packet();
+      request_samples = 0;
+      packet_replies++;
+    end
+  endtask
+
+  task automatic send_packet(output bit complete);
+    packet_requests++;
+    wait (packet_replies == packet_requests);
+    complete = packet_complete;
+  endtask
+
+  task automatic send_samples(int count, bit use_b, output bit complete);
+    request_samples = count;
+    request_use_b = use_b;
+    packet_requests++;
+    wait (packet_replies == packet_requests);
+    complete = packet_complete;
+  endtask
+
+  function automatic logic [31:0] reserved_bits(logic [31:0] mask);
+    return random_reserved ? ($urandom & mask) : 32'h0;
+  endfunction
+
+  function automatic logic [63:0] sample_header(logic [15:0] tag);
+    return {MARKER, TYPE_SAMPLE, 12'd4, reserved_bits(32'hFFFF_0000) | {16'h0, tag}};
+  endfunction
+
+  function automatic logic [63:0] node_header(int cluster, int start, int length);
+    logic [31:0] low = reserved_bits(32'hFFFC_FC00);
+    low[17:16] = cluster[1:0];
+    low[9:0] = start[9:0];
+    return {MARKER, TYPE_NODE, length[11:0], low};
+  endfunction
+
+  task automatic build_sample(int index);
+    int base = (index % sample_count) * 5;
+    packet.delete();
+    packet.push_back({1'b0, sample_header(sample_words[base][15:0])});
+    for (int beat = 1; beat <= 4; beat++)
+      packet.push_back({beat == 4, sample_words[base + beat]});
+  endtask
+
+  task automatic send_image(bit use_b, int chunk, output bit complete);
+    int used;
+    int length;
+    complete = 1'b1;
+    for (int cluster = 0; cluster < 4; cluster++) begin
+      used = use_b ? used_b[cluster] : used_a[cluster];
+      for (int start = 0; start < used; start += chunk) begin
+        length = (used - start < chunk) ? used - start : chunk;
+        packet.delete();
+        packet.push_back({1'b0, node_header(cluster, start, length)});
+        for (int beat = 0; beat < length; beat++)
+          packet.push_back({beat == length - 1, use_b ? image_b[cluster * PAIR_WORDS + start + beat]
+                                                        : image_a[cluster * PAIR_WORDS + start + beat]});
+        send_packet(complete);
+        if (!complete)
+          return;
+      end
+    end
+  endtask
+
+  task automatic wait_core_release();
+    while (rst_core_n !== 1'b1)
+      core_wait(1);
+    core_wait(1);
+  endtask
+
+  task automatic wait_results(int limit_cycles);
+    longint start = core_cycle;
+    while (expected.size() != 0) begin
+      core_wait(1);
+      if (core_cycle - start > limit_cycles) begin
+        fail($sformatf("%0d results missing after %0d cycles", expected.size(), limit_cycles));
+        expected.delete();
+        return;
+      end
+    end
+    core_wait(8);
+  endtask
+
+  // list the reserved bits of each register
+  function automatic logic [31:0] reserved_read_mask(logic [11:0] address);
+    case (address)
+      ADDR_ID: return 32'h0;
+      ADDR_RESET_STATUS: return 32'hFFFF_FFFE;
+      ADDR_MODE: return 32'hFFFF_FFFE;
+      ADDR_CLASSES: return 32'hFFFF_FFF0;
+      ADDR_STATUS: return 32'hFFFF_00FC;
+      ADDR_ERRORS: return 32'hFFFF_FFF8;
+      ADDR_SAMPLES, ADDR_RESULTS, ADDR_DROPPED: return 32'h0;
+      default: return (address >= ADDR_TREES0 && address <= ADDR_TREES0 + 12'hC) ? 32'hFFFF_F000 : 32'h0;
+    endcase
+  endfunction
+
+  // Register accesses are served by one process, so that the many calls
+  // below stay small when the simulator inlines them.
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_DONE = 1;
+  localparam int CHECK_REFUSED = 2;
+  localparam int CHECK_VALUE = 3;
+
+  bit request_write = 1'b0;
+  logic [11:0] request_address = '0;
+  logic [31:0] request_data = '0;
+  int request_check = CHECK_NONE;
+  string request_what = "";
+  logic [31:0] reply_data = '0;
+  bit reply_error = 1'b0;
+  int reg_requests = 0;
+  int reg_replies = 0;
+
+  task automatic serve_registers();
+    forever begin
+      wait (reg_requests != reg_replies);
+      serve_register_access();
+      reg_replies++;
+    end
+  endtask
+
+  task automatic serve_register_access();
+    int waited = 0;
+    int epoch = reg_releases;
+    string kind = request_write ? "write" : "read";
+    logic [11:0] address = request_address;
+    reply_data = '0;
+    reply_error = 1'b1;
+    @(posedge ck_reg);
+    #(reg_drive);
+    reg_active = 1'b1;
+    reg_we = request_write;
+    reg_addr = address[11:2];
+    reg_wdata = request_write ? request_data : $urandom;
+    reg_req = 1'b1;
+
+    // wait for the acknowledge, which a register reset holds off
+    forever begin
+      @(posedge ck_reg);
+      if (rst_reg_n !== 1'b1) begin
+        waited = 0;
+        continue;
+      end
+      if (reg_ack === 1'b1)
+        break;
+      waited++;
+      if (waited > ACK_CYCLES + ((epoch != reg_releases) ? 2 : 0)) begin
+        fail($sformatf("%s: no reg_ack %0d cycles after a %s of 0x%03h", request_what, waited, kind, address));
+        reg_req = 1'b0;
+        reg_active = 1'b0;
+        return;
+      end
+    end
+    reply_data = reg_rdata;
+    reply_error = reg_err;
+
+    // check the answer
+    if ($isunknown(reg_err) || $isunknown(reg_rdata))
+      fail($sformatf("%s: reg_err %b, reg_rdata %h for 0x%03h", request_what, reg_err, reg_rdata, address));
+    if ((request_write || reg_err === 1'b1) && reg_rdata !== 32'h0)
+      fail($sformatf("%s: reg_rdata is %08h on a %s of 0x%03h with reg_err %b", request_what, reg_rdata, kind, address,
+                     reg_err));
+    if (!request_write && reg_err === 1'b0 && (reg_rdata & reserved_read_mask(address)) !== 32'h0)
+      fail($sformatf("%s: reserved bits set in 0x%03h: %08h", request_what, address, reg_rdata));
+    if (request_check != CHECK_NONE && request_check != CHECK_REFUSED && reg_err !== 1'b0)
+      fail($sformatf("%s: %s of 0x%03h gave reg_err", request_what, kind, address));
+    if (request_check == CHECK_REFUSED && reg_err !== 1'b1)
+      fail($sformatf("%s: %s of 0x%03h gave no reg_err", request_what, kind, address));
+    if (request_check == CHECK_VALUE && reg_err === 1'b0 && reg_rdata !== request_data)
+      fail($sformatf("%s: 0x%03h reads %08h, expected %08h", request_what, address, reg_rdata, request_data));
+
+    // hold the request a little while the acknowledge stays up
+    #(reg_drive);
+    repeat ($urandom_range(2)) begin
+      @(posedge ck_reg);
+      if (rst_reg_n === 1'b1 && (reg_ack !== 1'b1 || reg_rdata !== reply_data || reg_err !== reply_error))
+        fail($sformatf("%s: the acknowledge of 0x%03h changed before the request fell", request_what, address));
+      #(reg_drive);
+    end
+    reg_req = 1'b0;
+    reg_we = $urandom_range(1);
+    reg_addr = $urandom;
+    reg_wdata = $urandom;
+
+    // wait for the acknowledge to drop
+    waited = 0;
+    forever begin
+      @(posedge ck_reg);
+      if (reg_ack !== 1'b1)
+        break;
+      waited++;
+      if (waited > ACK_CYCLES) begin
+        fail($sformatf("%s: reg_ack still 1 %0d cycles after the request of 0x%03h fell", request_what, waited,
+                       address));
+        break;
+      end
+    end
+    reg_active = 1'b0;
+  endtask
+
+  task automatic reg_request(bit write, logic [11:0] address, logic [31:0] data, int check, string what);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_check = check;
+    request_what = what;
+    reg_requests++;
+    wait (reg_replies == reg_requests);
+  endtask
+
+  task automatic reg_access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] rdata,
+                            output bit error);
+    reg_request(write, address, data, CHECK_NONE, "access");
+    rdata = reply_data;
+    error = reply_error;
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    reg_request(1'b0, address, 32'h0, CHECK_DONE, "read");
+    data = reply_data;
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    reg_request(1'b1, address, data, CHECK_DONE, "write");
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] want, string what);
+    reg_request(1'b0, address, want, CHECK_VALUE, what);
+  endtask
+
+  task automatic reg_write_refused(logic [11:0] address, logic [31:0] data, string what);
+    reg_request(1'b1, address, data, CHECK_REFUSED, what);
+  endtask
+
+  task automatic reg_read_refused(logic [11:0] address, string what);
+    reg_request(1'b0, address, 32'h0, CHECK_REFUSED, what);
+  endtask
+
+  function automatic logic [11:0] config_address(int index);
+    return (index < 2) ? ADDR_MODE + 12'(4 * index) : ADDR_TREES0 + 12'(4 * (index - 2));
+  endfunction
+
+  task automatic write_config(bit use_b);
+    for (int index = 0; index < 6; index++) begin
+      config_now[index] = use_b ? config_b[index] : config_a[index];
+      reg_write(config_address(index), config_now[index]);
+    end
+    for (int index = 0; index < 6; index++)
+      reg_expect(config_address(index), config_now[index], "configuration read-back");
+  endtask
+
+  task automatic check_config(string what);
+    for (int index = 0; index < 6; index++)
+      reg_expect(config_address(index), config_now[index], what);
+  endtask
+
+  task automatic check_reset_config(string what);
+    reg_expect(ADDR_MODE, 32'h0, what);
+    reg_expect(ADDR_CLASSES, 32'h8, what);
+    for (int cluster = 0; cluster < 4; cluster++)
+      reg_expect(ADDR_TREES0 + 12'(4 * cluster), 32'h1, what);
+  endtask
+
+  task automatic check_counters(string what);
+    reg_expect(ADDR_SAMPLES, samples_sent, {what, ", SAMPLES"});
+    reg_expect(ADDR_RESULTS, results_seen, {what, ", RESULTS"});
+    reg_expect(ADDR_DROPPED, dropped_sent, {what, ", DROPPED"});
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] data;
+    int polls = 0;
+    do begin
+      reg_read(ADDR_RESET_STATUS, data);
+      polls++;
+      if (polls > 50) begin
+        fail("RESET_STATUS.core_in_reset stays 1");
+        return;
+      end
+    end while (data[0] !== 1'b0);
+  endtask
+
+  task automatic wait_idle(string what);
+    logic [31:0] data;
+    int polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, data);
+      polls++;
+      if (polls > 400) begin
+        fail($sformatf("%s: STATUS.busy stays 1 (%08h)", what, data));
+        return;
+      end
+    end while (data[0] !== 1'b0);
+  endtask
+
+  task automatic check_id();
+    logic [31:0] data;
+    reg_read(ADDR_ID, data);
+    if (data[31:8] !== ID_PREFIX)
+      fail($sformatf("ID reads %08h", data));
+    if (data[7:0] !== 8'(EXPECTED_LANES))
+      fail($sformatf("ID gives %0d lanes, expected %0d", data[7:0], EXPECTED_LANES));
+    $display("FIGURE lanes %0d", data[7:0]);
+  endtask
+
+  // read a case
+  task automatic load_case(string name);
+    string folder = {case_dir, "/", name};
+    $display("loading case %s", folder);
+    count_word[0] = 32'h0;
+    for (int index = 0; index < 4; index++) begin
+      used_a[index] = 12'hFFF;
+      used_b[index] = 12'hFFF;
+    end
+    for (int index = 0; index < 6; index++) begin
+      config_a[index] = 32'h0;
+      config_b[index] = 32'h0;
+    end
+
+    // Mark the first word of each file with a value that no case holds, so
+    // that a missing file is seen.
+    image_a[0] = '1;
+    sample_words[0] = '1;
+    expect_a[0] = '1;
+
+    $readmemh({folder, "/count.hex"}, count_word);
+    $readmemh({folder, "/config.hex"}, config_a);
+    $readmemh({folder, "/image.hex"}, image_a);
+    $readmemh({folder, "/used.hex"}, used_a);
+    $readmemh({folder, "/samples.hex"}, sample_words);
+    $readmemh({folder, "/expect.hex"}, expect_a);
+    sample_count = count_word[0];
+    if (sample_count < 1 || sample_count > MAX_SAMPLES) begin
+      fail($sformatf("case %s has %0d samples", name, sample_count));
+      finish_run();
+      return;
+    end
+    loaded_case = name;
+    if (image_a[0] === '1 || sample_words[0][63:16] !== '0 || expect_a[0][47:35] !== '0)
+      fail($sformatf("case %s: image.hex, samples.hex or expect.hex is missing or wrong", name));
+    for (int index = 0; index < 4; index++)
+      if (used_a[index] > PAIR_WORDS)
+        fail($sformatf("case %s: used.hex is missing or wrong", name));
+    if (config_a[1] < 1 || config_a[1] > 8)
+      fail($sformatf("case %s: config.hex is missing or wrong", name));
+    $display("case %s: %0d samples, used %0d %0d %0d %0d", name, sample_count, used_a[0], used_a[1], used_a[2],
+             used_a[3]);
+  endtask
+
+  task automatic load_second_image(string name);
+    string folder = {case_dir, "/", name};
+    image_b[0] = '1;
+    expect_b[0] = '1;
+    $readmemh({folder, "/config_b.hex"}, config_b);
+    $readmemh({folder, "/image_b.hex"}, image_b);
+    $readmemh({folder, "/used_b.hex"}, used_b);
+    $readmemh({folder, "/expect_b.hex"}, expect_b);
+    if (image_b[0] === '1 || expect_b[0][47:35] !== '0)
+      fail($sformatf("case %s: image_b.hex or expect_b.hex is missing or wrong", name));
+    for (int index = 0; index < 4; index++)
+      if (used_b[index] > PAIR_WORDS)
+        fail($sformatf("case %s: used_b.hex is missing or wrong", name));
+    if (config_b[1] < 1 || config_b[1] > 8)
+      fail($sformatf("case %s: config_b.hex is missing or wrong", name));
+  endtask
+
+  // bring the design up
+  task automatic power_on();
+    core_checks = 1'b1;
+    reg_checks = 1'b1;
+    while (rst_core_n !== 1'b1 || rst_reg_n !== 1'b1)
+      core_wait(1);
+    in_reset_checks = 1'b1;
+    wait_core_ready();
+    check_id();
+  endtask
+
+  task automatic load_image(bit use_b, int chunk);
+    bit complete;
+    $display("sending node image %s of case %s in packets of up to %0d beats", use_b ? "b" : "a", loaded_case, chunk);
+    send_image(use_b, chunk, complete);
+    if (!complete)
+      fail("node image cut off");
+  endtask
+
+  task automatic start_case(string name, bit use_b);
+    if (name != loaded_case)
+      load_case(name);
+    if (use_b)
+      load_second_image(name);
+    wait_idle("before configuration");
+    write_config(use_b);
+    load_image(use_b, chunk_beats);
+    next_sample = 0;
+  endtask
+
+  task automatic run_samples(int count, bit use_b, string what);
+    bit complete;
+    $display("%s: sending %0d samples", what, count);
+    send_samples(count, use_b, complete);
+    if (!complete)
+      fail($sformatf("%s: samples cut off", what));
+    wait_results(20000 + 600 * count);
+    $display("%s: %0d results checked", what, results_seen);
+  endtask
+
+  // Move the reset pins at times that line up with neither clock.
+  task automatic assert_core_reset();
+    @(posedge ck_core);
+    #(core_period * 0.41 + 0.013);
+    $display("rst_core_n falls at %0.3f ns", $realtime);
+    rst_core_n = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge ck_core);
+    #(core_period * 0.67 + 0.007);
+    $display("rst_core_n rises at %0.3f ns", $realtime);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic pulse_core_reset(real low_ns);
+    assert_core_reset();
+    #(low_ns);
+    $display("rst_core_n rises at %0.3f ns", $realtime);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic pulse_reg_reset(real low_ns);
+    @(posedge ck_reg);
+    #(reg_period * 0.23 + 0.017);
+    $display("rst_reg_n low for %0.3f ns at %0.3f ns", low_ns, $realtime);
+    rst_reg_n = 1'b0;
+    #(low_ns);
+    rst_reg_n = 1'b1;
+  endtask
+
+  // Write the configuration again after a ck_core reset, which clears it.
+  task automatic recover_core(string what);
+    wait_core_release();
+    wait_core_ready();
+    check_reset_config({what, ", configuration after reset"});
+    reg_expect(ADDR_ERRORS, 32'h0, {what, ", ERRORS after reset"});
+    check_counters({what, ", counters after reset"});
+    reg_expect(ADDR_STATUS, 32'h0, {what, ", STATUS after reset"});
+    write_config(1'b0);
+  endtask
+
+  // run the workload and measure the rate
+  task automatic test_workload();
+    longint first;
+    longint last;
+    int from;
+    int to;
+    real rate;
+    start_case(case_name == "" ? "workload" : case_name, 1'b0);
+    results_total = 0;
+    ready_mode = READY_ALWAYS;
+    gap_percent = 0;
+    run_samples(sample_count, 1'b0, "workload");
+    to = (sample_count < 160) ? sample_count : 160;
+    from = (to > 64) ? 32 : 1;
+    if (results_total < to) begin
+      fail("too few results for the rate");
+    end else begin
+      first = result_cycle[from];
+      last = result_cycle[to];
+      rate = real'(last - first) / real'(to - from);
+      $display("results %0d to %0d took %0d cycles", from, to, last - first);
+      $display("FIGURE cycles_per_sample %0.2f", rate);
+    end
+    check_counters("after the workload");
+    reg_expect(ADDR_ERRORS, 32'h0, "after the workload");
+    reg_expect(ADDR_STATUS, 32'h0, "after the workload");
+  endtask
+
+  // run long back-pressure
+  task automatic test_backpressure();
+    logic [31:0] data;
+    bit complete;
+    int total;
+    start_case(case_name == "" ? "short" : case_name, 1'b0);
+    gap_percent = 0;
+
+    // hold results in the queue
+    $display("backpressure: results held in the queue");
+    ready_mode = READY_STALL;
+    send_samples(6, 1'b0, complete);
+    wait_idle("results held");
+    reg_read(ADDR_STATUS, data);
+    if (data !== 32'h2)
+      fail($sformatf("STATUS is %08h with 6 results held and the engine idle, expected 00000002", data));
+    ready_mode = READY_ALWAYS;
+    wait_results(2000);
+    reg_expect(ADDR_STATUS, 32'h0, "after the queue drained");
+
+    // fill the result queue and the engine
+    $display("backpressure: filling the result queue and the engine");
+    ready_mode = READY_STALL;
+    total = ENGINE_SLOTS + QUEUE_SLOTS + 24;
+    fork
+      send_samples(total, 1'b0, complete);
+    join_none
+    while (samples_sent - results_seen <= QUEUE_SLOTS || core_cycle - last_accept_cycle < 600) begin
+      core_wait(50);
+      if (samples_sent - results_seen > ENGINE_SLOTS + QUEUE_SLOTS) begin
+        fail($sformatf("%0d samples held with no result taken", samples_sent - results_seen));
+        break;
+      end
+      if (packet_replies == packet_requests) begin
+        fail("every sample was taken with m_axis_tready held at 0");
+        break;
+      end
+    end
+
+    // check the stalled state
+    reg_read(ADDR_STATUS, data);
+    $display("backpressure: stalled with %0d samples held, %0d of them in the engine", samples_sent - results_seen,
+             data[15:8]);
+    if (data[1:0] !== 2'b11 || data[15:8] > ENGINE_SLOTS || data[15:8] == 0)
+      fail($sformatf("STATUS is %08h when stalled", data));
+    if (samples_sent - results_seen - data[15:8] != QUEUE_SLOTS)
+      fail($sformatf("the result queue holds %0d results when stalled, expected %0d",
+                     samples_sent - results_seen - data[15:8], QUEUE_SLOTS));
+    if (s_axis_tready !== 1'b0)
+      fail("s_axis_tready is 1 at a sample header with the engine stalled");
+
+    // drain in bursts
+    $display("backpressure: draining in bursts");
+    ready_mode = READY_BURSTS;
+    ready_percent = 60;
+    wait (packet_replies == packet_requests);
+    wait_results(60000);
+    ready_mode = READY_ALWAYS;
+    check_counters("after back-pressure");
+    reg_expect(ADDR_STATUS, 32'h0, "after back-pressure");
+  endtask
+
+  // reload node images between samples
+  task automatic test_reload();
+    string name = (case_name == "") ? "reload" : case_name;
+    logic [31:0] data;
+    bit complete;
+    load_case(name);
+    load_second_image(name);
+    start_case(name, 1'b0);
+    chunk_beats = 40;
+    gap_percent = 10;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+
+    // send image b right behind samples in flight
+    $display("reload: 40 samples on image a, then image b right behind them");
+    fork
+      begin
+        wait (samples_sent >= 2);
+        reg_read(ADDR_STATUS, data);
+        if (data[0] !== 1'b1 || data[15:8] == 8'h0)
+          fail($sformatf("STATUS is %08h with samples in the engine", data));
+        reg_write_refused(ADDR_CLASSES, config_b[1], "configuration write while busy");
+      end
+      begin
+        send_samples(40, 1'b0, complete);
+        send_image(1'b1, chunk_beats, complete);
+      end
+    join
+    if (!complete)
+      fail("image b cut off");
+    wait_results(20000);
+    wait_idle("after image b");
+    reg_expect(ADDR_STATUS, 32'h0, "after image b");
+    check_config("configuration a kept through the reload");
+
+    // run samples on image b
+    write_config(1'b1);
+    next_sample = 0;
+    run_samples(sample_count, 1'b1, "image b");
+
+    // check busy while one long node packet is written
+    $display("reload: STATUS while a node image is written");
+    wait_idle("before image a");
+    write_config(1'b0);
+    gap_percent = 0;
+    packet.delete();
+    packet.push_back({1'b0, node_header(3, 0, PAIR_WORDS)});
+    for (int beat = 0; beat < PAIR_WORDS; beat++)
+      packet.push_back({beat == PAIR_WORDS - 1, image_a[3 * PAIR_WORDS + beat]});
+    fork
+      send_packet(complete);
+      begin
+        core_wait(40);
+        reg_read(ADDR_STATUS, data);
+        if (data[0] !== 1'b1)
+          fail($sformatf("STATUS is %08h while a node image is written", data));
+        reg_write_refused(ADDR_MODE, 32'h1, "MODE while a node image is written");
+      end
+    join
+    if (!complete)
+      fail("the long node packet was cut off");
+
+    // send samples right behind image a
+    $display("reload: image a with samples right behind it");
+    wait_idle("before image a");
+    chunk_beats = 1024;
+    next_sample = 0;
+    load_image(1'b0, chunk_beats);
+    run_samples(sample_count, 1'b0, "image a again");
+    check_counters("after the reload");
+    reg_expect(ADDR_ERRORS, 32'h0, "after the reload");
+  endtask
+
+  // check every register
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] saved [0:5];
+    logic [31:0] rdata;
+    bit error;
+    bit complete;
+    logic [11:0] unmapped [0:11] = '{12'h008, 12'h0FC, 12'h108, 12'h10C, 12'h128, 12'h12C, 12'h13C, 12'h140,
+                                      12'h504, 12'h920, 12'h200, 12'hFFC};
+    logic [31:0] bad_classes [0:4] = '{32'h0, 32'h9, 32'hF, 32'h18, 32'h8000_0004};
+    logic [31:0] bad_trees [0:4] = '{32'h0, 32'h801, 32'hFFF, 32'h1001, 32'h8000_0001};
+    logic [31:0] good_classes [0:3] = '{32'h1, 32'h8, 32'h5, 32'h2};
+    logic [31:0] good_trees [0:3] = '{32'h800, 32'h1, 32'h555, 32'h2AA};
+
+    load_case(case_name == "" ? "short" : case_name);
+    $display("registers: reset values");
+    reg_expect(ADDR_RESET_STATUS, 32'h0, "reset value");
+    check_reset_config("reset value");
+    reg_expect(ADDR_STATUS, 32'h0, "reset value");
+    reg_expect(ADDR_ERRORS, 32'h0, "reset value");
+    check_counters("reset value");
+
+    // write and read back every field
+    $display("registers: read and write");
+    reg_write(ADDR_MODE, 32'h1);
+    reg_expect(ADDR_MODE, 32'h1, "MODE");
+    for (int index = 0; index < 4; index++) begin
+      reg_write(ADDR_CLASSES, good_classes[index]);
+      reg_expect(ADDR_CLASSES, good_classes[index], "CLASSES");
+    end
+    for (int index = 0; index < 4; index++)
+      reg_write(ADDR_TREES0 + 12'(4 * index), good_trees[(index + 1) % 4]);
+    for (int index = 0; index < 4; index++)
+      reg_expect(ADDR_TREES0 + 12'(4 * index), good_trees[(index + 1) % 4], "TREES");
+    for (int index = 0; index < 4; index++)
+      reg_write(ADDR_TREES0 + 12'(4 * index), good_trees[index]);
+    for (int index = 0; index < 4; index++)
+      reg_expect(ADDR_TREES0 + 12'(4 * index), good_trees[index], "TREES");
+    reg_write(ADDR_MODE, 32'h0);
+    reg_expect(ADDR_MODE, 32'h0, "MODE");
+    for (int index = 0; index < 6; index++)
+      reg_read(config_address(index), saved[index]);
+
+    // refuse out-of-range values
+    $display("registers: refused writes");
+    for (int index = 0; index < 5; index++)
+      reg_write_refused(ADDR_CLASSES, bad_classes[index], "CLASSES out of range");
+    for (int index = 0; index < 5; index++)
+      reg_write_refused(ADDR_TREES0 + 12'(4 * (index % 4)), bad_trees[index], "TREES out of range");
+
+    // refuse writes to read-only registers
+    foreach (saved[index])
+      config_now[index] = saved[index];
+    reg_write_refused(ADDR_ID, 32'h0, "ID is read-only");
+    reg_write_refused(ADDR_RESET_STATUS, 32'h1, "RESET_STATUS is read-only");
+    reg_write_refused(ADDR_STATUS, 32'h3, "STATUS is read-only");
+    reg_write_refused(ADDR_SAMPLES, 32'h5, "SAMPLES is read-only");
+    reg_write_refused(ADDR_RESULTS, 32'h5, "RESULTS is read-only");
+    reg_write_refused(ADDR_DROPPED, 32'h5, "DROPPED is read-only");
+
+    // refuse unmapped addresses
+    foreach (unmapped[index]) begin
+      reg_read_refused(unmapped[index], "unmapped address");
+      reg_write_refused(unmapped[index], 32'h3, "unmapped address");
+    end
+    check_id();
+    reg_expect(ADDR_STATUS, 32'h0, "after refused writes");
+    reg_expect(ADDR_ERRORS, 32'h0, "after refused writes");
+    check_counters("after refused writes");
+    check_config("after refused writes");
+
+    // Write MODE with reserved bits set. The write may be refused or the bits
+    // ignored, and they must read as 0.
+    reg_access(1'b1, ADDR_MODE, 32'h8000_0003, rdata, error);
+    $display("MODE written with reserved bits: %s", error ? "reg_err" : "done");
+    reg_expect(ADDR_MODE, error ? 32'h0 : 32'h1, "MODE written with reserved bits");
+    reg_write(ADDR_MODE, 32'h0);
+
+    // run traffic with the case configuration
+    $display("registers: traffic");
+    write_config(1'b0);
+    load_image(1'b0, chunk_beats);
+    next_sample = 0;
+    ready_mode = READY_RANDOM;
+    run_samples(10, 1'b0, "registers");
+    check_counters("after traffic");
+
+    // refuse configuration writes while busy
+    $display("registers: configuration writes while busy");
+    fork
+      run_samples(150, 1'b0, "busy");
+      begin
+        wait (samples_sent >= 14);
+        reg_read(ADDR_STATUS, data);
+        if (data[0] !== 1'b1 || data[15:8] == 8'h0)
+          fail($sformatf("STATUS is %08h during traffic", data));
+        reg_write_refused(ADDR_MODE, 32'h1, "MODE while busy");
+        reg_write_refused(ADDR_CLASSES, 32'h1, "CLASSES while busy");
+        reg_write_refused(ADDR_TREES0 + 12'h8, 32'h2, "TREES2 while busy");
+        if (samples_sent >= 150)
+          fail("the writes while busy came after the traffic");
+      end
+    join
+    check_config("after writes while busy");
+    check_counters("after busy writes");
+
+    // set and clear every ERRORS bit
+    $display("registers: ERRORS");
+    send_bad_marker();
+    send_short_sample();
+    send_range_image();
+    reg_expect(ADDR_ERRORS, ERR_MARKER | ERR_LENGTH | ERR_RANGE, "ERRORS after three bad packets");
+    reg_write(ADDR_ERRORS, 32'h0);
+    reg_expect(ADDR_ERRORS, 32'h7, "ERRORS after writing 0");
+    reg_write(ADDR_ERRORS, ERR_LENGTH);
+    reg_expect(ADDR_ERRORS, 32'h5, "ERRORS after clearing LENGTH");
+    reg_write(ADDR_ERRORS, 32'hFFFF_FFF8);
+    reg_expect(ADDR_ERRORS, 32'h5, "ERRORS after writing reserved bits");
+    reg_write(ADDR_ERRORS, 32'h5);
+    reg_expect(ADDR_ERRORS, 32'h0, "ERRORS after clearing all");
+    run_samples(6, 1'b0, "after bad packets");
+    check_counters("after bad packets");
+    check_config("after bad packets");
+  endtask
+
+  // build bad packets
+  function automatic logic [63:0] garbage_word();
+    // Use leaves with large scores, so that a stray write changes results.
+    return {32'h8000_3F00 | 32'($urandom_range(255)), 32'h8001_3F00 | 32'($urandom_range(255))};
+  endfunction
+
+  task automatic send_dropped(string what);
+    bit complete;
+    send_packet(complete);
+    if (!complete)
+      fail({what, " cut off"});
+    dropped_sent++;
+  endtask
+
+  task automatic send_bad_marker();
+    build_sample(next_sample);
+    packet[0][63:48] = MARKER ^ 16'h0100;
+    send_dropped("bad marker");
+  endtask
+
+  task automatic send_bad_type(logic [3:0] kind);
+    build_sample(next_sample);
+    packet[0][47:44] = kind;
+    send_dropped("bad type");
+  endtask
+
+  task automatic send_short_sample();
+    build_sample(next_sample);
+    packet.pop_back();
+    packet[3][64] = 1'b1;
+    send_dropped("short sample");
+  endtask
+
+  task automatic send_long_sample();
+    build_sample(next_sample);
+    packet[4][64] = 1'b0;
+    packet.push_back({1'b1, sample_words[1]});
+    send_dropped("long sample");
+  endtask
+
+  task automatic send_bad_sample_length(int length);
+    build_sample(next_sample);
+    packet[0][43:32] = length[11:0];
+    while (packet.size() > length + 1)
+      void'(packet.pop_back());
+    while (packet.size() < length + 1)
+      packet.push_back({1'b0, sample_words[2]});
+    foreach (packet[index])
+      packet[index][64] = (index == packet.size() - 1);
+    send_dropped("sample with a wrong length");
+  endtask
+
+  task automatic send_header_only(bit node);
+    packet.delete();
+    packet.push_back({1'b1, node ? node_header(0, 0, 4) : sample_header(16'h5A5A)});
+    send_dropped("header with tlast");
+  endtask
+
+  task automatic send_garbage_image(int cluster, int start, int length, int header_length, int beats, string what);
+    packet.delete();
+    packet.push_back({1'b0, node_header(cluster, start, header_length)});
+    for (int beat = 0; beat < beats; beat++)
+      packet.push_back({beat == beats - 1, garbage_word()});
+    send_dropped(what);
+  endtask
+
+  task automatic send_range_image();
+    send_garbage_image(1, 1, 1024, 1024, 1024, "node image out of range");
+  endtask
+
+  // Overwrite pair words with garbage through a good packet.
+  task automatic spoil_words(int cluster, int length);
+    bit complete;
+    packet.delete();
+    packet.push_back({1'b0, node_header(cluster, 0, length)});
+    for (int beat = 0; beat < length; beat++)
+      packet.push_back({beat == length - 1, garbage_word()});
+    send_packet(complete);
+    if (!complete)
+      fail("garbage image cut off");
+  endtask
+
+  // Rewrite one cluster's image, so that one fault does not spoil later checks.
+  task automatic restore_cluster(int cluster);
+    bit complete;
+    packet.delete();
+    packet.push_back({1'b0, node_header(cluster, 0, used_a[cluster])});
+    for (int beat = 0; beat < used_a[cluster]; beat++)
+      packet.push_back({beat == used_a[cluster] - 1, image_a[cluster * PAIR_WORDS + beat]});
+    send_packet(complete);
+  endtask
+
+  task automatic expect_errors(logic [31:0] bits, string what);
+    reg_expect(ADDR_ERRORS, bits, {what, ", ERRORS"});
+    reg_expect(ADDR_DROPPED, dropped_sent, {what, ", DROPPED"});
+    reg_write(ADDR_ERRORS, bits);
+    reg_expect(ADDR_ERRORS, 32'h0, {what, ", ERRORS cleared"});
+    run_samples(3, 1'b0, {what, ", good traffic"});
+  endtask
+
+  // send bad packets between good traffic
+  task automatic test_packets();
+    bit complete;
+    int length;
+    start_case(case_name == "" ? "short" : case_name, 1'b0);
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    gap_percent = 5;
+    run_samples(4, 1'b0, "packets");
+
+    $display("packets: short sample");
+    send_short_sample();
+    expect_errors(ERR_LENGTH, "short sample");
+
+    $display("packets: long sample");
+    send_long_sample();
+    expect_errors(ERR_LENGTH, "long sample");
+
+    $display("packets: sample length fields 3 and 5");
+    send_bad_sample_length(3);
+    send_bad_sample_length(5);
+    expect_errors(ERR_LENGTH, "sample length field");
+
+    $display("packets: bad marker and type");
+    send_bad_marker();
+    expect_errors(ERR_MARKER, "bad marker");
+    send_bad_type(4'd0);
+    send_bad_type(4'd3);
+    send_bad_type(4'd9);
+    expect_errors(ERR_MARKER, "bad type");
+
+    $display("packets: headers with tlast");
+    send_header_only(1'b0);
+    send_header_only(1'b1);
+    expect_errors(ERR_LENGTH, "header with tlast");
+
+    $display("packets: node image lengths 0 and 1025");
+    send_garbage_image(0, 0, 0, 0, 3, "node image of length 0");
+    send_garbage_image(0, 0, 1025, 1025, 8, "node image of length 1025");
+    expect_errors(ERR_LENGTH, "node image length");
+
+    $display("packets: node image out of range");
+    send_range_image();
+    send_garbage_image(2, 1000, 25, 25, 25, "node image out of range");
+    expect_errors(ERR_RANGE, "node image range");
+
+    $display("packets: length checked ahead of range");
+    send_garbage_image(3, 1023, 0, 1025, 4, "node image of length 1025 out of range");
+    expect_errors(ERR_LENGTH, "length ahead of range");
+
+    // A short image keeps the beats ahead of the one with tlast, which is
+    // dropped, so the repair must land and the last beat must not.
+    $display("packets: short node image");
+    length = used_a[0] - 1;
+    spoil_words(0, length);
+    packet.delete();
+    packet.push_back({1'b0, node_header(0, 0, length + 6)});
+    for (int beat = 0; beat < length; beat++)
+      packet.push_back({1'b0, image_a[beat]});
+    packet.push_back({1'b1, garbage_word()});
+    send_dropped("short node image");
+    expect_errors(ERR_LENGTH, "short node image");
+    restore_cluster(0);
+
+    // A long image writes its length and drops the rest, which would spoil
+    // the words after it.
+    $display("packets: long node image");
+    length = (used_a[1] > 3) ? used_a[1] - 3 : 1;
+    spoil_words(1, length);
+    packet.delete();
+    packet.push_back({1'b0, node_header(1, 0, length)});
+    for (int beat = 0; beat < length; beat++)
+      packet.push_back({1'b0, image_a[PAIR_WORDS + beat]});
+    for (int beat = 0; beat < 3; beat++)
+      packet.push_back({beat == 2, garbage_word()});
+    send_dropped("long node image");
+    expect_errors(ERR_LENGTH, "long node image");
+    restore_cluster(1);
+
+    // cut a long node image with a reset and resume it in mid-packet
+    $display("packets: ck_core reset in a long node image");
+    test_reset_in_image();
+
+    check_counters("after the packet run");
+  endtask
+
+  task automatic test_reset_in_image();
+    bit complete;
+    logic [63:0] first;
+    packet.delete();
+    packet.push_back({1'b0, node_header(2, 0, PAIR_WORDS)});
+    for (int beat = 0; beat < PAIR_WORDS; beat++)
+      packet.push_back({beat == PAIR_WORDS - 1, image_a[2 * PAIR_WORDS + beat]});
+    fork
+      send_packet(complete);
+      begin
+        core_wait(300);
+        pulse_core_reset(core_period * 20.3);
+      end
+    join
+    if (complete)
+      fail("the node image finished before the reset");
+    recover_core("reset in a node image");
+
+    // resume the cut-off packet at its first beat not taken
+    $display("packets: resuming the node image after beat %0d", beats_taken);
+    repeat (beats_taken)
+      void'(packet.pop_front());
+    first = packet[0][63:0];
+    send_packet(complete);
+    if (!complete)
+      fail("resumed tail cut off");
+    if (first[63:48] != MARKER || (first[47:44] != TYPE_SAMPLE && first[47:44] != TYPE_NODE)) begin
+      dropped_sent++;
+      expect_errors(ERR_MARKER, "resumed tail of a node image");
+    end else begin
+      $display("the resumed tail starts with a valid header, so its errors are not checked");
+      wait_idle("after the resumed tail");
+      reg_write(ADDR_ERRORS, 32'h7);
+      reg_read(ADDR_DROPPED, first[31:0]);
+      dropped_sent = first[31:0];
+    end
+    wait_idle("after the resumed tail");
+    load_image(1'b0, chunk_beats);
+    run_samples(8, 1'b0, "after a reset in a node image");
+  endtask
+
+  // reset ck_core in traffic
+  task automatic test_reset_core();
+    logic [31:0] rdata;
+    bit error;
+    bit complete;
+    bit image_complete;
+    bit early_ok;
+    start_case(case_name == "" ? "short" : case_name, 1'b0);
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    run_samples(6, 1'b0, "before resets");
+
+    // reset for a long time in mid-traffic, with accesses during and right after it
+    $display("reset_core: long reset in mid-traffic");
+    fork
+      send_samples(200, 1'b0, complete);
+      begin
+        core_wait(150);
+        fork
+          reg_access(1'b0, ADDR_SAMPLES, 32'h0, rdata, error);
+          begin
+            wait (reg_req === 1'b1);
+            assert_core_reset();
+          end
+        join
+        $display("read of SAMPLES across the fall of rst_core_n: %s", error ? "reg_err" : "done");
+        reg_wait(4);
+        reg_read_refused(ADDR_MODE, "MODE during a ck_core reset");
+        reg_write_refused(ADDR_CLASSES, 32'h3, "CLASSES during a ck_core reset");
+        reg_expect(ADDR_RESET_STATUS, 32'h1, "RESET_STATUS during a ck_core reset");
+        check_id();
+        reg_read_refused(ADDR_SAMPLES, "SAMPLES during a ck_core reset");
+        release_core_reset();
+
+        // access in the first ck_reg cycle and offer a beat in the first ck_core cycle
+        fork
+          begin
+            reg_access(1'b1, ADDR_CLASSES, 32'h4, rdata, error);
+            early_ok = !error;
+            $display("write in the first ck_reg cycle after release: %s", error ? "reg_err" : "done");
+          end
+          begin
+            packet.delete();
+            packet.push_back({1'b0, node_header(0, 0, used_a[0])});
+            for (int beat = 0; beat < used_a[0]; beat++)
+              packet.push_back({beat == used_a[0] - 1, image_a[beat]});
+            send_packet(image_complete);
+          end
+        join
+      end
+    join
+    if (complete)
+      fail("the reset did not cut the samples off");
+    if (!image_complete)
+      fail("node image after the reset cut off");
+    wait_core_ready();
+    wait_idle("after the long reset");
+    reg_expect(ADDR_CLASSES, early_ok ? 32'h4 : 32'h8, "CLASSES after the early write");
+    reg_expect(ADDR_MODE, 32'h0, "MODE after reset");
+    reg_expect(ADDR_ERRORS, 32'h0, "ERRORS after reset");
+    check_counters("counters after reset");
+    write_config(1'b0);
+    run_samples(10, 1'b0, "after the long reset");
+    check_counters("after the long reset");
+
+    // pulse the reset for one cycle in mid-traffic
+    $display("reset_core: single-cycle reset pulse in mid-traffic");
+    fork
+      send_samples(200, 1'b0, complete);
+      begin
+        core_wait(120);
+        pulse_core_reset(core_period);
+      end
+    join
+    if (complete)
+      fail("the single-cycle reset did not cut the samples off");
+    recover_core("single-cycle reset");
+    run_samples(12, 1'b0, "after the single-cycle reset");
+    check_counters("after the single-cycle reset");
+
+    // reset at an edge where a beat is offered and results wait
+    $display("reset_core: reset with s_axis_tvalid high and results waiting");
+    ready_mode = READY_STALL;
+    fork
+      send_samples(200, 1'b0, complete);
+      begin
+        wait (samples_sent >= 10);
+        do begin
+          @(posedge ck_core);
+          #(core_period * 0.6 + 0.011);
+        end while (s_axis_tvalid !== 1'b1);
+        $display("rst_core_n falls with s_axis_tvalid high at %0.3f ns", $realtime);
+        rst_core_n = 1'b0;
+        #(core_period * 9.7);
+        rst_core_n = 1'b1;
+      end
+    join
+    if (complete)
+      fail("the reset with s_axis_tvalid high did not cut the samples off");
+    ready_mode = READY_RANDOM;
+    recover_core("reset with s_axis_tvalid high");
+    run_samples(12, 1'b0, "after the reset with s_axis_tvalid high");
+    check_counters("after the resets");
+  endtask
+
+  // reset ck_reg in traffic
+  task automatic test_reset_reg();
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit error;
+    bit complete;
+    start_case(case_name == "" ? "short" : case_name, 1'b0);
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    gap_percent = 10;
+
+    // reset during a read in mid-traffic
+    $display("reset_reg: reset during a STATUS read in mid-traffic");
+    fork
+      run_samples(40, 1'b0, "traffic through a register reset");
+      begin
+        wait (samples_sent >= 8);
+        fork
+          reg_access(1'b0, ADDR_STATUS, 32'h0, rdata, error);
+          begin
+            wait (reg_req === 1'b1);
+            pulse_reg_reset(reg_period * 5.6);
+          end
+        join
+        if (error)
+          fail("the STATUS read across a register reset gave reg_err");
+        wait (rst_reg_n === 1'b1);
+        @(posedge ck_reg);
+        reg_read(ADDR_ID, data);
+        if (data[31:8] !== ID_PREFIX)
+          fail($sformatf("ID read right after rst_reg_n rose gave %08h", data));
+      end
+    join
+    check_config("after a register reset in traffic");
+    check_counters("after a register reset in traffic");
+
+    // reset during a configuration write while idle
+    $display("reset_reg: reset during a configuration write");
+    wait_idle("before the write");
+    fork
+      reg_access(1'b1, ADDR_CLASSES, 32'h2, rdata, error);
+      begin
+        wait (reg_req === 1'b1);
+        pulse_reg_reset(reg_period * 3.3);
+      end
+    join
+    if (error)
+      fail("the CLASSES write across a register reset gave reg_err");
+    reg_expect(ADDR_CLASSES, 32'h2, "CLASSES written across a register reset");
+    write_config(1'b0);
+
+    // reset while the engine holds results, with an access right after release
+    $display("reset_reg: reset with results waiting");
+    ready_mode = READY_STALL;
+    fork
+      run_samples(20, 1'b0, "traffic with results held");
+      begin
+        wait (samples_sent >= 12);
+        pulse_reg_reset(reg_period * 2.2);
+        @(posedge ck_reg);
+        reg_read(ADDR_SAMPLES, data);
+        if (data > samples_sent || data < 12)
+          fail($sformatf("SAMPLES reads %0d with %0d sent", data, samples_sent));
+        ready_mode = READY_RANDOM;
+      end
+    join
+    check_counters("after the register resets");
+    check_config("after the register resets");
+    reg_expect(ADDR_ERRORS, 32'h0, "after the register resets");
+  endtask
+
+  // run whole cases
+  task automatic run_case(string name, bit use_b);
+    $display("case %s, image %s", name, use_b ? "b" : "a");
+    start_case(name, use_b);
+    run_samples(sample_count, use_b, name);
+    check_counters({"after case ", name});
+  endtask
+
+  task automatic test_classes();
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    run_case("classes3", 1'b0);
+    run_case("classes1", 1'b0);
+  endtask
+
+  task automatic test_fullcluster();
+    ready_mode = READY_ALWAYS;
+    run_case("fullcluster", 1'b0);
+    run_case("fullcluster", 1'b1);
+    run_case("smalltrees", 1'b0);
+  endtask
+
+  task automatic test_forest();
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    gap_percent = 20;
+    run_case("forest", 1'b0);
+  endtask
+
+  // read the settings and start the clocks
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case_dir=%s", case_dir));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("reg_period_ns=%f", reg_period));
+    void'($value$plusargs("reg_phase_ns=%f", reg_phase));
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    core_drive = core_period * 0.25;
+    reg_drive = reg_period * 0.2;
+    $display("run %s: ck_core %0.3f ns, ck_reg %0.3f ns from %0.3f ns, seed %0d", test_name, core_period, reg_period,
+             reg_phase, seed);
+
+    // hold the inputs at rest and both resets asserted
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tlast = 1'b0;
+    m_axis_tready = 1'b0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    for (int index = 0; index < 6; index++)
+      config_now[index] = 32'h0;
+
+    fork
+      run_core_clock();
+      run_reg_clock();
+      drive_ready();
+      serve_registers();
+      serve_stream();
+      begin
+        #(watchdog_us * 1000.0);
+        $display("ERROR: watchdog expired after %0d us", watchdog_us);
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    join_none
+
+    // release the resets off both clock grids
+    #(reg_period * 3.0 + 0.731);
+    rst_reg_n = 1'b1;
+    #(core_period * 5.0 + 0.377);
+    rst_core_n = 1'b1;
+    core_wait(2);
+    power_on();
+
+    bench_ready = 1'b1;
+    if (!(test_name inside {"workload", "backpressure", "reload", "registers", "reset_core", "reset_reg", "packets",
+                            "classes", "fullcluster", "forest"})) begin
+      fail({"unknown test ", test_name});
+      finish_run();
+    end
+  end
+
+  // One process for each run keeps the simulator's code for each one apart.
+  initial begin
+    wait (bench_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reload") begin
+      test_reload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reset_reg") begin
+      test_reset_reg();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "packets") begin
+      test_packets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "classes") begin
+      test_classes();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "fullcluster") begin
+      test_fullcluster();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "forest") begin
+      test_forest();
+      finish_run();
+    end
+  end
+
+endmodule

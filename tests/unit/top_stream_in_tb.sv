@@ -1,0 +1,368 @@
+// Stream parser unit test
+
+module top_stream_in_tb;
+  import tte_pkg::*;
+
+  logic ck_core = 1'b0;
+  logic rst = 1'b1;
+  logic rst_n_sync = 1'b0;
+  logic [63:0] s_axis_tdata = '0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tready;
+  logic result_written = 1'b0;
+  logic results_full = 1'b0;
+  logic [7:0] samples_in_engine;
+  logic sample_commit;
+  logic [255:0] sample_data;
+  logic [15:0] sample_tag;
+  logic node_start;
+  logic [1:0] node_cluster;
+  logic [9:0] node_address;
+  logic node_write;
+  logic [63:0] node_data;
+  logic node_open;
+  logic error_marker;
+  logic error_length;
+  logic error_range;
+  logic packet_dropped;
+  logic [3:0] write_valid;
+  logic [9:0] write_address;
+
+  int commits;
+  int markers;
+  int lengths;
+  int ranges;
+  int drops;
+  int writes;
+  int failures;
+  logic [15:0] last_tag;
+  logic [255:0] last_data;
+  logic [3:0] last_target;
+  logic [9:0] written_address [$];
+  logic [63:0] written_data [$];
+  int seed = 1;
+
+  always #625 ck_core = ~ck_core;
+
+  tte_stream_in u_dut (
+    .ck_core(ck_core),
+    .rst(rst),
+    .rst_n_sync(rst_n_sync),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tready(s_axis_tready),
+    .result_written(result_written),
+    .results_full(results_full),
+    .samples_in_engine(samples_in_engine),
+    .sample_commit(sample_commit),
+    .sample_data(sample_data),
+    .sample_tag(sample_tag),
+    .node_start(node_start),
+    .node_cluster(node_cluster),
+    .node_address(node_address),
+    .node_write(node_write),
+    .node_data(node_data),
+    .node_open(node_open),
+    .error_marker(error_marker),
+    .error_length(error_length),
+    .error_range(error_range),
+    .packet_dropped(packet_dropped)
+  );
+
+  tte_node_loader u_loader (
+    .ck_core(ck_core),
+    .node_start(node_start),
+    .node_cluster(node_cluster),
+    .node_address(node_address),
+    .node_write(node_write),
+    .write_valid(write_valid),
+    .write_address(write_address)
+  );
+
+  // record what the parser gives
+  always @(posedge ck_core) begin
+    if (!rst) begin
+      if (sample_commit) begin
+        commits++;
+        last_tag <= sample_tag;
+        last_data <= sample_data;
+      end
+      if (write_valid != 4'd0) begin
+        writes++;
+        last_target <= write_valid;
+        written_address.push_back(write_address);
+        written_data.push_back(node_data);
+      end
+      markers += int'(error_marker);
+      lengths += int'(error_length);
+      ranges += int'(error_range);
+      drops += int'(packet_dropped);
+    end
+  end
+
+  function automatic logic [63:0] header(logic [15:0] marker, logic [3:0] kind, logic [11:0] length, logic [31:0] low);
+    return {marker, kind, length, low};
+  endfunction
+
+  // offer one beat, with a random gap in front of it
+  task automatic beat(logic [63:0] data, logic last);
+    int gap;
+    gap = $urandom_range(0, 2);
+    repeat (gap) @(posedge ck_core);
+    s_axis_tdata <= data;
+    s_axis_tlast <= last;
+    s_axis_tvalid <= 1'b1;
+    do
+      @(posedge ck_core);
+    while (!s_axis_tready);
+    s_axis_tvalid <= 1'b0;
+  endtask
+
+  task automatic settle();
+    repeat (12) @(posedge ck_core);
+  endtask
+
+  task automatic clear_counts();
+    commits = 0;
+    markers = 0;
+    lengths = 0;
+    ranges = 0;
+    drops = 0;
+    writes = 0;
+    written_address.delete();
+    written_data.delete();
+  endtask
+
+  task automatic expect_counts(string name, int commit_count, int marker_count, int length_count, int range_count, int write_count);
+    settle();
+    if (commits != commit_count || markers != marker_count || lengths != length_count ||
+        ranges != range_count || writes != write_count ||
+        drops != marker_count + length_count + range_count) begin
+      failures++;
+      $error("%s: commits %0d markers %0d lengths %0d ranges %0d writes %0d drops %0d", name,
+             commits, markers, lengths, ranges, writes, drops);
+    end else begin
+      $display("top_stream_in: %s passed", name);
+    end
+    clear_counts();
+  endtask
+
+  // send a packet up to the beat that carries tlast
+  task automatic sample(logic [15:0] tag, int length, int last_at);
+    beat(header(MARKER, TYPE_SAMPLE, 12'(length), {16'd0, tag}), last_at == 0);
+    for (int n = 1; n <= last_at; n++)
+      beat({tag, 16'(n), 32'hF00D0000 | 32'(n)}, n == last_at);
+  endtask
+
+  task automatic node(logic [1:0] cluster, logic [9:0] start, int length, int last_at);
+    beat(header(MARKER, TYPE_NODE, 12'(length), {14'd0, cluster, 6'd0, start}), last_at == 0);
+    for (int n = 1; n <= last_at; n++)
+      beat({32'hA5A50000 | 32'(n), 22'd0, start + 10'(n - 1)}, n == last_at);
+  endtask
+
+  initial begin
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    clear_counts();
+    failures = 0;
+
+    // reset gates ready at once
+    s_axis_tvalid <= 1'b1;
+    s_axis_tdata <= header(MARKER, TYPE_SAMPLE, 12'd4, 32'd0);
+    repeat (3) @(posedge ck_core);
+    if (s_axis_tready !== 1'b0) begin
+      failures++;
+      $error("ready while the synchronizer output is low");
+    end
+    s_axis_tvalid <= 1'b0;
+    rst_n_sync <= 1'b1;
+    repeat (2) @(posedge ck_core);
+    rst <= 1'b0;
+    repeat (2) @(posedge ck_core);
+
+    // good sample
+    sample(16'h1234, 4, 4);
+    expect_counts("good sample", 1, 0, 0, 0, 0);
+    if (last_tag !== 16'h1234 || last_data[63:0] !== {16'h1234, 16'd1, 32'hF00D0001} ||
+        last_data[255:192] !== {16'h1234, 16'd4, 32'hF00D0004}) begin
+      failures++;
+      $error("good sample: tag %h data %h", last_tag, last_data);
+    end
+    result_written <= 1'b1;
+    @(posedge ck_core);
+    result_written <= 1'b0;
+
+    // length errors on samples
+    sample(16'h0002, 4, 2);
+    expect_counts("short sample", 0, 0, 1, 0, 0);
+    sample(16'h0003, 4, 6);
+    expect_counts("long sample", 0, 0, 1, 0, 0);
+    sample(16'h0004, 4, 0);
+    expect_counts("header with tlast", 0, 0, 1, 0, 0);
+    sample(16'h0005, 5, 5);
+    expect_counts("sample of length 5", 0, 0, 1, 0, 0);
+
+    // marker and type errors
+    beat(header(16'h4C5B, TYPE_SAMPLE, 12'd4, 32'd0), 1'b0);
+    beat(64'd1, 1'b0);
+    beat(64'd2, 1'b1);
+    expect_counts("bad marker", 0, 1, 0, 0, 0);
+    beat(header(MARKER, 4'd3, 12'd1, 32'd0), 1'b0);
+    beat(64'd1, 1'b1);
+    expect_counts("bad type", 0, 1, 0, 0, 0);
+    beat(header(16'h0000, 4'd0, 12'd0, 32'd0), 1'b1);
+    expect_counts("one-beat bad header", 0, 1, 0, 0, 0);
+
+    // node images
+    node(2'd2, 10'd10, 3, 3);
+    expect_counts("good node image", 0, 0, 0, 0, 3);
+    if (last_target !== 4'b0100 || written_address.size() != 0) begin
+      failures++;
+      $error("good node image went to %b", last_target);
+    end
+    node(2'd1, 10'd100, 4, 2);
+    expect_counts("short node image", 0, 0, 1, 0, 1);
+    node(2'd0, 10'd200, 2, 4);
+    expect_counts("long node image", 0, 0, 1, 0, 2);
+    node(2'd3, 10'd1020, 5, 5);
+    expect_counts("node image out of range", 0, 0, 0, 1, 0);
+    node(2'd3, 10'd1020, 5, 3);
+    expect_counts("short node image out of range", 0, 0, 1, 0, 0);
+    node(2'd3, 10'd1020, 5, 6);
+    expect_counts("long node image out of range", 0, 0, 1, 0, 0);
+    node(2'd3, 10'd0, 0, 1);
+    expect_counts("node image of length 0", 0, 0, 1, 0, 0);
+    node(2'd3, 10'd0, 1025, 2);
+    expect_counts("node image of length 1025", 0, 0, 1, 0, 0);
+    node(2'd0, 10'd1023, 1, 1);
+    expect_counts("node image at the last pair", 0, 0, 0, 0, 1);
+
+    // check node addresses
+    clear_counts();
+    node(2'd1, 10'd500, 6, 6);
+    settle();
+    for (int n = 0; n < 6; n++) begin
+      if (written_address[n] !== 10'(500 + n) || written_data[n][63:32] !== (32'hA5A50000 | 32'(n + 1))) begin
+        failures++;
+        $error("node beat %0d at %0d with %h", n, written_address[n], written_data[n]);
+      end
+    end
+    expect_counts("node addresses", 0, 0, 0, 0, 6);
+
+    // A reset cuts a node image. Its remaining beats are checked as a new
+    // packet and dropped, and the sample after them is taken.
+    beat(header(MARKER, TYPE_NODE, 12'd8, {14'd0, 2'd2, 6'd0, 10'd300}), 1'b0);
+    beat(64'd1, 1'b0);
+    beat(64'd2, 1'b0);
+    @(posedge ck_core);
+    rst <= 1'b1;
+    repeat (3) @(posedge ck_core);
+    rst <= 1'b0;
+    repeat (2) @(posedge ck_core);
+    clear_counts();
+    for (int n = 3; n <= 8; n++)
+      beat(64'(n), n == 8);
+    sample(16'hBEEF, 4, 4);
+    expect_counts("reset in a node image", 1, 1, 0, 0, 0);
+    result_written <= 1'b1;
+    @(posedge ck_core);
+    result_written <= 1'b0;
+    if (last_tag !== 16'hBEEF) begin
+      failures++;
+      $error("sample after the cut packet has tag %h", last_tag);
+    end
+
+    // A payload beat that looks like a header is taken as one after a reset.
+    beat(header(MARKER, TYPE_SAMPLE, 12'd4, 32'd7), 1'b0);
+    beat(64'd1, 1'b0);
+    @(posedge ck_core);
+    rst <= 1'b1;
+    repeat (3) @(posedge ck_core);
+    rst <= 1'b0;
+    repeat (2) @(posedge ck_core);
+    clear_counts();
+    beat(header(MARKER, TYPE_SAMPLE, 12'd4, 32'h0000CAFE), 1'b0);
+    beat(64'd3, 1'b1);
+    sample(16'h0777, 4, 4);
+    expect_counts("header-like beat after a reset", 1, 0, 1, 0, 0);
+    result_written <= 1'b1;
+    @(posedge ck_core);
+    result_written <= 1'b0;
+
+    // Fill the engine. The 129th sample header is held at the port.
+    for (int n = 0; n < SAMPLE_SLOTS; n++)
+      sample(16'(n), 4, 4);
+    expect_counts("128 samples", 128, 0, 0, 0, 0);
+    s_axis_tdata <= header(MARKER, TYPE_SAMPLE, 12'd4, 32'd999);
+    s_axis_tlast <= 1'b0;
+    s_axis_tvalid <= 1'b1;
+    repeat (20) begin
+      @(posedge ck_core);
+      if (s_axis_tready) begin
+        failures++;
+        $error("sample header taken with %0d samples in the engine", samples_in_engine);
+      end
+    end
+    result_written <= 1'b1;
+    @(posedge ck_core);
+    result_written <= 1'b0;
+    do
+      @(posedge ck_core);
+    while (!s_axis_tready);
+    s_axis_tvalid <= 1'b0;
+    for (int n = 1; n <= 4; n++)
+      beat(64'(n), n == 4);
+    expect_counts("header held while full", 1, 0, 0, 0, 0);
+
+    // A node header waits until the engine is empty.
+    fork
+      begin
+        beat(header(MARKER, TYPE_NODE, 12'd1, 32'd0), 1'b0);
+        beat(64'hDEAD, 1'b1);
+      end
+    join_none
+    repeat (SAMPLE_SLOTS) begin
+      repeat (3) @(posedge ck_core);
+      if (node_open) begin
+        failures++;
+        $error("node header taken with %0d samples in the engine", samples_in_engine);
+      end
+      result_written <= 1'b1;
+      @(posedge ck_core);
+      result_written <= 1'b0;
+    end
+    wait fork;
+    expect_counts("node header behind samples", 0, 0, 0, 0, 1);
+
+    // results queue full holds the header back too
+    results_full <= 1'b1;
+    @(posedge ck_core);
+    s_axis_tdata <= header(MARKER, TYPE_SAMPLE, 12'd4, 32'd1);
+    s_axis_tlast <= 1'b0;
+    s_axis_tvalid <= 1'b1;
+    repeat (10) begin
+      @(posedge ck_core);
+      if (s_axis_tready) begin
+        failures++;
+        $error("sample header taken while the result queue is full");
+      end
+    end
+    results_full <= 1'b0;
+    do
+      @(posedge ck_core);
+    while (!s_axis_tready);
+    s_axis_tvalid <= 1'b0;
+    for (int n = 1; n <= 4; n++)
+      beat(64'(n), n == 4);
+    expect_counts("header held while results are full", 1, 0, 0, 0, 0);
+
+    if (failures == 0)
+      $display("top_stream_in: PASS");
+    else
+      $error("top_stream_in: FAIL, %0d failures", failures);
+    $finish;
+  end
+
+endmodule
