@@ -7,11 +7,13 @@ budgets, floorplan, clocking and resets. Twelve faults were shown, each with a
 failing case, and each is fixed in Lazulite-TTE specification. The test names
 below are testbench runs selected by their ``test=`` plusarg.
 
-At this revision the specification's Node memory section and the node-image
-builder exist, and the make target of the equivalence run is written but has
-not run, because there is no RTL yet. The testbench, the cycle-level model,
-the floorplan check script and the flat timing script are planned, and so is
-every item of the table that rests on them.
+At this revision the RTL, the testbench, the cycle-level model and the
+floorplan check script exist. Every testbench run named below passes, the
+equivalence run of the synthesized netlists (``make equiv-synth``) passes,
+and the floorplan check passes at the first placement with a cluster
+utilization of 46.0%, channels of 10.07 um and a longest lane-to-bank path of
+81.3 um. The flat timing script is still planned, and so is the B-stepping
+sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +34,7 @@ every item of the table that rests on them.
        below it.
      - ``test=classes``, with a 3-class model whose sums are all negative and
        a 1-class model
-     - planned
+     - passes
    * - DR-2
      - 400 trees of depth 3 (6,000 records) fit the node memory, but the
        plan allowed 64 trees per cluster and 22-bit lane sums, and
@@ -43,18 +45,18 @@ every item of the table that rests on them.
        that keeps every cluster within 2,048 records.
      - ``test=fullcluster``, with 2,048 single-leaf trees in one cluster at
        full-scale scores of one sign, and a case of a few hundred small trees
-     - planned
+     - passes
    * - DR-3
      - Nothing in the base design read a per-thread root flag, so synthesis
        would remove it and the B-stepping ECO would need new flops on a
        frozen clock tree.
      - serious
-     - Every request carries a root bit through C0 to C3, and the record
-       select reads it. The ECO only wires the bit to the arbiters and adds
-       the masks.
+     - Every request carries a root bit from C0 to C2, where it selects the
+       record side. The ECO only wires the bit to the arbiters and adds the
+       masks.
      - equivalence run of the base netlist (``make equiv-synth``), then the
        B-stepping sign-off run with its ``[frozen]`` table
-     - planned
+     - equivalence passes, B-stepping run planned
    * - DR-4
      - A ``ck_core`` reset after beat 300 of a 1,000-beat node packet, with the
        source going on at beat 301, makes the parser take a pair word as a
@@ -66,7 +68,7 @@ every item of the table that rests on them.
      - ``test=packets`` (short, long and bad-marker packets) and
        ``test=reset_core`` (reset in mid-packet), each followed by checked
        traffic
-     - planned
+     - passes
    * - DR-5
      - With the reset registered on both sides of the boundary, a pulse
        shorter than a cycle resets the top at edges 1 and 2 and the clusters
@@ -75,11 +77,11 @@ every item of the table that rests on them.
      - serious
      - Reset sequencer that stretches every ``ck_core`` reset to at least
        16 cycles and releases the clusters first and the top 4 cycles later.
-       Credits start full, and a cluster sends credits only for lanes that
-       finish.
+       Credits start at ``LANES``, and a cluster owes them only for lanes
+       that become free and for a staging register that holds a sample.
      - ``test=reset_core``, with a single-cycle reset pulse in mid-traffic
        followed by checked traffic
-     - planned
+     - passes
    * - DR-6
      - ``s_axis_tready`` comes from a flop with a synchronous reset, so a beat
        offered at the edge where the reset asserts is accepted and then lost.
@@ -87,7 +89,7 @@ every item of the table that rests on them.
      - ``s_axis_tready`` gated by the reset synchronizer output.
      - ``test=reset_core``, with a reset asserted while ``s_axis_tvalid`` is
        high and an assertion on the port
-     - planned
+     - passes
    * - DR-7
      - Dealt round robin in boosting order (tree t = 8 x round + class),
        cluster 0 gets only classes 0 and 4. At 9 records per path for those
@@ -98,7 +100,7 @@ every item of the table that rests on them.
        clusters and balances the expected reads per sample.
      - ``test=workload``, on an image built by the node-image builder with
        depths that differ by class
-     - builder exists, testbench planned
+     - passes, 74.45 cycles per sample
    * - DR-8
      - A short model of the owner-first scheme granted 92% at 4 lanes but 86%
        at 5, so 5 lanes give (256 / 0.86 + 20) / 5 = 63.5 cycles against a
@@ -107,7 +109,7 @@ every item of the table that rests on them.
      - 5 lanes is taken only with a margin measured by the cycle-level model.
      - cycle-level model (``model/cycle_model.py``) at the chosen ``LANES``,
        and the ``FIGURE cycles_per_sample`` of ``test=workload``
-     - planned
+     - measured, 0.75% at 5 lanes, so ``LANES`` is 4
    * - DR-9
      - Global trees 0 and 1 go to different clusters, so they cannot share
        a root pair.
@@ -132,7 +134,7 @@ every item of the table that rests on them.
      - minor
      - A top region of about 74 um at most 50% utilization.
      - floorplan check script at the first placement
-     - planned
+     - passes at the first placement
    * - DR-12
      - With the bank pin edges 64.6 um apart and the control pins spread over
        64.8 um, no lane can be within 60 um of every bank, although C2 closes
@@ -141,4 +143,4 @@ every item of the table that rests on them.
      - A lane-to-bank bound of about 110 um, derived from the C0 and C2 slack
        at SS.
      - the floorplan check script's lane-to-bank bound, and placed timing
-     - planned
+     - bound passes (81.3 um against 110 um), placed timing planned

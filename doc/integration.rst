@@ -139,6 +139,7 @@ when the step that measures it has run.
      - fixed figures for each macro, not characterized
    * - standard-cell power
      - not yet measured
-   * - throughput and latency (see Lazulite-TTE interface, Throughput)
-     - from the cycle-level model until the testbench workload run measures
-       them
+   * - latency (see Lazulite-TTE interface, Throughput)
+     - from the cycle-level model, because the testbench workload run
+       measures only the rate (see Lazulite-TTE specification, Measured
+       throughput)

@@ -250,7 +250,7 @@ The engine holds at most 128 samples between their acceptance and their
 result's entry into the result queue, and the result queue holds 128
 results. When either is full, ``s_axis_tready`` stays 0 at the next sample
 header. A node image header waits in the same way until no sample is in the
-engine (see `Node images and samples`_).
+engine (see `Concurrent requests`_).
 
 Ensemble evaluation
 -------------------
@@ -505,5 +505,5 @@ Throughput
 
 With 128 trees of 8 records on average and four lanes in each cluster, the
 engine sustains at least one sample every 80 ``ck_core`` cycles while
-``m_axis_tready`` is 1. At that load, a result beat leaves about 330 cycles after its
+``m_axis_tready`` is 1. At that load, a result beat leaves about 360 cycles after its
 sample's last beat.

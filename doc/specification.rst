@@ -29,13 +29,16 @@ and the tag goes to a tag FIFO.
 
 The dispatcher keeps one read pointer and one lane credit count for each
 cluster. It sends each sample as four 64-bit beats on the shared command bus
-to a free lane of every cluster that has one. One beat can be taken by
-several clusters in the same cycle. A sample leaves the buffer once all four
-clusters have taken it.
+to every cluster that holds a credit and has that sample next. One beat can be
+taken by several clusters in the same cycle. A sample leaves the buffer once
+all four clusters have taken it.
 
-A lane holds its sample's features in flops and walks every tree of its
-cluster for that sample, adding each leaf score to a 28-bit sum for the
-leaf's class. The cluster returns the eight class sums of each sample in
+A cluster assembles each sample in a 256-bit staging register and copies it
+whole into its lowest-numbered free lane. The lane holds the features in flops
+and walks every tree of its cluster for that sample, adding each leaf score to
+a 28-bit sum for the leaf's class. When the walk is done, the lane copies its
+eight sums into its own holding registers and is free for the next sample in
+the following cycle. The cluster sends the sums from the holding registers in
 sample order. The result path keeps up to two sum vectors from each cluster,
 adds the heads of all four for each class, picks the largest of the classes
 below ``CLASSES`` (the lowest index on a tie), and writes class, score and tag
@@ -92,10 +95,11 @@ Cluster units
    * - unit
      - contents
    * - command port
-     - registered command bus input, lane load, bank write for node packets
+     - registered command bus input, 256-bit staging register, lane load,
+       bank write for node packets
    * - lane (``LANES`` copies)
      - 256 feature flops, eight thread contexts, thread picker, record select
-       and compare, eight class sums, clock gate
+       and compare, eight class sums and their holding registers, clock gates
    * - bank arbiter (8 copies)
      - owner first, then round robin among the other lanes, and node writes
        while the engine is idle
@@ -105,8 +109,8 @@ Cluster units
    * - return crossbar
      - 64 bits wide, 8 banks to ``LANES`` lanes, registered at the lane
    * - result port
-     - in-order lane results, eight beats of one class sum each, with credit
-       flow control
+     - arrival order of up to 2 x ``LANES`` samples, vectors of eight beats
+       read from the holding registers, result credits and lane credits
 
 An idle lane has its clock gated off. This follows the shape-based disabling
 of unused units in the modular-unit-tree paper (the description of Fig. 2),
@@ -205,27 +209,36 @@ issues at most one request a cycle, and the loop is:
      - SRAM read (218 ps from the macro model plus 10% derate, 240 ps), read
        data registered beside the bank
    * - C2
-     - return crossbar to the lane's return register
+     - return crossbar to the lane's return register, record side chosen
+       for that register
    * - C3
      - record select from the pair, then either the node's child pointer
-       issued as the thread's next request or the leaf's score added to its
-       class sum
+       issued as the thread's next request or the leaf passed on to its add
 
-The child-pair address does not depend on the comparison. In C3 the child
-pointer is issued at once, while the feature mux (32 to 1, 8 bits wide) and
-the compare run beside it and store only the direction bit. When the child
-pair returns, that bit selects the record. A root fetch selects by tree parity
-instead, and every request carries a root bit through C0 to C3 to tell the two
-cases apart.
+The loop closes in C3 because the child-pair address does not depend on the
+comparison. The child pointer is issued at once, and the node's feature
+index, threshold and default direction are registered for one more cycle. In
+that cycle, which is the child's C0, the feature mux (32 to 1, 8 bits wide)
+and the compare write the thread's direction bit, or a leaf's score is added
+to its class sum. The child's C2 reads the direction bit two cycles later.
+
+Every request carries a root bit from C0 to C2. In C2 it selects the record
+side, the tree's parity for a root fetch and the thread's direction bit
+otherwise, and the side is registered into C3 beside the returned pair. C3
+then holds only a 2-to-1 record select ahead of the child pointer.
 
 No stage can be added to this loop. Four stages already take the whole
-4-cycle limit, and a fifth would break it for every thread. Extra pipelining
-cannot absorb the wire between a lane and a far bank either, so the floorplan
-holds every lane-to-bank path to the length that C0 and C2 allow at the slow
-corner (see Floorplan).
+4-cycle limit, and a fifth would break it for every thread. The compare and
+the leaf add lie outside it. Extra pipelining cannot absorb the wire between
+a lane and a far bank either, so the floorplan holds every lane-to-bank path
+to the length that C0 and C2 allow at the slow corner (see Floorplan).
 
 Each lane runs eight threads, which cover the 4-cycle loop twice. A lane
-therefore still finds a ready thread after a lost grant.
+therefore still finds a ready thread after a lost grant. Trees start one a
+cycle on the lowest idle thread. A thread is idle after its leaf's C3, and the
+root of the next tree can reach C0 three cycles later. A lane has finished
+once every tree has started, no thread is busy and the last leaf's add is
+done.
 
 The walk itself is node by node, the sequential evaluation that the
 modular-unit-tree paper sets out to shorten (the description of Fig. 1). The
@@ -244,10 +257,12 @@ Random requests from 4 lanes to 8 banks would be granted only
 8 x (1 - (7/8)^4) / 4 = 83% of the time. To raise the rate, bank b is owned in
 each cycle by lane (b + cycle) mod ``LANES``. The thread picker prefers a
 ready thread whose bank the lane owns next, and the arbiter serves its owner
-first. Each cluster is fed on its own and may run up to ``LANES`` + 2 samples
-ahead of the slowest (its lanes and the two sum vectors that the result path
-holds for it). The rate is therefore set by the slowest cluster's average, not
-by the slowest cluster of each sample.
+first. Each cluster is fed on its own and can run ahead of the slowest by as
+many samples as it holds: one in its staging register, ``LANES`` in its lanes,
+``LANES`` in its holding registers and the two vectors that the result path
+keeps for it. That is 2 x ``LANES`` + 3 samples, 11 at 4 lanes. The rate is
+therefore set by the slowest cluster's average, not by the slowest cluster of
+each sample.
 
 The budget takes 90% of requests as granted and 20 cycles of tail and sample
 load per lane and sample.
@@ -298,15 +313,132 @@ contend less.
      - (297.7 + 20) / 5 = 63.5
      - 0.7%
 
-The lane count is 4, as planned, and trial synthesis may set it anywhere from
-3 to 5. Because 5 lanes leave less than 1% of margin, 5 is taken only with a
-margin that the cycle-level model (``model/cycle_model.py``) has measured
-before the RTL is frozen.
+Measured throughput
+~~~~~~~~~~~~~~~~~~~
 
 The testbench workload run (``test=workload``) uses 128 trees, 8 classes and
-an average path of 8 records, with depths that differ by class. It prints
-``FIGURE cycles_per_sample`` and ``FIGURE lanes``, which are held to the
-scaled target.
+an average path of 8 records, with depths that differ by class. It sends 160
+samples, takes the rate from result 32 to result 160 and prints ``FIGURE
+cycles_per_sample`` and ``FIGURE lanes``. Sign-off holds cycles per sample x
+``LANES`` / 4 to at most 80.
+
+The holding and staging registers were added after the first workload runs.
+Before them, a lane kept its sums until its own vector had been sent, and it
+took its sample beat by beat from the command bus only after its credit had
+reached the top and the sample had come back. The table splits each lane's
+cycles in the workload run at 4 lanes, per sample and cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane-cycles per sample and cluster
+     - without holding and staging registers
+     - as built
+   * - walking
+     - 288.4
+     - 290.6
+   * - sending its own vector
+     - 8.9
+     - 0
+   * - waiting for older samples to be sent
+     - 5.0
+     - 0
+   * - waiting for a result credit
+     - 3.8
+     - 0
+   * - free
+     - 18.7
+     - 7.2
+   * - loading
+     - 2.9
+     - 0
+   * - total
+     - 327.8
+     - 297.8
+   * - cycles per sample (total / 4)
+     - 81.95
+     - 74.45
+
+A lane now takes its sample from the staging register in one cycle, while it
+is still free, and it never waits for a vector to leave. The grant rate is
+about 0.91 in both runs. About 21 of the walking lane-cycles fall in the tail
+of a sample, when 3 threads or fewer are still busy.
+
+The cycle-level model (``python3 model/cycle_model.py``) follows the RTL
+cycle by cycle: the thread picker, owner-first arbitration, the node loop, the
+staging and holding registers, both kinds of credit and the band delay of
+each cluster. It runs the workload case as the testbench does. It leaves out
+the sample buffer's write-over-read conflicts, which delay a read by one
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - testbench workload run
+     - cycle-level model
+     - difference
+   * - 3
+     - 96.38
+     - 96.29
+     - -0.1%
+   * - 4
+     - 74.45
+     - 74.72
+     - +0.4%
+   * - 5
+     - 63.52
+     - 63.30
+     - -0.3%
+
+The runs at 3 and 5 lanes had ``LANES`` changed in the constants package.
+Each reports one error, the testbench's check that ``ID`` gives 4 lanes, and
+passes otherwise.
+
+Lane count
+~~~~~~~~~~
+
+The lane count was chosen from trial synthesis of this RTL at the slow corner
+(cells, and worst slack with ideal clocks, not placed) and from the workload
+run. Normalized cycles per sample are cycles per sample x ``LANES`` / 4, which
+compares every lane count with the target of 80.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cluster cells
+     - worst slack
+     - cycles per sample
+     - normalized
+     - margin
+   * - 3
+     - 11,821
+     - +19.1 ps
+     - 96.38
+     - 72.3
+     - 9.6%
+   * - 4
+     - 15,268
+     - +27.4 ps
+     - 74.45
+     - 74.45
+     - 6.9%
+   * - 5
+     - 18,816
+     - +36.7 ps
+     - 63.52
+     - 79.4
+     - 0.75%
+
+At 5 lanes, the synthesis layout estimate leaves 0 ps of slack where ideal
+clocks leave 36.7 ps. Five lanes come nearest the estimate of 25,000 cells per
+cluster, but DR-8 allowed them only with a margin measured on the design, and
+the measured margin of 0.75% is under 1%. ``LANES`` is therefore 4.
+
+Every lane count synthesizes far below the estimate of 25,000 cells per
+cluster on which the floorplan was sized, and the top, at about 21,000 cells
+(21,354 in the same trial synthesis), lies well above its estimate of 15,000.
 
 Clocks and modes
 ----------------
@@ -345,8 +477,11 @@ however short the pulse on the pin. The clusters get their reset through the
 band's pipeline and are released first. The top's own logic is released
 4 cycles after them, so the boundary registers are empty when the top leaves
 reset and nothing that a cluster sent before or during its reset reaches the
-top after its own (DR-5). The top's credit counters start full at reset, and a
-cluster sends a credit only for a lane that finishes.
+top after its own (DR-5). The top's credit counters start at ``LANES`` at
+reset. A cluster owes a credit for every lane that becomes free, and one more
+for its staging register while it holds any sample (see Cluster boundary).
+The top can then send ``LANES`` + 1 samples to an empty cluster, and the
+counter never rises above ``LANES``.
 
 ``s_axis_tready`` is gated by the synchronizer output to avoid taking a beat
 at the edge where the reset asserts (DR-6). The stream parser starts at a
@@ -423,7 +558,8 @@ trunk tap that feeds that cluster. No boundary path is then longer than about
 
 The sizes below rest on the estimated cell counts (25,000 per cluster and
 15,000 in the top) and on an average of 0.149 um2 a cell, and are estimates
-until RTL freeze fixes the strip from the synthesized areas.
+until RTL freeze fixes the strip from the synthesized areas (see Lane count
+for the trial synthesis).
 
 Cluster
 ~~~~~~~

@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Cycle-level throughput model.
-
-Usage: python3 model/cycle_model.py [--lanes N...] [--passes N] [--credit-delay N] [--case FOLDER]
-"""
+"""Cycle-level throughput model."""
 
 import argparse
 import sys
@@ -11,11 +8,18 @@ from pathlib import Path
 
 from tte_model import BANKS, CLUSTERS, bank_of, load_case, walk
 
-LOOP = 4
 THREADS = 8
-VECTOR_BEATS = 8
-SAMPLE_BEATS = 4
+CLASSES = 8
 RESULT_CREDITS = 2
+SAMPLE_SLOTS = 128
+STREAM_BEATS = 5
+TAIL_THREADS = 3
+
+# Cycles from the dispatcher's decision to beat 0 at its output register, and
+# from a result start to the next one (eight reads, three adder stages and the
+# queue write).
+READ_LATENCY = 4
+RESULT_SPACING = 13
 
 
 # Workload
@@ -37,217 +41,372 @@ def bank_paths(folder):
     return paths
 
 
-# Cluster
-
-class Thread:
-    __slots__ = ("banks", "position", "ready")
-
-    def __init__(self, banks, ready):
-        self.banks = banks
-        self.position = 0
-        self.ready = ready
-
+# Lane
 
 class Lane:
-    def __init__(self, index):
+    def __init__(self, index, lanes):
         self.index = index
+        self.lanes = lanes
+        self.free = True
+        self.walking = False
+        self.done = False
+        self.hold_full = False
         self.sample = None
-        self.start = 0
-        self.trees = []
+        self.trees = ()
         self.next_tree = 0
-        self.threads = []
-        self.last_leaf = 0
-        self.finished = None
+        self.busy = [False] * THREADS
+        self.ready = [False] * THREADS
+        self.path = [()] * THREADS
+        self.position = [0] * THREADS
+        self.current = None
+        self.request_bank = None
+        self.c1 = None
+        self.c2 = None
+        self.c3 = None
+        self.c4_leaf = False
 
-    def load(self, sample, trees, start):
-        self.sample = sample
-        self.trees = trees
-        self.start = start
-        self.next_tree = 0
-        self.threads = []
-        self.last_leaf = start
-        self.finished = None
+    def combine(self, cycle):
+        """Work out the lane's signals of this cycle from its registers."""
+        self.child = None
+        self.leaf = None
+        if self.c3 is not None:
+            thread, is_leaf = self.c3
+            if is_leaf:
+                self.leaf = thread
+            else:
+                self.child = thread
+        all_started = self.next_tree == len(self.trees)
+        self.start = self.walking and not all_started and not all(self.busy)
+        self.finished = all_started and not any(self.busy) and not self.c4_leaf
+        self.move = ((self.walking and self.finished) or self.done) and not self.hold_full
 
-        # hand the first trees to the threads
-        while self.next_tree < len(trees) and len(self.threads) < THREADS:
-            self.threads.append(Thread(trees[self.next_tree], start))
-            self.next_tree += 1
+        # pick the next request, owned bank of the coming cycle first
+        self.pick = None
+        candidates = [thread for thread in range(THREADS) if self.ready[thread] and thread != self.current]
+        owned = [thread for thread in candidates
+                 if (self.path[thread][self.position[thread]] + cycle + 1) % self.lanes == self.index]
+        if self.child is not None:
+            child_bank = self.path[self.child][self.position[self.child] + 1]
+            if (child_bank + cycle + 1) % self.lanes == self.index or not owned:
+                self.pick = (self.child, child_bank)
+        if self.pick is None and candidates:
+            thread = owned[0] if owned else candidates[0]
+            self.pick = (thread, self.path[thread][self.position[thread]])
 
-    def walking(self, cycle):
-        return self.sample is not None and self.finished is None and cycle >= self.start
+    def update(self, granted, load, release):
+        """Clock the lane, with the grant, load and release of this cycle."""
+        if not self.free or load is not None:
+            self.clock_threads(granted)
+        if load is not None:
+            self.sample, self.trees = load
+            self.next_tree = 0
 
-    def pick(self, cycle, lanes):
-        """Return the thread to present, preferring one whose bank this lane owns now."""
-        best = None
-        best_key = None
-        for thread in self.threads:
-            if thread is None or thread.ready > cycle:
-                continue
-            bank = thread.banks[thread.position]
-            owned = (bank + cycle) % lanes == self.index
-            key = (not owned, thread.ready)
-            if best_key is None or key < best_key:
-                best, best_key = thread, key
-        return best
-
-    def granted(self, slot, cycle):
-        thread = self.threads[slot]
-        thread.position += 1
-        if thread.position < len(thread.banks):
-            thread.ready = cycle + LOOP
-            return
-
-        # leaf at C3, so the next tree's root goes out one loop later
-        self.last_leaf = max(self.last_leaf, cycle + LOOP - 1)
-        if self.next_tree < len(self.trees):
-            self.threads[slot] = Thread(self.trees[self.next_tree], cycle + LOOP)
-            self.next_tree += 1
+        finished = self.finished
+        move = self.move
+        walking = self.walking
+        if load is not None:
+            self.free = False
+            self.walking = True
         else:
-            self.threads[slot] = None
-            if all(other is None for other in self.threads):
-                self.finished = self.last_leaf + 1
+            if move:
+                self.free = True
+            if finished:
+                self.walking = False
+        if move:
+            self.done = False
+        elif walking and finished:
+            self.done = True
+        if move:
+            self.hold_full = True
+        elif release:
+            self.hold_full = False
 
+    def clock_threads(self, granted):
+        current = self.current
+        if granted:
+            self.ready[current] = False
+        if self.start:
+            thread = self.busy.index(False)
+            self.busy[thread] = True
+            self.ready[thread] = True
+            self.path[thread] = self.trees[self.next_tree]
+            self.position[thread] = 0
+            self.next_tree += 1
+        if self.child is not None:
+            self.ready[self.child] = True
+            self.position[self.child] += 1
+        if self.leaf is not None:
+            self.busy[self.leaf] = False
+
+        # load the request register, C0
+        if self.pick is not None:
+            self.current, self.request_bank = self.pick
+        elif granted:
+            self.current, self.request_bank = None, None
+
+        # move the tags through C1 to C3, then the leaf add
+        self.c4_leaf = self.leaf is not None
+        self.c3 = self.c2
+        self.c2 = self.c1
+        if granted:
+            self.c1 = (current, self.position[current] == len(self.path[current]) - 1)
+        else:
+            self.c1 = None
+
+
+# Cluster
 
 class Cluster:
-    def __init__(self, lanes, paths):
+    def __init__(self, index, lanes, paths):
+        self.index = index
         self.lane_count = lanes
-        self.lanes = [Lane(index) for index in range(lanes)]
+        self.lanes = [Lane(lane, lanes) for lane in range(lanes)]
         self.paths = paths
+        self.after_last = [(1 << lanes) - 1] * BANKS
+        self.beats = {}
+
+        # command port
+        self.stage_busy = False
+        self.stage_full = False
+        self.stage_sample = None
+
+        # result port
         self.order = []
         self.result_credits = RESULT_CREDITS
-        self.port_free = 0
-        self.round_robin = [0] * BANKS
+        self.credit_in = False
+        self.sending = False
+        self.read_class = 0
+
+        # lane credits
+        self.free_before = [True] * lanes
+        self.occupied_before = False
+        self.owed = 0
+        self.credit_valid = False
+
+        # counts
         self.requests = 0
         self.grants = 0
+        self.lane_cycles = {"walking": 0, "holding": 0, "free": 0, "tail": 0}
 
-    def free_lane(self):
-        for lane in self.lanes:
-            if lane.sample is None:
-                return lane
-        return None
-
-    def load(self, sample, start):
-        lane = self.free_lane()
-        lane.load(sample, self.paths[sample % len(self.paths)], start)
-        self.order.append(lane)
-
-    def step(self, cycle):
-        # pick one request in every walking lane
-        asking = [[] for _ in range(BANKS)]
-        for lane in self.lanes:
-            if not lane.walking(cycle):
+    def arbitrate(self, cycle):
+        """Return the lanes granted in this cycle, owner first, then round robin."""
+        granted = [False] * self.lane_count
+        for bank in range(BANKS):
+            asking = 0
+            for lane in self.lanes:
+                if lane.request_bank == bank:
+                    asking |= 1 << lane.index
+            if not asking:
                 continue
-            thread = lane.pick(cycle, self.lane_count)
-            if thread is None:
-                continue
-            self.requests += 1
-            asking[thread.banks[thread.position]].append((lane, lane.threads.index(thread)))
+            owner = 1 << ((bank + cycle) % self.lane_count)
+            if asking & owner:
+                pick = owner
+            else:
+                upper = asking & self.after_last[bank]
+                pool = upper if upper else asking
+                pick = pool & -pool
+                self.after_last[bank] = ~(pick | (pick - 1)) & ((1 << self.lane_count) - 1)
+            granted[pick.bit_length() - 1] = True
+        return granted
 
-        # grant the owner first, then round robin
-        for bank, requests in enumerate(asking):
-            if not requests:
-                continue
-            owner = (bank + cycle) % self.lane_count
-            winner = None
-            for lane, slot in requests:
-                if lane.index == owner:
-                    winner = (lane, slot)
-            if winner is None:
-                pointer = self.round_robin[bank]
-                winner = min(requests, key=lambda request: (request[0].index - pointer) % self.lane_count)
-                self.round_robin[bank] = (winner[0].index + 1) % self.lane_count
-            self.grants += 1
-            winner[0].granted(winner[1], cycle)
+    def step(self, cycle, result_credit, counting):
+        """Run one cycle. Return (lane credit out, cycle of a vector's last beat or None)."""
+        lanes = self.lanes
+        for lane in lanes:
+            lane.combine(cycle)
+        granted = self.arbitrate(cycle)
+        for lane in lanes:
+            if lane.request_bank is not None:
+                self.requests += 1
+                self.grants += granted[lane.index]
 
-    def send_result(self, cycle):
-        """Start the oldest finished vector and return the cycle of its last beat."""
-        if not self.order or self.port_free > cycle or self.result_credits == 0:
-            return None
-        lane = self.order[0]
-        if lane.finished is None or lane.finished > cycle:
-            return None
-        self.order.pop(0)
-        self.result_credits -= 1
-        self.port_free = cycle + VECTOR_BEATS
-        lane.sample = None
-        return cycle + VECTOR_BEATS - 1
+        # start and end vectors
+        head_ready = bool(self.order) and lanes[self.order[0]].hold_full
+        start = not self.sending and head_ready and self.result_credits > 0
+        last = self.sending and self.read_class == CLASSES - 1
+        release = self.order[0] if last else None
+
+        # take a beat and load a full sample
+        beat = self.beats.pop(cycle, None)
+        load = None
+        if self.stage_full:
+            for lane in lanes:
+                if lane.free:
+                    load = lane.index
+                    break
+        if beat is not None and self.stage_full and load is None:
+            raise AssertionError(f"cluster {self.index}: beat at cycle {cycle} while a full sample waits")
+
+        # Count a credit for every lane that becomes free, and one more for the
+        # staging register while the cluster holds any sample.
+        free = [lane.free for lane in lanes]
+        occupied = self.stage_busy or not all(free)
+        owed_add = sum(now and not before for now, before in zip(free, self.free_before))
+        owed_add += int(occupied and not self.occupied_before) - int(self.occupied_before and not occupied)
+        credit_out = self.credit_valid
+
+        # sort the lane-cycles
+        if counting:
+            for lane in lanes:
+                if lane.free:
+                    self.lane_cycles["free"] += 1
+                elif lane.done:
+                    self.lane_cycles["holding"] += 1
+                else:
+                    self.lane_cycles["walking"] += 1
+                    if sum(lane.busy) <= TAIL_THREADS:
+                        self.lane_cycles["tail"] += 1
+
+        # clock the lanes
+        for lane in lanes:
+            loaded = None
+            if load == lane.index:
+                loaded = (self.stage_sample, self.paths[self.stage_sample % len(self.paths)])
+            lane.update(granted[lane.index], loaded, release == lane.index)
+
+        # update the staging register
+        if beat is not None and beat[1] == 0:
+            self.stage_busy = True
+        elif load is not None:
+            self.stage_busy = False
+        if beat is not None and beat[1] == 3:
+            self.stage_full = True
+            self.stage_sample = beat[0]
+        elif load is not None:
+            self.stage_full = False
+
+        # update the result port
+        if last:
+            self.order.pop(0)
+        if load is not None:
+            self.order.append(load)
+        self.result_credits += int(self.credit_in) - int(start)
+        self.credit_in = result_credit
+        if start:
+            self.sending = True
+            self.read_class = 0
+        elif self.sending:
+            if last:
+                self.sending = False
+            self.read_class += 1
+        self.credit_valid = self.owed != 0
+        self.owed += owed_add - int(self.owed != 0)
+        self.free_before = free
+        self.occupied_before = occupied
+        return credit_out, cycle if last else None
 
 
 # Top
 
-def run(paths, lanes, samples, interval=0, credit_delay=0, band_delay=2, warm_up=32):
-    """Return (cycles per sample, grant rate, mean latency) of one run."""
-    clusters = [Cluster(lanes, paths[cluster]) for cluster in range(CLUSTERS)]
+def run(paths, lanes, samples, interval=0, limit=2_000_000):
+    """Return the result start cycles, arrival cycles and clusters of one run.
+
+    Cluster k lies k + 1 band stages from the top in each direction, which
+    sets the delays of its beats, credits, vectors and result credits below.
+    """
+    clusters = [Cluster(index, lanes, paths[index]) for index in range(CLUSTERS)]
     credits = [lanes] * CLUSTERS
     pointers = [0] * CLUSTERS
-    events = []
+    credit_returns = {}
+    result_credits = {}
     fifos = [[] for _ in range(CLUSTERS)]
-    bus_free = 0
+    arrival = []
     popped = []
-    arrival = [index * interval for index in range(samples)]
+    decide_from = 0
+    next_result = 0
+    max_credit = lanes
+    counting = False
+    window = result_window(samples)
 
     cycle = 0
     while len(popped) < samples:
-        # return lane and result credits that are due
-        due = [event for event in events if event[0] <= cycle]
-        events = [event for event in events if event[0] > cycle]
-        for _, kind, cluster in due:
-            if kind == "lane":
-                credits[cluster] += 1
-            else:
-                clusters[cluster].result_credits += 1
+        if cycle > limit:
+            raise RuntimeError(f"no progress after {limit} cycles, {len(popped)} results")
 
-        # dispatch the oldest waiting sample to every cluster that can take it
-        if bus_free <= cycle:
-            ready = [cluster for cluster in range(CLUSTERS)
-                     if credits[cluster] and pointers[cluster] < samples and arrival[pointers[cluster]] <= cycle]
-            if ready:
-                oldest = min(pointers[cluster] for cluster in ready)
-                for cluster in ready:
-                    if pointers[cluster] == oldest:
-                        credits[cluster] -= 1
-                        pointers[cluster] += 1
-                        clusters[cluster].load(oldest, cycle + SAMPLE_BEATS)
-                bus_free = cycle + SAMPLE_BEATS
+        # Samples come in five beats each, held back while the engine holds
+        # its full number of samples.
+        if len(arrival) < samples:
+            due = len(arrival) * max(interval, STREAM_BEATS)
+            if len(arrival) >= SAMPLE_SLOTS:
+                room = len(popped) > len(arrival) - SAMPLE_SLOTS
+                due = max(due, cycle) if room else None
+            if due is not None and due <= cycle:
+                arrival.append(cycle)
+        written = len(arrival)
 
-        # run the node loops
-        for cluster in clusters:
-            cluster.step(cycle)
+        # Dispatch the lowest eligible cluster's sample to every cluster at it.
+        # A read that meets a sample write on its macro would wait a cycle,
+        # which is not modelled.
+        eligible = [credits[k] > 0 and pointers[k] < written for k in range(CLUSTERS)]
+        if cycle >= decide_from and any(eligible):
+            sample = pointers[eligible.index(True)]
+            for k in range(CLUSTERS):
+                if eligible[k] and pointers[k] == sample:
+                    pointers[k] += 1
+                    credits[k] -= 1
+                    for beat in range(4):
+                        clusters[k].beats[cycle + READ_LATENCY + k + 2 + beat] = (sample, beat)
+            decide_from = cycle + READ_LATENCY
+        for k in range(CLUSTERS):
+            credits[k] += credit_returns.pop((cycle, k), 0)
+            max_credit = max(max_credit, credits[k])
 
-        # send result vectors, freeing their lanes
-        for index, cluster in enumerate(clusters):
-            last = cluster.send_result(cycle)
+        # run the clusters and return their credits
+        counting = window is not None and window[0] <= len(popped) < window[1]
+        for k, cluster in enumerate(clusters):
+            credit_out, last = cluster.step(cycle, result_credits.pop((cycle, k), False), counting)
+            if credit_out:
+                credit_returns[(cycle + k + 1, k)] = 1
             if last is not None:
-                fifos[index].append(last + band_delay)
-                events.append((last + 1 + credit_delay, "lane", index))
+                fifos[k].append(last + k + 3)
 
-        # add the four heads once all have arrived
-        if all(fifo and fifo[0] <= cycle for fifo in fifos):
-            for index, fifo in enumerate(fifos):
+        # add the four head vectors once all have arrived
+        if cycle >= next_result and all(fifo and fifo[0] <= cycle for fifo in fifos):
+            for k, fifo in enumerate(fifos):
                 fifo.pop(0)
-                events.append((cycle + band_delay, "result", index))
+                result_credits[(cycle + 10 + k, k)] = True
             popped.append(cycle)
+            next_result = cycle + RESULT_SPACING
         cycle += 1
 
+    return popped, arrival, clusters, max_credit
+
+
+def result_window(samples):
+    """Return the first and last result of the rate, as the testbench takes them."""
+    last = min(samples, 160)
+    first = 32 if last > 64 else 1
+    return (first, last) if last > first else None
+
+
+def measure(paths, lanes, samples):
+    popped, _, clusters, max_credit = run(paths, lanes, samples)
+    first, last = result_window(samples)
+    span = last - first
+    rate = (popped[last - 1] - popped[first - 1]) / span
     requests = sum(cluster.requests for cluster in clusters)
     grants = sum(cluster.grants for cluster in clusters)
-    rate = (popped[-1] - popped[warm_up - 1]) / (samples - warm_up)
-    latency = sum(popped[index] - arrival[index] for index in range(warm_up, samples)) / (samples - warm_up)
-    return rate, grants / requests, latency
+    share = {name: sum(cluster.lane_cycles[name] for cluster in clusters) / CLUSTERS / span
+             for name in clusters[0].lane_cycles}
+    return rate, grants / requests, share, max_credit
+
+
+def latency(paths, lanes, samples, interval):
+    popped, arrival, _, _ = run(paths, lanes, samples, interval=interval)
+    first = min(32, samples - 1)
+    return sum(popped[index] - arrival[index] for index in range(first, samples)) / (samples - first)
 
 
 def main():
     parser = argparse.ArgumentParser(
         description="Measure sustained cycles per sample with the cycle-level model.",
-        epilog="Cycles per sample are taken between the 32nd and the last result with every sample waiting "
-               "from the start. Latency is from a sample's arrival to its sums at the top, with samples "
-               "arriving one per target interval.")
+        epilog="Cycles per sample are taken from result 32 to result 160 (or the last), as the testbench's "
+               "workload run takes them. Latency is from a sample's arrival to the start of its sums at the "
+               "top, with samples arriving one per target interval.")
     parser.add_argument("--case", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases" / "workload"),
                         help="case folder whose image and samples are walked (default: the workload case)")
     parser.add_argument("--lanes", type=int, nargs="+", default=[3, 4, 5], help="lane counts to run")
-    parser.add_argument("--passes", type=int, default=2, help="times the case's samples are sent")
-    parser.add_argument("--credit-delay", type=int, default=0,
-                        help="extra cycles from a lane's last result beat to its credit at the dispatcher")
+    parser.add_argument("--passes", type=int, default=1, help="times the case's samples are sent")
     arguments = parser.parse_args()
 
     print(f"walking {arguments.case}")
@@ -257,20 +416,28 @@ def main():
     print("reads per sample by cluster: " + " ".join(f"{value:.1f}" for value in reads))
 
     samples = count * arguments.passes
+    if result_window(samples) is None:
+        print(f"FAIL  {samples} samples are too few for a rate")
+        return 1
+
     rows = []
     for lanes in arguments.lanes:
         began = time.time()
-        rate, grant, _ = run(paths, lanes, samples, credit_delay=arguments.credit_delay)
+        rate, grant, share, max_credit = measure(paths, lanes, samples)
         target = 80 * 4 / lanes
-        _, _, latency = run(paths, lanes, samples, interval=round(target), credit_delay=arguments.credit_delay)
-        rows.append((lanes, rate, target, grant, latency))
-        print(f"LANES {lanes}: {rate:.1f} cycles per sample, grant rate {grant:.3f} ({time.time() - began:.1f} s)")
+        delay = latency(paths, lanes, samples, round(target))
+        rows.append((lanes, rate, target, grant, delay))
+        print(f"LANES {lanes}: {rate:.2f} cycles per sample, grant rate {grant:.3f}, "
+              f"largest lane credit count {max_credit} ({time.time() - began:.1f} s)")
+        print(f"  lane-cycles per sample and cluster: walking {share['walking']:.1f} "
+              f"({share['tail']:.1f} with {TAIL_THREADS} threads or fewer busy), "
+              f"waiting for the holding registers {share['holding']:.1f}, free {share['free']:.1f}")
 
     print()
-    print("LANES  cycles/sample  target  margin  grant rate  latency at target")
-    for lanes, rate, target, grant, latency in rows:
-        print(f"{lanes:5d}  {rate:13.1f}  {target:6.1f}  {100 * (target - rate) / target:5.1f}%  "
-              f"{grant:10.3f}  {latency:17.0f}")
+    print("LANES  cycles/sample  normalized  target  margin  grant rate  latency at target")
+    for lanes, rate, target, grant, delay in rows:
+        print(f"{lanes:5d}  {rate:13.2f}  {rate * lanes / 4:10.2f}  {target:6.1f}  "
+              f"{100 * (target - rate) / target:5.1f}%  {grant:10.3f}  {delay:17.0f}")
     return 0
 
 
