@@ -24,6 +24,14 @@ EQUIV_THREADS := 8
 EQUIV_WALL_S := 3600
 EQUIV_RUN = eqcheck --config
 EQUIV_VERSION = eqcheck --version
+EQUIV_REF_RUN = gatesyn ref
+
+# Write a level's RTL as an equivalence reference without some output ports
+#   $(1) top, $(2) libraries, $(3) black boxes, $(4) ports removed,
+#   $(5) reference file, $(6) sources
+equiv_reference = $(EQUIV_REF_RUN) --top $(1) $(foreach lib,$(2),--lib $(lib)) \
+  $(foreach box,$(3),--blackbox $(box)) $(foreach port,$(4),--remove-port $(port)) \
+  -o $(5) --findings $(basename $(5)).findings $(6)
 
 # Versions
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
