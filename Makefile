@@ -109,6 +109,28 @@ $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 
+# Equivalence of the placed netlists
+# The RTL ties the scan outputs low, so the reference is written without them,
+# and the layout writes a copy of its netlist without them too.
+define place_equiv_level
+$(BUILD)/$(1)/3_equiv.ref.v: $(BUILD)/$(1)/1_synth.v
+	@echo "equiv: $(1) reference without scan outputs"
+	@$$(call equiv_reference,$(1),$$(call level_libs,$(1)),$$($(1)_BLACKBOXES),scan_out,$$@,$$($(1)_RTL)) \
+	  > $(BUILD)/$(1)/3_equiv.ref.log 2>&1 || { tail -20 $(BUILD)/$(1)/3_equiv.ref.log; exit 1; }
+
+$(BUILD)/$(1)/3_equiv.pass: $(BUILD)/$(1)/3_2_place.equiv.v $(BUILD)/$(1)/3_equiv.ref.v
+	@rm -f $$@
+	@$$(call equiv_run,$(1),$(BUILD)/$(1)/3_2_place.equiv.v,$(BUILD)/$(1)/3_equiv.ref.v,$(BUILD)/$(1)/1_synth.stages,$$(call level_libs,$(1)),$$($(1)_CLOCKS),$$($(1)_HELD),$(BUILD)/$(1)/3_equiv)
+	@touch $$@
+
+equiv-place-$(1): $(BUILD)/$(1)/3_equiv.pass
+.PHONY: equiv-place-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call place_equiv_level,$(level))))
+
+.PHONY: equiv-place
+equiv-place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_equiv.pass)
+
 equiv-synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_equiv.pass)
 
 # Lint
@@ -116,9 +138,9 @@ equiv-synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_equiv.pass)
 lint: $(foreach level,$(LEVELS),lint-$(level))
 	@echo "lint: clean"
 
+# Testbench runs in the simulator
 test:
-	@echo "test: the testbench target is not written yet, so nothing was tested" >&2
-	@exit 1
+	@python3 scripts/run_bench.py --sim "$(SIM_RUN)" --models $(RTL_MODELS) --out $(BUILD)/bench_runs
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -127,3 +149,46 @@ clean::
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_*) $(BUILD)/synth
 
 FORCE:
+
+# Reference model
+.PHONY: model-check
+model-check:
+	@python3 model/check_model.py
+	@python3 model/make_cases.py --check
+
+# Function checks of the sign-off command
+# Each level gets its own report folder, since a run empties its folder.
+SIGNOFF_FUNCTION := lock,design,bench,mutants
+
+define signoff_function_level
+.PHONY: function-$(1)
+function-$(1):
+	@echo "sign-off function checks: $(1)"
+	@$(SIGNOFF) run signoff/$(1).toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$(1).function \
+	  -j $(SIGNOFF_CORES) > $(BUILD)/$(1).function.log 2>&1; \
+	  status=$$$$?; \
+	  grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^ +(fail|error) |^figures|^SIGNOFF' $(BUILD)/$(1).function.log; \
+	  if [ $$$$status -ne 0 ] || grep -q '^FAIL\|^ERROR' $(BUILD)/$(1).function.log; then \
+	    echo "sign-off function checks: $(1) failed, see $(BUILD)/$(1).function.log"; exit 1; \
+	  fi
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_function_level,$(level))))
+
+# Continuous integration
+# The flow runs through placement at both levels, with the equivalence of the
+# placed netlists, early sign-off and the floorplan check.
+.PHONY: check
+check:
+	$(MAKE) lint
+	$(MAKE) model-check
+	$(MAKE) test
+	$(MAKE) function-tte_cluster
+	$(MAKE) function-lazulite_tte
+	$(MAKE) place-lazulite_tte
+	$(MAKE) test-flow-checks
+	$(MAKE) equiv-place
+	$(MAKE) check-floorplan
+	$(MAKE) test-check-floorplan
+	$(MAKE) early-tte_cluster
+	$(MAKE) early-lazulite_tte
+	@echo "check: every step passed"

@@ -14,7 +14,7 @@ SDC_tte_cluster ?= constraints/tte_cluster.func.sdc
 SDC_lazulite_tte ?= constraints/lazulite_tte.func.sdc
 
 FLOW_COMMON := flow/lib/start.tcl flow/lib/query.tcl flow/lib/save.tcl \
-  flow/lib/pins.tcl flow/lib/inputs.tcl
+  flow/lib/pins.tcl flow/lib/inputs.tcl flow/lib/checks.tcl
 BLOCK_VIEWS_lazulite_tte := $(addprefix $(BUILD_ROOT)/tte_cluster/tte_cluster, .lef _ss.lib _tt.lib _ff.lib)
 
 # Run one stage of one level: level, stage, stage inputs
@@ -39,6 +39,18 @@ $(call layout_stage,$(1),2_1_floorplan,$$(NETLIST_$(1)) flow/$(1)/floorplan.tcl 
 $(call layout_stage,$(1),2_2_pdn,$(BUILD_ROOT)/$(1)/2_1_floorplan.odb flow/$(1)/pdn.tcl,STAGE_IN=2_1_floorplan.odb)
 $(call layout_stage,$(1),3_1_scan,$(BUILD_ROOT)/$(1)/2_2_pdn.odb flow/lib/scan_stitch.tcl,STAGE_IN=2_2_pdn.odb)
 $(call layout_stage,$(1),3_2_place,$(BUILD_ROOT)/$(1)/3_1_scan.odb,STAGE_IN=3_1_scan.odb)
+
+# Synthesis comes first, so that the layout and the reference of the check
+# are made from the same RTL
+$(BUILD_ROOT)/$(1)/3_2_place.equiv.v: $$(NETLIST_$(1)) $(BUILD_ROOT)/$(1)/3_2_place.odb \
+  flow/lib/equiv_netlist.tcl flow/$(1)/setup.tcl $(FLOW_COMMON)
+	@echo "layout: $(1) netlist for the equivalence check"
+	@cd $(BUILD_ROOT)/$(1) && env DESIGN=$(1) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
+	  BUILD_ROOT=$(abspath $(BUILD_ROOT)) BUILD_DIR=$(abspath $(BUILD_ROOT)/$(1)) \
+	  SDC=$$(abspath $$(SDC_$(1))) STAGE_IN=3_2_place.odb \
+	  $$(PNR_RUN) $(CURDIR)/flow/lib/equiv_netlist.tcl > 3_2_place.equiv.log 2>&1 \
+	  || { tail -n 20 3_2_place.equiv.log; rm -f 3_2_place.equiv.v; exit 1; }
+	@grep '^equiv netlist' $(BUILD_ROOT)/$(1)/3_2_place.equiv.log
 
 .PHONY: floorplan-$(1) place-$(1) picture-$(1)
 floorplan-$(1): $(BUILD_ROOT)/$(1)/2_2_pdn.odb
@@ -108,3 +120,70 @@ test-check-floorplan:
 	@echo "check_floorplan: every bad input was caught"
 
 FORCE:
+
+# Stage checks on bad inputs
+# Each case in tests/cases/flow changes the placed database of its level, by a
+# Tcl script, or its constraints, by a sed script, and the stage checks must
+# then fail with the message that the case expects. The unchanged database is
+# checked first and must pass.
+CHECK_CASES := $(sort $(wildcard tests/cases/flow/*.tcl tests/cases/flow/*.sed))
+CHECK_CASE_DIR := $(BUILD_ROOT)/flow_checks
+
+check_case_run = cd $(BUILD_ROOT)/$(1) && env DESIGN=$(1) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
+  BUILD_ROOT=$(abspath $(BUILD_ROOT)) BUILD_DIR=$(abspath $(CHECK_CASE_DIR)) STAGE_IN=3_2_place.odb \
+  SDC=$(2) $(3) $(PNR_RUN) $(CURDIR)/flow/lib/check_case.tcl
+
+.PHONY: test-flow-checks
+test-flow-checks: $(foreach level,$(LAYOUT_LEVELS),$(BUILD_ROOT)/$(level)/3_2_place.odb)
+	@mkdir -p $(CHECK_CASE_DIR)
+	@for level in $(LAYOUT_LEVELS); do \
+	  echo "flow checks: $$level as placed, expecting a pass"; \
+	  ( $(call check_case_run,$$level,$(abspath constraints)/$$level.func.sdc,) ) > $(CHECK_CASE_DIR)/$$level.good.log 2>&1 \
+	    || { tail -n 20 $(CHECK_CASE_DIR)/$$level.good.log; echo "flow checks: $$level failed as placed"; exit 1; }; \
+	  grep '^check case' $(CHECK_CASE_DIR)/$$level.good.log; \
+	done
+	@for case in $(CHECK_CASES); do \
+	  name=$$(basename $$case); \
+	  level=$$(sed -n 's/^# level: //p' $$case); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  log=$(CHECK_CASE_DIR)/$$name.log; \
+	  if [ -z "$$level" ] || [ -z "$$expect" ]; then echo "flow checks: $$case names no level or expectation"; exit 1; fi; \
+	  echo "flow checks: bad input $$case on $$level, expecting '$$expect'"; \
+	  sdc=$(abspath constraints)/$$level.func.sdc; \
+	  change=; \
+	  case $$case in \
+	    *.sed) sdc=$(abspath $(CHECK_CASE_DIR))/$$name.sdc; \
+	      sed -f $$case constraints/$$level.func.sdc > $$sdc; \
+	      if cmp -s $$sdc constraints/$$level.func.sdc; then echo "flow checks: $$case changed nothing"; exit 1; fi ;; \
+	    *.tcl) change=CASE_TCL=$(abspath .)/$$case ;; \
+	  esac; \
+	  if ( $(call check_case_run,$$level,$$sdc,$$change) ) > $$log 2>&1; then \
+	    tail -n 20 $$log; echo "flow checks: $$case passed, but it must fail"; exit 1; \
+	  fi; \
+	  if ! grep -qF -- "$$expect" $$log; then \
+	    tail -n 20 $$log; echo "flow checks: $$case failed, but not with '$$expect'"; exit 1; \
+	  fi; \
+	  grep -F -- "$$expect" $$log | head -n 3; \
+	done
+	@echo "flow checks: every bad input was caught"
+
+# Early sign-off on the placed layouts
+# Both levels are judged on their placed DEF, where the scan chains are
+# stitched and the taps stand, so that scan port delays and taps are judged too.
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+define early_level
+.PHONY: early-$(1)
+early-$(1): $(BUILD_ROOT)/$(1)/3_2_place.odb
+	@echo "early sign-off: $(1) on $(BUILD_ROOT)/$(1)/3_2_place.def"
+	@$(SIGNOFF) run signoff/$(1).toml --early $(BUILD_ROOT)/$(1)/3_2_place.def \
+	  --out $(BUILD_ROOT)/signoff/$(1).early -j $(SIGNOFF_CORES) > $(BUILD_ROOT)/$(1)/early.log 2>&1; \
+	  status=$$$$?; \
+	  grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^ +fail |^SIGNOFF' $(BUILD_ROOT)/$(1)/early.log; \
+	  if [ $$$$status -ne 0 ] || ! tail -n 1 $(BUILD_ROOT)/$(1)/early.log | grep -q '^SIGNOFF PARTIAL' \
+	      || grep -q '^FAIL' $(BUILD_ROOT)/$(1)/early.log; then \
+	    echo "early sign-off: $(1) failed, see $(BUILD_ROOT)/$(1)/early.log"; exit 1; \
+	  fi
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call early_level,$(level))))

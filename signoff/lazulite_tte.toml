@@ -15,6 +15,24 @@ sdc = ["constraints/lazulite_tte.func.sdc"]
 name = "shift"
 sdc = ["constraints/lazulite_tte.shift.sdc"]
 
+# Scan ports in functional mode keep the budget of the streams, and in shift
+# mode every port keeps at least its functional budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]

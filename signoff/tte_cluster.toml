@@ -25,6 +25,24 @@ output_ns = [0.0, 0.95]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# In shift mode the functional ports keep their budgets, and the chain ends
+# get 2 ns of the 10 ns shift period.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.95]
+output_ns = [0.0, 0.95]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"

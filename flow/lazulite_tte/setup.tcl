@@ -6,6 +6,9 @@ set MACRO_NAMES {fakeram7_64x256 fakeram7_128x64}
 set BLOCK_NAMES {tte_cluster}
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR*}
 
+# Constraints
+set ASYNC_RESET_PORTS {rst_core_n rst_reg_n}
+
 # Floorplan
 set SITE asap7sc7p5t
 set TOP_UTILIZATION 50
@@ -52,6 +55,7 @@ set SCAN_STRIP_WIDTH 6.0
 set SCAN_NOT_LAST_PATTERN {\.meta\M}
 set SCAN_ENABLE_MAX_LOADS 100
 set SCAN_BUFFER_CELL BUFx2_ASAP7_75t_L
+set TIE_LOW_CELL TIELOx1_ASAP7_75t_L
 
 # Placement
 set MIN_ROUTING_LAYER M2

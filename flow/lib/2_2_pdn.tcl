@@ -2,7 +2,9 @@
 
 source $::env(FLOW_DIR)/lib/start.tcl
 source $flow_dir/$::env(DESIGN)/pdn.tcl
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
+
+# Check macros and supplies
+check_macros
+check_supplies
+
 save_stage 2_2_pdn

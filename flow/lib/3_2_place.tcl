@@ -16,6 +16,12 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Check macros, supplies and constraint cover
+check_macros
+check_supplies
 estimate_parasitics -placement
+check_constraints_cover $ASYNC_RESET_PORTS
+
 report_stage 3_2_place
 save_stage 3_2_place
+write_verilog $::env(BUILD_DIR)/3_2_place.v

@@ -45,6 +45,6 @@ if {[info exists ::env(STAGE_IN)]} {
 }
 
 # Read constraints and wire values
-read_sdc $::env(SDC)
+read_sdc_checked $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $DONT_USE_CELLS

@@ -5,6 +5,7 @@ source $flow_dir/$::env(DESIGN)/setup.tcl
 source $flow_dir/lib/query.tcl
 source $flow_dir/lib/save.tcl
 source $flow_dir/lib/pins.tcl
+source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/inputs.tcl
 
 # Limit routing layers once tracks exist
