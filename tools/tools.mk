@@ -85,3 +85,8 @@ grep -h 'Verdict' $$job/eqcheck.out | sed 's/^.*\] //' || true; \
 echo "equiv: $(1) exit $$status after $$(( $$(date +%s) - start )) s"; \
 exit $$status
 endef
+
+# Simulator limits for the project's own checks
+SIM_THREADS := 4
+SIM_LIMIT = --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+SIM_GATE = -nospecify
