@@ -150,6 +150,9 @@ clean::
 
 FORCE:
 
+# Own checks: scan shift, reset with unknown start, threshold share
+include checks/checks.mk
+
 # Reference model
 .PHONY: model-check
 model-check:

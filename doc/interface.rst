@@ -482,8 +482,9 @@ Where two requests meet on one resource, the outcome is fixed as follows.
    * - a sample buffer write and a dispatch read meet on one SRAM
      - the write goes first and the read follows in the next cycle
    * - a node image header behind samples
-     - it waits with ``s_axis_tready`` at 0 until no sample is in the
-       engine, so the new image serves every sample behind it and none ahead
+     - the header and at most one beat after it are taken, and then
+       ``s_axis_tready`` stays 0 until no sample is in the engine, so the new
+       image serves every sample behind it and none ahead
    * - a sample header behind a node image
      - it is accepted once the image's last beat is written, and is walked
        on the new image

@@ -320,7 +320,11 @@ The testbench workload run (``test=workload``) uses 128 trees, 8 classes and
 an average path of 8 records, with depths that differ by class. It sends 160
 samples, takes the rate from result 32 to result 160 and prints ``FIGURE
 cycles_per_sample`` and ``FIGURE lanes``. Sign-off holds cycles per sample x
-``LANES`` / 4 to at most 80.
+``LANES`` / 4 to at most 80. The testbench fails the run above the budget of
+(256 / 0.9 + 20) / ``LANES`` cycles (76.1 at 4 lanes) as well, so that a lane
+that loses its share of grants, through its picker or an arbiter, is seen
+before the target is missed. One lane a cluster that ignores bank ownership
+gives 77.4 cycles, for example.
 
 The holding and staging registers were added after the first workload runs.
 Before them, a lane kept its sums until its own vector had been sent, and it

@@ -890,6 +890,15 @@ module tte_tb;
       rate = real'(last - first) / real'(to - from);
       $display("results %0d to %0d took %0d cycles", from, to, last - first);
       $display("FIGURE cycles_per_sample %0.2f", rate);
+
+      // Hold the rate to the throughput budget
+      // The budget of 256 reads at 90% of grants plus 20 cycles a lane lies
+      // inside the target of 80 cycles, so a loss of grant rate in one lane
+      // fails here before the target is missed.
+      if (rate > 80.0 * 4.0 / EXPECTED_LANES)
+        fail($sformatf("%0.2f cycles per sample, over the target of %0.2f", rate, 80.0 * 4.0 / EXPECTED_LANES));
+      if (rate > (256.0 / 0.9 + 20.0) / EXPECTED_LANES)
+        fail($sformatf("%0.2f cycles per sample, over the budget of %0.2f", rate, (256.0 / 0.9 + 20.0) / EXPECTED_LANES));
     end
     check_counters("after the workload");
     reg_expect(ADDR_ERRORS, 32'h0, "after the workload");

@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is a run that decided something. Its record, in this folder, gives
+the reports it rests on, the cause of what it found, and the fix that
+followed. Slacks are at the slow corner (SS, 0.63 V, 100 C) with the
+specification's uncertainty and 5% OCV. Until the clock tree is built they use
+ideal clocks, so hold is not judged and is shown as a dash, as are overflow
+and DRC before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - r01
+     - 79e3510
+     - tte_cluster
+     - synthesis, LANES 3, 4, 5
+     - +19.1, +27.4, +36.7
+     - 0
+     - --
+     - --
+     - --
+     - --
+   * - r02
+     - 79e3510
+     - lazulite_tte
+     - RTL simulation (workload)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - r03
+     - 5c6fcc6
+     - tte_cluster
+     - detailed placement
+     - +139.7
+     - 0
+     - --
+     - --
+     - --
+     - 2,965
+   * - r03
+     - 5c6fcc6
+     - lazulite_tte
+     - detailed placement
+     - +247.3
+     - 0
+     - --
+     - --
+     - --
+     - 4,184
+
+The records are r01 (trial synthesis and the lane count), r02 (sustained
+throughput of the workload) and r03 (first placement of both levels).
