@@ -36,7 +36,7 @@ module tte_reg_core
   logic start;
   logic serve;
   logic we;
-  logic [11:0] address;
+  logic [11:2] address;
   logic [31:0] wdata;
   logic busy;
   logic config_write;
@@ -87,7 +87,7 @@ module tte_reg_core
   always_ff @(posedge ck_core) begin
     if (start) begin
       we <= request_we;
-      address <= {request_addr, 2'b00};
+      address <= request_addr;
       wdata <= request_wdata;
     end
   end
@@ -101,7 +101,7 @@ module tte_reg_core
     config_write = 1'b0;
     write_error = 1'b0;
     read_value = '0;
-    case (address)
+    case ({address, 2'b00})
       REG_MODE: begin
         config_write = 1'b1;
         write_error = busy;
@@ -161,7 +161,7 @@ module tte_reg_core
       cfg_classes <= 4'(CLASSES);
       cfg_trees <= {CLUSTERS{TREE_BITS'(1)}};
     end else if (serve && we && config_write && !write_error) begin
-      case (address)
+      case ({address, 2'b00})
         REG_MODE: cfg_forest <= wdata[0];
         REG_CLASSES: cfg_classes <= wdata[3:0];
         default: cfg_trees[address[3:2]] <= wdata[TREE_BITS-1:0];
@@ -171,7 +171,7 @@ module tte_reg_core
 
   // Set error flags and clear them by writing 1. A new error wins over a
   // clear in the same cycle.
-  assign errors_clear = (serve && we && address == REG_ERRORS) ? wdata[2:0] : 3'd0;
+  assign errors_clear = (serve && we && {address, 2'b00} == REG_ERRORS) ? wdata[2:0] : 3'd0;
 
   always_ff @(posedge ck_core) begin
     if (rst)

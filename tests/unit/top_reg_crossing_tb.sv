@@ -110,6 +110,7 @@ module top_reg_crossing_tb;
   // Run one four-phase access. The answer must come within 16 cycles.
   task automatic access(logic we, logic [11:0] address, logic [31:0] wdata);
     int cycles;
+    @(negedge ck_reg);
     reg_we <= we;
     reg_addr <= address[11:2];
     reg_wdata <= wdata;
@@ -219,8 +220,12 @@ module top_reg_crossing_tb;
     expect_read("reset status in core reset", REG_RESET_STATUS, 32'd1, 1'b0);
     expect_read("ID in core reset", REG_ID, {ID_PREFIX, 8'(LANES)}, 1'b0);
     rst_core_n <= 1'b1;
-    wait_core_released();
-    @(posedge ck_reg);
+
+    // The port learns that the core reset has ended when RESET_STATUS reads
+    // 0. The access raised in the next cycle must pass.
+    do
+      access(1'b0, REG_RESET_STATUS, 32'd0);
+    while (rdata[0]);
     expect_read("classes right after core reset", REG_CLASSES, 32'd8, 1'b0);
     expect_write("classes right after core reset", REG_CLASSES, 32'd6, 1'b0);
     expect_read("classes after core reset", REG_CLASSES, 32'd6, 1'b0);

@@ -106,6 +106,17 @@ module top_stream_in_tb;
     return {marker, kind, length, low};
   endfunction
 
+  // Wait for the edge that takes the beat. Ready is sampled between edges,
+  // so the result does not depend on the simulator's order within an edge.
+  task automatic wait_taken();
+    logic taken;
+    do begin
+      @(negedge ck_core);
+      taken = s_axis_tready;
+      @(posedge ck_core);
+    end while (!taken);
+  endtask
+
   // offer one beat, with a random gap in front of it
   task automatic beat(logic [63:0] data, logic last);
     int gap;
@@ -114,9 +125,7 @@ module top_stream_in_tb;
     s_axis_tdata <= data;
     s_axis_tlast <= last;
     s_axis_tvalid <= 1'b1;
-    do
-      @(posedge ck_core);
-    while (!s_axis_tready);
+    wait_taken();
     s_axis_tvalid <= 1'b0;
   endtask
 
@@ -299,7 +308,7 @@ module top_stream_in_tb;
     s_axis_tlast <= 1'b0;
     s_axis_tvalid <= 1'b1;
     repeat (20) begin
-      @(posedge ck_core);
+      @(negedge ck_core);
       if (s_axis_tready) begin
         failures++;
         $error("sample header taken with %0d samples in the engine", samples_in_engine);
@@ -308,9 +317,7 @@ module top_stream_in_tb;
     result_written <= 1'b1;
     @(posedge ck_core);
     result_written <= 1'b0;
-    do
-      @(posedge ck_core);
-    while (!s_axis_tready);
+    wait_taken();
     s_axis_tvalid <= 1'b0;
     for (int n = 1; n <= 4; n++)
       beat(64'(n), n == 4);
@@ -343,16 +350,14 @@ module top_stream_in_tb;
     s_axis_tlast <= 1'b0;
     s_axis_tvalid <= 1'b1;
     repeat (10) begin
-      @(posedge ck_core);
+      @(negedge ck_core);
       if (s_axis_tready) begin
         failures++;
         $error("sample header taken while the result queue is full");
       end
     end
     results_full <= 1'b0;
-    do
-      @(posedge ck_core);
-    while (!s_axis_tready);
+    wait_taken();
     s_axis_tvalid <= 1'b0;
     for (int n = 1; n <= 4; n++)
       beat(64'(n), n == 4);
