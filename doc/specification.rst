@@ -399,6 +399,38 @@ The runs at 3 and 5 lanes had ``LANES`` changed in the constants package.
 Each reports one error, the testbench's check that ``ID`` gives 4 lanes, and
 passes otherwise.
 
+Arbitration bounds
+~~~~~~~~~~~~~~~~~~
+
+Bank ownership rotates, so no lane is favoured and every lane keeps its own
+share of grants. Four lanes given the same sample back to back must be
+released within 32 cycles of one another, counted from the first to the last
+``credit_valid`` pulse of their releases. The samples reach their lanes 4
+cycles apart, which accounts for 12 of these cycles, and the other 20 are the
+budget's tail allowance. The last of the four must be released at most
+R / 0.9 + 20 + 12 cycles after the first sample's beat 0, where R is the number
+of reads a lane makes. This is the budget above with the same start spread.
+
+A sample alone in the cluster meets no other requests. Its lane issues one
+read a cycle and its longest walk needs 4 cycles a read, so its first result
+beat must follow its last beat by at most R + 4 x L + 20 cycles, where L is
+the number of reads in its longest walk.
+
+The cluster-level testbench checks these bounds at the cluster's ports. In its
+shared runs, three of the 48 trees of each lane take 31 reads and the others
+take 2. Every step of a walk moves three banks on, so the lane owns a thread's
+next bank one cycle after the thread is ready again. In its alone runs, 16
+trees of 8 reads read one bank below the root, once for each bank.
+
+=============================  ===  ==  =====  ==========
+bound                          R    L   limit  measured
+=============================  ===  ==  =====  ==========
+spread of four releases        183  31     32  13 to 19
+last of four releases          183  31    236  218 to 223
+held sample alone              183  31    327  195 to 200
+one bank alone                 128   8    180  145 to 155
+=============================  ===  ==  =====  ==========
+
 Lane count
 ~~~~~~~~~~
 

@@ -62,3 +62,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
+
+# Arbitration bounds at the cluster's own ports
+[[extra_bench]]
+top = "tte_cluster_tb"
+files = ["tests/cluster/tte_cluster_tb.sv"]
+plusargs = ["+test=share", "+test=alone"]

@@ -1,0 +1,469 @@
+// Cluster arbitration bench
+
+`timescale 1ns / 1ps
+
+module tte_cluster_tb;
+
+  import tte_pkg::*;
+
+  localparam int RESET_CYCLES = 20;
+  localparam int WATCHDOG_CYCLES = 20000;
+
+  // Shared rounds, a few long walks among many short ones. Trees 0 to 7
+  // start on threads 0 to 7, so a long tree is one thread's long walk. Every
+  // round starts in a different cycle of the ownership rotation.
+  localparam int SHARE_TREES = 48;
+  localparam int LONG_STEPS = 30;
+  localparam int SHORT_STEPS = 1;
+  localparam int BANK_STEP = 3;
+  localparam int SHARE_ROUNDS = 4;
+  localparam logic [THREADS-1:0] LONG_TREES [SHARE_ROUNDS] = '{8'h07, 8'h07, 8'h0E, 8'h0E};
+  localparam int START_PHASE [SHARE_ROUNDS] = '{1, 3, 0, 2};
+
+  // alone rounds: every walk below the root in one bank
+  localparam int ALONE_TREES = 16;
+  localparam int ALONE_STEPS = 7;
+
+  // bounds
+  localparam int TAIL_CYCLES = 20;
+  localparam int START_SPREAD = (LANES - 1) * SAMPLE_BEATS;
+  localparam int SPREAD_LIMIT = START_SPREAD + TAIL_CYCLES;
+  localparam int READ_CYCLES = 4;
+  localparam int GRANT_PERCENT = 90;
+
+  logic ck_core = 1'b0;
+  logic rst = 1'b1;
+  logic cmd_valid = 1'b0;
+  logic [1:0] cmd_op = '0;
+  logic [PAIR_ADDR_BITS-1:0] cmd_addr = '0;
+  logic [63:0] cmd_data = '0;
+  logic [TREE_BITS-1:0] cfg_trees = TREE_BITS'(1);
+  logic cfg_forest = 1'b0;
+  logic credit_valid;
+  logic res_valid;
+  logic [LANE_SUM_BITS-1:0] res_sum;
+  logic res_credit = 1'b0;
+  logic [1:0] scan_out;
+
+  tte_cluster dut (
+    .ck_core(ck_core),
+    .rst(rst),
+    .cmd_valid(cmd_valid),
+    .cmd_op(cmd_op),
+    .cmd_addr(cmd_addr),
+    .cmd_data(cmd_data),
+    .cfg_trees(cfg_trees),
+    .cfg_forest(cfg_forest),
+    .credit_valid(credit_valid),
+    .res_valid(res_valid),
+    .res_sum(res_sum),
+    .res_credit(res_credit),
+    .scan_en(1'b0),
+    .scan_in(2'b00),
+    .scan_out(scan_out)
+  );
+
+  typedef logic [7:0] sample_t [FEATURES];
+  typedef logic signed [CLASSES-1:0][31:0] sums_t;
+
+  real half_ns = 0.625;
+  logic [63:0] image [1 << PAIR_ADDR_BITS];
+  sums_t expected [$];
+  int credit_cycles [$];
+  int vector_starts [$];
+  int errors = 0;
+  int cycle = 0;
+  int lane_credits = LANES;
+  int vectors = 0;
+  int beat_index = 0;
+  logic in_reset = 1'b1;
+  int unsigned random_state = 32'h5EED_0001;
+  sums_t received;
+
+  // take the clock period from the run
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      half_ns = period_ns / 2.0;
+  end
+
+  always #(half_ns) ck_core = ~ck_core;
+
+  always @(posedge ck_core)
+    cycle <= cycle + 1;
+
+  // record builders
+  function automatic logic [31:0] node(int feature, int threshold, bit default_right, int child);
+    return {1'b0, 5'(feature), 8'(threshold), default_right, 10'(child), 7'd0};
+  endfunction
+
+  function automatic logic [31:0] leaf(int class_index, int score);
+    return {1'b1, 12'd0, 3'(class_index), 16'(score)};
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state = random_state * 32'd1664525 + 32'd1013904223;
+    return random_state >> 8;
+  endfunction
+
+  function automatic logic [31:0] random_node(int child);
+    return node(next_random() % FEATURES, int'(next_random() % 256) - 128, 1'(next_random()), child);
+  endfunction
+
+  // reference walk from the record format
+  function automatic sums_t walk(sample_t x, int trees);
+    sums_t sums;
+    logic [31:0] record;
+    logic [7:0] value;
+    bit right;
+    sums = '0;
+    for (int tree = 0; tree < trees; tree++) begin
+      record = tree[0] ? image[tree >> 1][63:32] : image[tree >> 1][31:0];
+      while (!record[31]) begin
+        value = x[record[30:26]];
+        if (value == FEATURE_MISSING)
+          right = record[17];
+        else if (cfg_forest)
+          right = !($signed(value) <= $signed(record[25:18]));
+        else
+          right = !($signed(value) < $signed(record[25:18]));
+        record = right ? image[record[16:7]][63:32] : image[record[16:7]][31:0];
+      end
+      sums[record[18:16]] += 32'($signed(record[15:0]));
+    end
+    return sums;
+  endfunction
+
+  function automatic sample_t random_sample();
+    sample_t x;
+    for (int i = 0; i < FEATURES; i++)
+      x[i] = (next_random() % 16 == 0) ? FEATURE_MISSING : 8'(next_random());
+    return x;
+  endfunction
+
+  // move to just after the next falling edge
+  task automatic step();
+    @(negedge ck_core);
+    #0.001;
+  endtask
+
+  function automatic void fail(string message);
+    errors++;
+    $display("cluster bench: FAIL %s", message);
+  endfunction
+
+  // watchdog
+  always @(negedge ck_core) begin
+    if (cycle > WATCHDOG_CYCLES) begin
+      $display("cluster bench: watchdog expired after %0d cycles", cycle);
+      $display("BENCH FAIL");
+      $fatal(1, "cluster bench: watchdog");
+    end
+  end
+
+  // count lane credits
+  always @(negedge ck_core) begin
+    if (!in_reset && credit_valid === 1'b1) begin
+      lane_credits++;
+      credit_cycles.push_back(cycle);
+      if (lane_credits > LANES + 1)
+        fail($sformatf("lane credits reached %0d", lane_credits));
+    end
+  end
+
+  // Collect result vectors, and return each result credit two cycles after
+  // its vector.
+  always @(negedge ck_core) begin
+    if (!in_reset && res_valid === 1'b1) begin
+      if (beat_index == 0)
+        vector_starts.push_back(cycle);
+      received[beat_index] = 32'($signed(res_sum));
+      beat_index++;
+      if (beat_index == CLASSES) begin
+        beat_index = 0;
+        check_vector(received);
+        vectors++;
+        fork
+          begin
+            repeat (2) step();
+            res_credit = 1'b1;
+            step();
+            res_credit = 1'b0;
+          end
+        join_none
+      end
+    end else if (!in_reset && beat_index != 0) begin
+      fail($sformatf("result vector broken after %0d beats", beat_index));
+      beat_index = 0;
+    end
+  end
+
+  function automatic void check_vector(sums_t got);
+    sums_t want;
+    if (expected.size() == 0) begin
+      fail("result vector with no sample");
+      return;
+    end
+    want = expected.pop_front();
+    for (int c = 0; c < CLASSES; c++)
+      if (got[c] !== want[c])
+        fail($sformatf("vector %0d class %0d: got %0d, expected %0d", vectors, c, $signed(got[c]), $signed(want[c])));
+  endfunction
+
+  // command bus
+  task automatic write_pair(int pair, logic [63:0] word);
+    image[pair] = word;
+    cmd_valid = 1'b1;
+    cmd_op = CMD_NODE;
+    cmd_addr = PAIR_ADDR_BITS'(pair);
+    cmd_data = word;
+    step();
+    cmd_valid = 1'b0;
+  endtask
+
+  task automatic send_beats(sample_t x, int first_beat, int last_beat);
+    for (int beat = first_beat; beat <= last_beat; beat++) begin
+      cmd_valid = 1'b1;
+      cmd_op = CMD_SAMPLE;
+      cmd_addr = PAIR_ADDR_BITS'(beat);
+      for (int i = 0; i < 8; i++)
+        cmd_data[8*i +: 8] = x[8*beat + i];
+      step();
+    end
+    cmd_valid = 1'b0;
+  endtask
+
+  // spend a lane credit on a sample and predict its sums
+  task automatic open_sample(sample_t x);
+    if (lane_credits == 0)
+      fail("no lane credit for a sample");
+    lane_credits--;
+    expected.push_back(walk(x, int'(cfg_trees)));
+  endtask
+
+  task automatic wait_pulses(int target, int deadline, output int last_pulse);
+    while (credit_cycles.size() < target && cycle < deadline)
+      step();
+    if (credit_cycles.size() < target) begin
+      fail($sformatf("%0d credit pulses missing at cycle %0d", target - credit_cycles.size(), cycle));
+      last_pulse = cycle;
+    end else begin
+      last_pulse = credit_cycles[target - 1];
+    end
+  endtask
+
+  task automatic wait_empty();
+    while (expected.size() != 0 || beat_index != 0)
+      step();
+    repeat (4) step();
+    if (lane_credits != LANES)
+      fail($sformatf("%0d lane credits held with the cluster empty", lane_credits));
+  endtask
+
+  // Chains. Both records of a chain pair point to the next pair, so the
+  // banks that a walk reads do not depend on the sample. The last pair holds
+  // two leaves, and the sample picks one.
+  int next_word [BANKS];
+  int long_entry [THREADS];
+  int short_entry [SHARE_TREES];
+  int alone_entry [BANKS];
+
+  task automatic write_chain(int banks [$], int class_index, output int entry);
+    int pairs [$];
+    logic [31:0] left;
+    logic [31:0] right;
+    foreach (banks[level]) begin
+      pairs.push_back(next_word[banks[level]] * BANKS + banks[level]);
+      next_word[banks[level]]++;
+    end
+    foreach (pairs[level]) begin
+      if (level == pairs.size() - 1) begin
+        left = leaf(class_index, int'(next_random() % 2000) - 1000);
+        right = leaf((class_index + 3) % CLASSES, int'(next_random() % 2000) - 1000);
+      end else begin
+        left = random_node(pairs[level + 1]);
+        right = random_node(pairs[level + 1]);
+      end
+      write_pair(pairs[level], {right, left});
+    end
+    entry = pairs[0];
+  endtask
+
+  // Each step of a shared walk moves three banks on from its root's bank.
+  // The lane then owns the next bank one cycle after the thread is ready
+  // again, so every read goes through the thread picker.
+  task automatic write_shared_chain(int tree, int steps, output int entry);
+    int banks [$];
+    for (int level = 1; level <= steps; level++)
+      banks.push_back(((tree >> 1) + BANK_STEP * level) % BANKS);
+    write_chain(banks, tree % CLASSES, entry);
+  endtask
+
+  task automatic load_image();
+    int banks [$];
+    $display("cluster bench: loading chains for %0d shared trees and %0d single banks", SHARE_TREES, BANKS);
+    foreach (next_word[bank])
+      next_word[bank] = (SHARE_TREES / 2 + BANKS - 1) / BANKS;
+    foreach (long_entry[tree])
+      write_shared_chain(tree, LONG_STEPS, long_entry[tree]);
+    foreach (short_entry[tree])
+      write_shared_chain(tree, SHORT_STEPS, short_entry[tree]);
+    foreach (alone_entry[bank]) begin
+      banks.delete();
+      repeat (ALONE_STEPS)
+        banks.push_back(bank);
+      write_chain(banks, bank, alone_entry[bank]);
+    end
+  endtask
+
+  // point every root at a chain
+  task automatic write_roots(int trees, int entries [$]);
+    for (int pair = 0; pair < trees / 2; pair++)
+      write_pair(pair, {random_node(entries[2 * pair + 1]), random_node(entries[2 * pair])});
+    cfg_trees = TREE_BITS'(trees);
+    step();
+  endtask
+
+  // Alone, a lane issues one read a cycle, and its longest walk needs four
+  // cycles a read.
+  function automatic int alone_limit(int reads, int longest);
+    return reads + READ_CYCLES * longest + TAIL_CYCLES;
+  endfunction
+
+  task automatic check_alone(string name, int taken, int limit);
+    $display("cluster bench: %s took %0d cycles (limit %0d)", name, taken, limit);
+    if (taken > limit)
+      fail($sformatf("%s took %0d cycles, limit %0d", name, taken, limit));
+  endtask
+
+  // Four lanes walk the same sample. A fifth sample stops after its third
+  // beat, so the cluster never empties and every lane's release sends a
+  // credit pulse.
+  task automatic run_share_round(logic [THREADS-1:0] long_trees, int start_phase);
+    sample_t x;
+    sample_t late;
+    int entries [$];
+    int reads;
+    int longest;
+    int finish_limit;
+    int pulses;
+    int first_beat;
+    int stage_pulse;
+    int lane_pulse [LANES];
+    int spread;
+    int finish;
+    int last_beat;
+
+    // choose the chains and count the reads of one lane
+    reads = 0;
+    longest = SHORT_STEPS + 1;
+    for (int tree = 0; tree < SHARE_TREES; tree++) begin
+      if (tree < THREADS && long_trees[tree]) begin
+        entries.push_back(long_entry[tree]);
+        reads += LONG_STEPS + 1;
+        longest = LONG_STEPS + 1;
+      end else begin
+        entries.push_back(short_entry[tree]);
+        reads += SHORT_STEPS + 1;
+      end
+    end
+    finish_limit = (reads * 100 + GRANT_PERCENT - 1) / GRANT_PERCENT + TAIL_CYCLES + START_SPREAD;
+    $display("cluster bench: share, long walks in trees %b, %0d reads a lane, phase %0d", long_trees, reads, start_phase);
+    write_roots(SHARE_TREES, entries);
+
+    // start in a chosen cycle of the ownership rotation
+    while (cycle % LANES != start_phase)
+      step();
+    x = random_sample();
+    late = random_sample();
+
+    // send four copies and wait for the staging register's credit
+    pulses = credit_cycles.size();
+    first_beat = cycle;
+    repeat (LANES) begin
+      open_sample(x);
+      send_beats(x, 0, SAMPLE_BEATS - 1);
+    end
+    wait_pulses(pulses + 1, first_beat + finish_limit, stage_pulse);
+
+    // hold the fifth sample and wait for every lane's release
+    open_sample(late);
+    send_beats(late, 0, SAMPLE_BEATS - 2);
+    foreach (lane_pulse[lane])
+      wait_pulses(pulses + 2 + lane, first_beat + 2 * finish_limit, lane_pulse[lane]);
+
+    // check the spread of the releases and the last one
+    spread = lane_pulse[LANES - 1] - lane_pulse[0];
+    finish = lane_pulse[LANES - 1] - first_beat;
+    $display("cluster bench: share, lanes released %0d %0d %0d %0d cycles after beat 0",
+             lane_pulse[0] - first_beat, lane_pulse[1] - first_beat,
+             lane_pulse[2] - first_beat, lane_pulse[3] - first_beat);
+    $display("cluster bench: share, spread %0d cycles (limit %0d), last lane %0d cycles (limit %0d)",
+             spread, SPREAD_LIMIT, finish, finish_limit);
+    if (spread > SPREAD_LIMIT)
+      fail($sformatf("lanes released %0d cycles apart, limit %0d", spread, SPREAD_LIMIT));
+    if (finish > finish_limit)
+      fail($sformatf("last lane released after %0d cycles, limit %0d", finish, finish_limit));
+
+    // send the held sample's last beat, and it walks alone
+    last_beat = cycle;
+    send_beats(late, SAMPLE_BEATS - 1, SAMPLE_BEATS - 1);
+    wait_empty();
+    check_alone("share, held sample alone", vector_starts[$] - last_beat, alone_limit(reads, longest));
+  endtask
+
+  // one sample alone, with every read below the root in one bank
+  task automatic run_alone_round(int bank);
+    sample_t x;
+    int entries [$];
+    int last_beat;
+
+    repeat (ALONE_TREES)
+      entries.push_back(alone_entry[bank]);
+    write_roots(ALONE_TREES, entries);
+
+    // time from the last beat to the first result beat
+    x = random_sample();
+    open_sample(x);
+    send_beats(x, 0, SAMPLE_BEATS - 2);
+    last_beat = cycle;
+    send_beats(x, SAMPLE_BEATS - 1, SAMPLE_BEATS - 1);
+    wait_empty();
+    check_alone($sformatf("alone, bank %0d", bank), vector_starts[$] - last_beat,
+                alone_limit(ALONE_TREES * (ALONE_STEPS + 1), ALONE_STEPS + 1));
+  endtask
+
+  string test;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "all";
+    $display("cluster bench: test %s, LANES=%0d", test, LANES);
+
+    // reset, then load every chain once
+    rst = 1'b1;
+    repeat (RESET_CYCLES) step();
+    rst = 1'b0;
+    step();
+    in_reset = 1'b0;
+
+    load_image();
+    if (test == "share" || test == "all")
+      foreach (LONG_TREES[round])
+        run_share_round(LONG_TREES[round], START_PHASE[round]);
+    if (test == "alone" || test == "all")
+      for (int bank = 0; bank < BANKS; bank++)
+        run_alone_round(bank);
+    if (test != "share" && test != "alone" && test != "all")
+      fail($sformatf("unknown test %s", test));
+
+    $display("cluster bench: %0d vectors, %0d errors, %0d cycles", vectors, errors, cycle);
+    if (errors != 0) begin
+      $display("BENCH FAIL");
+      $fatal(1, "cluster bench: %0d errors", errors);
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
