@@ -30,7 +30,7 @@ $(BUILD_ROOT)/$(1)/$(2).odb: $(BUILD_ROOT)/$(1)/$(2).sha
 	  NETLIST=$$(abspath $$(NETLIST_$(1))) SDC=$$(abspath $$(SDC_$(1))) $(4) \
 	  $$(PNR_RUN) $(CURDIR)/flow/lib/$(2).tcl > $(2).log 2>&1 \
 	  || { tail -n 40 $(2).log; echo "layout: $(1) $(2) failed, see $(BUILD_ROOT)/$(1)/$(2).log"; exit 1; }
-	@grep -E '^(floorplan|scan|saved|3_2)' $(BUILD_ROOT)/$(1)/$(2).log || true
+	@grep -E '^(floorplan|scan|saved|clock|route|[0-9]_[0-9])' $(BUILD_ROOT)/$(1)/$(2).log || true
 endef
 
 # Define each level's stages
@@ -39,6 +39,13 @@ $(call layout_stage,$(1),2_1_floorplan,$$(NETLIST_$(1)) flow/$(1)/floorplan.tcl 
 $(call layout_stage,$(1),2_2_pdn,$(BUILD_ROOT)/$(1)/2_1_floorplan.odb flow/$(1)/pdn.tcl,STAGE_IN=2_1_floorplan.odb)
 $(call layout_stage,$(1),3_1_scan,$(BUILD_ROOT)/$(1)/2_2_pdn.odb flow/lib/scan_stitch.tcl,STAGE_IN=2_2_pdn.odb)
 $(call layout_stage,$(1),3_2_place,$(BUILD_ROOT)/$(1)/3_1_scan.odb,STAGE_IN=3_1_scan.odb)
+
+# Stages behind the tree repair at the slow and the fast corner together
+$(call layout_stage,$(1),4_1_cts,$(BUILD_ROOT)/$(1)/3_2_place.odb flow/$(1)/clock.tcl,STAGE_IN=3_2_place.odb CORNERS="SS FF")
+$(call layout_stage,$(1),5_1_grt,$(BUILD_ROOT)/$(1)/4_1_cts.odb,STAGE_IN=4_1_cts.odb CORNERS="SS FF")
+$(call layout_stage,$(1),5_2_route,$(BUILD_ROOT)/$(1)/5_1_grt.odb,STAGE_IN=5_1_grt.odb CORNERS="SS FF")
+$(call layout_stage,$(1),5_3_fill,$(BUILD_ROOT)/$(1)/5_2_route.odb,STAGE_IN=5_2_route.odb CORNERS="SS FF")
+$(call layout_stage,$(1),6_final,$(BUILD_ROOT)/$(1)/5_3_fill.odb,STAGE_IN=5_3_fill.odb CORNERS="SS FF")
 
 # Synthesis comes first, so that the layout and the reference of the check
 # are made from the same RTL
@@ -52,9 +59,13 @@ $(BUILD_ROOT)/$(1)/3_2_place.equiv.v: $$(NETLIST_$(1)) $(BUILD_ROOT)/$(1)/3_2_pl
 	  || { tail -n 20 3_2_place.equiv.log; rm -f 3_2_place.equiv.v; exit 1; }
 	@grep '^equiv netlist' $(BUILD_ROOT)/$(1)/3_2_place.equiv.log
 
-.PHONY: floorplan-$(1) place-$(1) picture-$(1)
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) picture-$(1)
 floorplan-$(1): $(BUILD_ROOT)/$(1)/2_2_pdn.odb
 place-$(1): $(BUILD_ROOT)/$(1)/3_2_place.odb
+cts-$(1): $(BUILD_ROOT)/$(1)/4_1_cts.odb
+grt-$(1): $(BUILD_ROOT)/$(1)/5_1_grt.odb
+route-$(1): $(BUILD_ROOT)/$(1)/5_2_route.odb
+final-$(1): $(BUILD_ROOT)/$(1)/6_final.odb $(BUILD_ROOT)/$(1)/6_final.gds
 
 picture-$(1): $(BUILD_ROOT)/$(1)/3_2_place.odb
 	@cd $(BUILD_ROOT)/$(1) && env QT_QPA_PLATFORM=offscreen DESIGN=$(1) FLOW_DIR=$(CURDIR)/flow \
@@ -66,24 +77,65 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
-# Cluster views for the top, one session a corner
-# The views are made from the placed cluster, so their timing is an estimate
-# until the routed cluster replaces them. SDC_FOR_VIEWS leaves the port
-# drivers out of the constraints, which would else count in every arc.
-CLUSTER_BUILD := $(BUILD_ROOT)/tte_cluster
+# GDS of the final layout
+# KLayout reads the final DEF with the LEF views and fills each cell from the
+# kit's GDS. The memory macros ship no layout and stay empty, as black boxes.
+STREAM_RUN ?= klayout -zz -r
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+KIT_GDS_DIR := $(FLOW_HOME)/platforms/asap7/gds
+KIT_LYT := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+STREAM_LEFS := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+STREAM_GDS := $(KIT_GDS_DIR)/asap7sc7p5t_28_L_220121a.gds $(KIT_GDS_DIR)/asap7sc7p5t_28_SL_220121a.gds
+STREAM_EMPTY := fakeram7_.*
+STREAM_LEFS_tte_cluster := $(STREAM_LEFS) $(KIT_LEF_DIR)/fakeram7_128x64.lef
+STREAM_GDS_tte_cluster := $(STREAM_GDS)
+STREAM_LEFS_lazulite_tte := $(STREAM_LEFS) $(KIT_LEF_DIR)/fakeram7_128x64.lef $(KIT_LEF_DIR)/fakeram7_64x256.lef \
+  $(BUILD_ROOT)/tte_cluster/tte_cluster.lef
+STREAM_GDS_lazulite_tte := $(STREAM_GDS) $(BUILD_ROOT)/tte_cluster/6_final.gds
 
-$(CLUSTER_BUILD)/views.sha: FORCE $(CLUSTER_BUILD)/3_2_place.odb
-	@scripts/stamp.sh $@ $(CLUSTER_BUILD)/3_2_place.odb $(SDC_tte_cluster) \
+define stream_level
+$(BUILD_ROOT)/$(1)/6_final.gds: $(BUILD_ROOT)/$(1)/6_final.odb flow/lib/stream.py $$(filter $(BUILD_ROOT)/%,$$(STREAM_GDS_$(1)))
+	@echo "layout: $(1) GDS"
+	@$(STREAM_RUN) flow/lib/stream.py -rd def_file=$(BUILD_ROOT)/$(1)/6_final.def -rd lyt=$(KIT_LYT) \
+	  -rd lefs="$$(abspath $$(STREAM_LEFS_$(1)))" -rd gds_files="$$(abspath $$(STREAM_GDS_$(1)))" \
+	  -rd allow_empty='$(STREAM_EMPTY)' -rd top_name=$(1) -rd out_file=$$@ > $(BUILD_ROOT)/$(1)/6_final.gds.log 2>&1 \
+	  || { rm -f $$@; tail -n 20 $(BUILD_ROOT)/$(1)/6_final.gds.log; exit 1; }
+	@grep '^stream' $(BUILD_ROOT)/$(1)/6_final.gds.log
+
+.PHONY: picture-final-$(1)
+picture-final-$(1): $(BUILD_ROOT)/$(1)/6_final.odb
+	@cd $(BUILD_ROOT)/$(1) && env QT_QPA_PLATFORM=offscreen DESIGN=$(1) FLOW_DIR=$(CURDIR)/flow \
+	  FLOW_HOME=$(FLOW_HOME) BUILD_ROOT=$(abspath $(BUILD_ROOT)) BUILD_DIR=$(abspath $(BUILD_ROOT)/$(1)) \
+	  STAGE_DEF=6_final.def $(VIEW_RUN) $(CURDIR)/flow/lib/picture.tcl > picture.log 2>&1 \
+	  || { tail -n 20 picture.log; exit 1; }
+	@echo "layout: $(BUILD_ROOT)/$(1)/6_final.png"
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call stream_level,$(level))))
+
+# Cluster views for the top, one session a corner
+# The views come from the routed cluster and its extracted wires. With
+# CLUSTER_VIEW_STAGE=3_2_place they come from the placed cluster instead, with
+# estimated wires and ideal clocks, which serves the top's floorplan and
+# placement but not its clock tree. SDC_FOR_VIEWS leaves the port drivers out
+# of the constraints, which would else count in every arc.
+CLUSTER_BUILD := $(BUILD_ROOT)/tte_cluster
+CLUSTER_VIEW_STAGE ?= 6_final
+CLUSTER_VIEW_ROUTED := $(if $(filter 6_final,$(CLUSTER_VIEW_STAGE)),1,0)
+
+$(CLUSTER_BUILD)/views.sha: FORCE $(CLUSTER_BUILD)/$(CLUSTER_VIEW_STAGE).odb
+	@scripts/stamp.sh $@ $(CLUSTER_BUILD)/$(CLUSTER_VIEW_STAGE).odb $(SDC_tte_cluster) \
 	  $(FLOW_COMMON) flow/lib/abstract.tcl flow/tte_cluster/setup.tcl --vars $(PNR_RUN)
 
 $(BLOCK_VIEWS_lazulite_tte) &: $(CLUSTER_BUILD)/views.sha
 	@for corner in SS TT FF; do \
-	  echo "layout: tte_cluster views at $$corner"; \
+	  echo "layout: tte_cluster views at $$corner from $(CLUSTER_VIEW_STAGE)"; \
 	  ( cd $(CLUSTER_BUILD) && env DESIGN=tte_cluster CORNER=$$corner SDC_FOR_VIEWS=1 FLOW_DIR=$(CURDIR)/flow \
 	    FLOW_HOME=$(FLOW_HOME) BUILD_ROOT=$(abspath $(BUILD_ROOT)) BUILD_DIR=$(abspath $(CLUSTER_BUILD)) \
-	    STAGE_IN=3_2_place.odb SDC=$(abspath $(SDC_tte_cluster)) \
+	    STAGE_IN=$(CLUSTER_VIEW_STAGE).odb ROUTED=$(CLUSTER_VIEW_ROUTED) SDC=$(abspath $(SDC_tte_cluster)) \
 	    $(PNR_RUN) $(CURDIR)/flow/lib/abstract.tcl > views_$$corner.log 2>&1 ) \
 	  || { tail -n 30 $(CLUSTER_BUILD)/views_$$corner.log; exit 1; }; \
+	  grep -A 8 '^Clock ck_core' $(CLUSTER_BUILD)/views_$$corner.log | grep 'latency$$' || true; \
 	done
 
 .PHONY: views-tte_cluster

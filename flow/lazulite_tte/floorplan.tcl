@@ -69,14 +69,16 @@ set region_ux [expr {$core_lx + $region_width}]
 
 # Stack the sample buffer SRAMs against the east side of the top region,
 # pins facing west
+# Stacked SRAMs stand SRAM_GAP apart, one M4 track step over the 0.072 um
+# that M4 keeps between wide shapes, which their abutted obstructions break.
 set buffers [insts_by_index $SAMPLE_BUFFER_MASTER bank]
 set buffer_master [$db findMaster $SAMPLE_BUFFER_MASTER]
 set buffer_width [to_um [$buffer_master getWidth]]
 set buffer_height [to_um [$buffer_master getHeight]]
 set buffer_x [expr {$region_ux - $buffer_width}]
-set y $core_uy
+set y [expr {$core_uy + $SRAM_GAP}]
 foreach buffer $buffers {
-  set y [expr {$y - $buffer_height}]
+  set y [expr {$y - $SRAM_GAP - $buffer_height}]
   place_macro -macro_name [$buffer getName] -location [list $buffer_x $y] -orientation R0
   $buffer setPlacementStatus FIRM
 }

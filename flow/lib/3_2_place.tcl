@@ -7,7 +7,8 @@ global_placement -timing_driven -density $PLACE_DENSITY
 estimate_parasitics -placement
 report_stage 3_2_global
 
-# Repair slew, load and fanout, then setup
+# Buffer the ports, then repair slew, load and fanout, then setup
+buffer_ports
 repair_design
 repair_timing -setup
 

@@ -17,23 +17,42 @@ foreach block $BLOCK_NAMES {
   read_lef $::env(BUILD_ROOT)/$block/$block.lef
 }
 
-# Read timing views of the chosen corner
-set date_of {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-foreach vt $VT_LIST {
-  foreach {group date} $date_of {
-    set name $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib
-    if {[file exists $name.gz]} {
-      read_liberty $name.gz
-    } else {
-      read_liberty $name
+# Return the timing views of one corner
+proc corner_libraries {corner} {
+  global VT_LIST MACRO_NAMES BLOCK_NAMES lib_dir
+  set date_of {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+  set files {}
+  foreach vt $VT_LIST {
+    foreach {group date} $date_of {
+      set name $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib
+      lappend files [expr {[file exists $name.gz] ? "$name.gz" : $name}]
     }
   }
+  foreach macro $MACRO_NAMES {
+    lappend files $lib_dir/$macro.lib
+  }
+  foreach block $BLOCK_NAMES {
+    lappend files $::env(BUILD_ROOT)/$block/${block}_[string tolower $corner].lib
+  }
+  return $files
 }
-foreach macro $MACRO_NAMES {
-  read_liberty $lib_dir/$macro.lib
-}
-foreach block $BLOCK_NAMES {
-  read_liberty $::env(BUILD_ROOT)/$block/${block}_[string tolower $corner].lib
+
+# Read timing views, of one corner or of each in CORNERS
+# The macros have one view, which serves every corner.
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+  set corners $::env(CORNERS)
+  set corner [lindex $corners 0]
+  define_corners {*}$corners
+  foreach name $corners {
+    foreach file [corner_libraries $name] {
+      read_liberty -corner $name $file
+    }
+  }
+} else {
+  set corners [list $corner]
+  foreach file [corner_libraries $corner] {
+    read_liberty $file
+  }
 }
 
 # Read the netlist or the previous stage

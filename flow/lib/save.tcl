@@ -15,6 +15,7 @@ proc report_stage {name} {
   set cells 0
   set area 0.0
   set taps 0
+  set fillers 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -22,6 +23,10 @@ proc report_stage {name} {
     }
     if {[$master getType] eq "CORE_WELLTAP"} {
       incr taps
+      continue
+    }
+    if {[$master getType] eq "CORE_SPACER"} {
+      incr fillers
       continue
     }
     incr cells
@@ -42,10 +47,30 @@ proc report_stage {name} {
   puts $fh [format "cells %d" $cells]
   puts $fh [format "flops %d" $flops]
   puts $fh [format "taps %d" $taps]
+  puts $fh [format "fillers %d" $fillers]
   puts $fh [format "cell_area_um2 %.1f" $area]
   puts $fh [format "wns_ps %.1f" $wns]
   puts $fh [format "tns_ps %.1f" $tns]
+
+  # Add each corner's worst setup and hold slack
+  set slacks {}
+  foreach scene [sta::scenes] {
+    set scene_name [$scene name]
+    set setup [sta::worst_slack -max -scene $scene_name]
+    set hold [sta::worst_slack -min -scene $scene_name]
+    puts $fh [format "setup_wns_%s_ps %.1f" $scene_name $setup]
+    puts $fh [format "hold_wns_%s_ps %.1f" $scene_name $hold]
+    lappend slacks [format "%s setup %.1f hold %.1f" $scene_name $setup $hold]
+  }
   close $fh
+
+  # Add the clock tree's skew and latency once it is built
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    report_clock_skew -digits 1 > $out.clock.rpt
+    report_clock_latency -digits 1 >> $out.clock.rpt
+    report_clock_skew -hold -digits 1 >> $out.clock.rpt
+  }
   report_design_area
   puts "[format {%s: %d cells, %d flops, %.1f um2, WNS %.1f ps, TNS %.1f ps} $name $cells $flops $area $wns $tns]"
+  puts "$name: [join $slacks {, }]"
 }

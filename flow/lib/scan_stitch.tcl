@@ -95,12 +95,18 @@ dict for {clock chain_indexes} $chains_of_clock {
       set members [lreverse $members]
     }
 
-    # End the chain on a flop that is no synchronizer's first stage, whose
-    # scan output would else be a crossing of its own
+    # End the chain on a flop with a synchronous reset that is no
+    # synchronizer's first stage. Its scan output would else be a crossing of
+    # its own, or stay unknown after reset in functional mode, where the RTL
+    # ties the port low.
     set end [expr {[llength $members] - 1}]
     set swap $end
-    while {$swap > 0 && [regexp $SCAN_NOT_LAST_PATTERN [[lindex $members $swap] getName]]} {
+    while {$swap > 0 && ([regexp $SCAN_NOT_LAST_PATTERN [[lindex $members $swap] getName]] \
+        || ![regexp $SCAN_LAST_PATTERN [[lindex $members $swap] getName]])} {
       incr swap -1
+    }
+    if {![regexp $SCAN_LAST_PATTERN [[lindex $members $swap] getName]]} {
+      error "scan stitch: no flop with a reset to end the chain from $scan_in"
     }
     if {$swap != $end} {
       set moved [lindex $members $swap]

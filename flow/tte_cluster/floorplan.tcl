@@ -27,7 +27,7 @@ set bank_master [$db findMaster $BANK_MASTER]
 set bank_width [to_um [$bank_master getWidth]]
 set bank_height [to_um [$bank_master getHeight]]
 set per_column [expr {[llength $banks] / 2}]
-set column_height [expr {$per_column * $bank_height}]
+set column_height [expr {$per_column * $bank_height + ($per_column - 1) * $BANK_GAP}]
 set core_area [expr {$cell_area / ($CORE_UTILIZATION / 100.0) + $macro_area}]
 set width [expr {sqrt($core_area / $CORE_ASPECT_RATIO)}]
 set height [expr {$core_area / $width}]
@@ -58,11 +58,15 @@ initialize_floorplan -site $SITE -die_area [list 0 0 $die_ux $die_uy] \
 source $::env(FLOW_DIR)/lib/tracks.tcl
 
 # Place the banks in two columns from the top edge, pins facing the centre
+# Stacked banks stand BANK_GAP apart, one M4 track step over the 0.072 um
+# that M4 keeps between wide shapes. Abutted, the M4 obstructions of two
+# banks break that rule, and so does the lowest pin of a bank, 0.048 um above
+# its edge, against the obstruction of the bank below.
 set index 0
 foreach bank $banks {
   set column [expr {$index / $per_column}]
   set row [expr {$index % $per_column}]
-  set y [expr {$core_uy - ($row + 1) * $bank_height}]
+  set y [expr {$core_uy - ($row + 1) * $bank_height - $row * $BANK_GAP}]
   if {$column == 0} {
     place_macro -macro_name [$bank getName] -location [list $core_lx $y] -orientation MY
   } else {

@@ -17,6 +17,7 @@ set CORE_MARGIN 2.16
 set BANK_MASTER fakeram7_128x64
 set BANK_PIN_HALO 3.0
 set BANK_ROW_HALO 1.08
+set BANK_GAP 0.096
 set MIN_TAP_ROW_HEIGHT 14.0
 set ECO_STRIP_WIDTH 3.0
 set ECO_STRIP_GAP 0.54
@@ -51,6 +52,7 @@ set SCAN_STRIP_WIDTH 6.0
 set SCAN_NOT_LAST_PATTERN {\.meta\M}
 set SCAN_ENABLE_MAX_LOADS 100
 set SCAN_BUFFER_CELL BUFx2_ASAP7_75t_L
+set SCAN_LAST_PATTERN {\$_SDFF}
 set TIE_LOW_CELL TIELOx1_ASAP7_75t_L
 
 # Placement
@@ -58,3 +60,21 @@ set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M6
 set MIN_CLK_ROUTING_LAYER M4
 set PLACE_DENSITY 0.70
+
+# Clock tree, slew in ps
+set CTS_BUFFERS {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
+set CTS_WIRE_LAYER M5
+set CTS_MAX_SLEW 50
+
+# Repair margins from the tree on, in ps
+# The platform bars the xp67 sizes, the hold delay cells among them. They are
+# freed for hold repair, where one of them replaces several buffers on the
+# scan paths.
+set SETUP_MARGIN 20
+set HOLD_MARGIN 5
+set HOLD_CELLS {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Routing
+set ROUTING_ADJUSTMENT 0.25
+set FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,28 @@
+# Clock tree stage
+
+source $::env(FLOW_DIR)/lib/start.tcl
+estimate_parasitics -placement
+
+# Build the tree
+source $flow_dir/$::env(DESIGN)/clock.tcl
+report_cts -out_file $::env(BUILD_DIR)/4_1_cts.tree.rpt
+
+# Time the ports against the built tree
+# The constraints set port delays from the registers' mean clock arrival,
+# which exists only now.
+set ::clock_tree_built 1
+read_sdc_checked $::env(SDC)
+estimate_parasitics -placement
+report_stage 4_1_tree
+
+# Repair at both corners, then legalize
+unset_dont_use $HOLD_CELLS
+repair_design
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 4_1_cts
+save_stage 4_1_cts
