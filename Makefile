@@ -152,6 +152,7 @@ FORCE:
 
 # Own checks: scan shift, reset with unknown start, threshold share
 include checks/checks.mk
+include checks/flat.mk
 
 # Reference model
 .PHONY: model-check
@@ -178,20 +179,47 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_function_level,$(level))))
 
 # Continuous integration
-# The flow runs through placement at both levels, with the equivalence of the
-# placed netlists, early sign-off and the floorplan check.
-.PHONY: check
+# The function checks and the layout run side by side. The layout builds both
+# levels through placement (the cluster through routing, since the top reads
+# its views), proves the placed netlists equal to the RTL, and runs the stage,
+# floorplan, scan, reset and early sign-off checks.
+.PHONY: check check-function check-layout
 check:
 	$(MAKE) lint
 	$(MAKE) model-check
 	$(MAKE) test
-	$(MAKE) function-tte_cluster
-	$(MAKE) function-lazulite_tte
+	$(MAKE) -j2 check-function check-layout
+	@echo "check: every step passed"
+
+check-function:
+	$(MAKE) function-tte_cluster SIGNOFF_CORES=6
+	$(MAKE) function-lazulite_tte SIGNOFF_CORES=6
+
+check-layout:
 	$(MAKE) place-lazulite_tte
 	$(MAKE) test-flow-checks
 	$(MAKE) equiv-place
 	$(MAKE) check-floorplan
 	$(MAKE) test-check-floorplan
-	$(MAKE) early-tte_cluster
-	$(MAKE) early-lazulite_tte
-	@echo "check: every step passed"
+	$(MAKE) own-checks
+	$(MAKE) test-own-checks
+	$(MAKE) early-tte_cluster SIGNOFF_CORES=6
+	$(MAKE) early-lazulite_tte SIGNOFF_CORES=6
+
+# Sign-off of every level
+# Rebuilds each level to GDS, writes the hand-off views, runs the sign-off
+# command on the cluster and then on the top (one whole run at a time, since
+# each takes many GB), and runs the project's own checks on the final
+# netlists.
+FINAL_NETLISTS := OWN_NETLIST_tte_cluster=$(BUILD)/tte_cluster/6_final.v OWN_NETLIST_lazulite_tte=$(BUILD)/lazulite_tte/6_final.v
+
+.PHONY: signoff
+signoff:
+	$(MAKE) final-tte_cluster final-lazulite_tte
+	$(MAKE) views
+	$(SIGNOFF) run signoff/tte_cluster.toml --out $(BUILD)/signoff/tte_cluster -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/lazulite_tte.toml --out $(BUILD)/signoff/lazulite_tte -j $(SIGNOFF_CORES)
+	$(MAKE) own-checks $(FINAL_NETLISTS)
+	$(MAKE) flat-timing
+	$(MAKE) check-floorplan
+	@echo "signoff: every level and every own check passed"

@@ -1,0 +1,210 @@
+# Flat timing and hand-off views
+
+FLAT_BUILD := $(BUILD_ROOT)/flat
+FLAT_SCRIPT := scripts/flat_timing.tcl
+FLAT_LEVELS := tte_cluster lazulite_tte
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+SPEF_CORNERS := SS TT FF
+FLAT_BLOCKS_tte_cluster :=
+FLAT_BLOCKS_lazulite_tte := tte_cluster
+
+# Inputs of one level with its blocks: level, corner
+flat_netlists = $(foreach level,$(FLAT_BLOCKS_$(1)) $(1),$(BUILD_ROOT)/$(level)/6_final.v)
+flat_spef_files = $(foreach level,$(FLAT_BLOCKS_$(1)) $(1),$(BUILD_ROOT)/$(level)/6_final_$(2).spef)
+flat_spefs = $(foreach level,$(FLAT_BLOCKS_$(1)) $(1),$(level)=$(abspath $(BUILD_ROOT)/$(level)/6_final_$(2).spef))
+
+# Run the flat check once: top, mode (empty for the inputs alone), corner,
+# constraints, netlists, parasitics, log
+flat_run = cd $(FLAT_BUILD) && env FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
+  FLAT_TOP=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(4) FLAT_NETLISTS="$(5)" FLAT_SPEFS="$(6)" \
+  FLAT_OUT=$(abspath $(FLAT_BUILD)) $(PNR_RUN) $(CURDIR)/$(FLAT_SCRIPT) > $(7) 2>&1
+
+# Parasitics of one level
+# The files are read back at once against the level's netlist, and against
+# the blocks' netlists and parasitics, so that a name that the two disagree on
+# fails here and not only in the flat timing.
+define spef_level
+$(FLAT_BUILD)/$(1).spef.sha: FORCE $(BUILD_ROOT)/$(1)/6_final.odb
+	@scripts/stamp.sh $$@ $(BUILD_ROOT)/$(1)/6_final.odb $(FLOW_COMMON) flow/lib/spef.tcl \
+	  flow/$(1)/setup.tcl $$(SDC_$(1)) $$(BLOCK_VIEWS_$(1)) --vars $$(PNR_RUN) $(SPEF_CORNERS)
+
+$(foreach corner,$(SPEF_CORNERS),$(BUILD_ROOT)/$(1)/6_final_$(corner).spef) &: $(FLAT_BUILD)/$(1).spef.sha \
+  $(BUILD_ROOT)/$(1)/6_final.v $(FLAT_SCRIPT) $(foreach block,$(FLAT_BLOCKS_$(1)),$(foreach corner,$(SPEF_CORNERS),$(BUILD_ROOT)/$(block)/6_final_$(corner).spef))
+	@echo "layout: $(1) parasitics at $(SPEF_CORNERS)"
+	@cd $(BUILD_ROOT)/$(1) && env DESIGN=$(1) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
+	  BUILD_ROOT=$(abspath $(BUILD_ROOT)) BUILD_DIR=$(abspath $(BUILD_ROOT)/$(1)) \
+	  SDC=$$(abspath $$(SDC_$(1))) STAGE_IN=6_final.odb SPEF_CORNERS="$(SPEF_CORNERS)" \
+	  $$(PNR_RUN) $(CURDIR)/flow/lib/spef.tcl > 6_final.spef.log 2>&1 \
+	  || { tail -n 20 6_final.spef.log; rm -f $(foreach corner,$(SPEF_CORNERS),6_final_$(corner).spef); exit 1; }
+	@for corner in $(SPEF_CORNERS); do \
+	  log=$(abspath $(FLAT_BUILD))/$(1).$$$$corner.inputs.log; \
+	  echo "layout: $(1) parasitics at $$$$corner read back against the netlist"; \
+	  if ! ( $$(call flat_run,$(1),,$$$$corner,,$$(abspath $$(call flat_netlists,$(1))),$$(call flat_spefs,$(1),$$$$corner),$$$$log) ); then \
+	    grep '^flat: fault' $$$$log | head -n 10; grep '^FAIL' $$$$log; \
+	    rm -f $(foreach corner,$(SPEF_CORNERS),$(BUILD_ROOT)/$(1)/6_final_$(corner).spef); exit 1; \
+	  fi; \
+	  grep '^PASS' $$$$log; \
+	done
+
+.PHONY: spef-$(1)
+spef-$(1): $(foreach corner,$(SPEF_CORNERS),$(BUILD_ROOT)/$(1)/6_final_$(corner).spef)
+endef
+$(foreach level,$(FLAT_LEVELS),$(eval $(call spef_level,$(level))))
+
+# Flat timing of each level, in each mode, at each corner
+# The cluster alone is timed first, as its own check of netlist and
+# parasitics, and then the top with the four copies of the cluster. Each run
+# is a session with one corner loaded. Every run goes ahead after a failure,
+# so that the summary has them all.
+FLAT_SUMMARY := $(FLAT_BUILD)/summary.rpt
+
+define flat_step
+echo "flat timing: $(1) $(2) $(3)"; \
+log=$(abspath $(FLAT_BUILD))/$(1)_$(2)_$(3).log; \
+if ( $(call flat_run,$(1),$(2),$(3),$(abspath constraints/$(1).$(2).sdc),$(abspath $(call flat_netlists,$(1))),$(call flat_spefs,$(1),$(3)),$$log) ); then \
+  grep -E '^flat: .* WNS' $$log; grep '^PASS' $$log; \
+else \
+  grep -E '^flat: .* WNS|^flat: fault' $$log | head -n 12; grep '^FAIL' $$log || echo "FAIL flat $(1) $(2) $(3): no verdict, see $$log"; \
+  status=1; \
+fi
+endef
+
+.PHONY: flat-timing
+flat-timing: $(foreach level,$(FLAT_LEVELS),$(call flat_netlists,$(level)) \
+  $(foreach corner,$(FLAT_CORNERS),$(call flat_spef_files,$(level),$(corner))))
+	@mkdir -p $(FLAT_BUILD)
+	@rm -f $(FLAT_BUILD)/*.figures $(FLAT_SUMMARY)
+	@status=0; \
+	$(foreach level,$(FLAT_LEVELS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_step,$(level),$(mode),$(corner)); ))) \
+	{ \
+	  echo "# Flat timing, written by make flat-timing from $(FLAT_SCRIPT), in ps"; \
+	  echo "# level mode corner setup_wns setup_tns setup_failing hold_wns hold_tns hold_failing crossing_setup crossing_hold verdict"; \
+	  $(foreach level,$(FLAT_LEVELS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	    figures=$(FLAT_BUILD)/$(level)_$(mode)_$(corner).figures; \
+	    verdict=$$(grep -q '^PASS' $(FLAT_BUILD)/$(level)_$(mode)_$(corner).log && echo PASS || echo FAIL); \
+	    if [ -s $$figures ]; then echo "$$(cat $$figures) $$verdict"; \
+	    else echo "$(level) $(mode) $(corner) - - - - - - - - FAIL"; fi; ))) \
+	} > $(FLAT_SUMMARY); \
+	{ echo "level mode corner setup_wns setup_tns setup_failing hold_wns hold_tns hold_failing crossing_setup crossing_hold verdict"; \
+	  grep -v "^#" $(FLAT_SUMMARY); } | column -t; \
+	if [ $$status -ne 0 ]; then echo "flat timing: FAIL, see $(FLAT_BUILD)"; exit 1; fi; \
+	echo "flat timing: every mode and corner met"
+
+# Bad inputs for the flat timing
+# Each case changes one input of its level, by a sed script, or takes it
+# away (.missing), and the run in func mode at SS must then fail with the
+# line that the case expects. An input is named as sdc, netlist:LEVEL or
+# spef:LEVEL.
+FLAT_CASES := $(sort $(wildcard tests/cases/flat/*.sed tests/cases/flat/*.missing))
+FLAT_CASE_DIR := $(FLAT_BUILD)/cases
+
+.PHONY: test-flat-timing
+test-flat-timing: $(foreach level,$(FLAT_LEVELS),$(call flat_netlists,$(level)) $(call flat_spef_files,$(level),SS))
+	@mkdir -p $(FLAT_CASE_DIR)
+	@$(foreach level,$(FLAT_LEVELS),netlists_$(level)="$(abspath $(call flat_netlists,$(level)))"; \
+	  spefs_$(level)="$(call flat_spefs,$(level),SS)"; ) \
+	for case in $(FLAT_CASES); do \
+	  name=$$(basename $$case); \
+	  level=$$(sed -n 's/^# level: //p' $$case); \
+	  input=$$(sed -n 's/^# input: //p' $$case); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  if [ -z "$$level" ] || [ -z "$$input" ] || [ -z "$$expect" ]; then \
+	    echo "flat cases: $$case names no level, input or expectation"; exit 1; \
+	  fi; \
+	  case " $(FLAT_LEVELS) " in \
+	    *" $$level "*) eval netlists=\"\$$netlists_$$level\"; eval spefs=\"\$$spefs_$$level\" ;; \
+	    *) echo "flat cases: $$case names an unknown level $$level"; exit 1 ;; \
+	  esac; \
+	  sdc=$(abspath constraints)/$$level.func.sdc; \
+	  case $$input in \
+	    sdc) original=$$sdc ;; \
+	    netlist:*) original=$(abspath $(BUILD_ROOT))/$${input#netlist:}/6_final.v ;; \
+	    spef:*) original=$(abspath $(BUILD_ROOT))/$${input#spef:}/6_final_SS.spef ;; \
+	    *) echo "flat cases: $$case names an unknown input $$input"; exit 1 ;; \
+	  esac; \
+	  changed=$(abspath $(FLAT_CASE_DIR))/$$name.$${original##*.}; \
+	  rm -f $$changed; \
+	  case $$case in \
+	    *.sed) sed -f $$case $$original > $$changed || exit 1; \
+	      if cmp -s $$original $$changed; then echo "flat cases: $$case changed nothing"; exit 1; fi ;; \
+	  esac; \
+	  case $$input in \
+	    sdc) sdc=$$changed ;; \
+	    *) netlists=$$(echo " $$netlists " | sed "s| $$original | $$changed |"); \
+	      spefs=$$(echo " $$spefs " | sed "s|=$$original |=$$changed |") ;; \
+	  esac; \
+	  log=$(abspath $(FLAT_CASE_DIR))/$$name.log; \
+	  echo "flat cases: $$case on $$level, expecting '$$expect'"; \
+	  if ( $(call flat_run,$$level,func,SS,$$sdc,$$netlists,$$spefs,$$log) ); then \
+	    tail -n 20 $$log; echo "flat cases: $$case passed, but it must fail"; exit 1; \
+	  fi; \
+	  if ! grep -q -- "^FAIL .*$$expect" $$log; then \
+	    grep '^flat: fault\|^FAIL' $$log | head -n 10; echo "flat cases: $$case failed, but not with '$$expect'"; exit 1; \
+	  fi; \
+	  grep -- "^FAIL .*$$expect" $$log; \
+	done
+	@echo "flat cases: every bad input was caught"
+
+# Hand-off views of each level
+# Each level's folder gets its layout, abstract, timing views at SS, TT and
+# FF, final netlist, parasitics by corner and the constraints of each mode.
+# The cluster's abstract and timing views are the flow's own, which the top
+# reads. The top's come from the same script, in a session for each corner,
+# from the constraints without port drivers.
+HANDOFF := $(BUILD_ROOT)/handoff
+HANDOFF_MODES := func shift
+VIEW_CORNERS := SS TT FF
+VIEW_WORK := $(FLAT_BUILD)/views
+
+handoff_views_tte_cluster := $(BLOCK_VIEWS_lazulite_tte)
+handoff_views_lazulite_tte := $(addprefix $(VIEW_WORK)/lazulite_tte, .lef _ss.lib _tt.lib _ff.lib)
+
+$(VIEW_WORK)/lazulite_tte.sha: FORCE $(BUILD_ROOT)/lazulite_tte/6_final.odb $(BLOCK_VIEWS_lazulite_tte)
+	@scripts/stamp.sh $@ $(BUILD_ROOT)/lazulite_tte/6_final.odb $(SDC_lazulite_tte) $(BLOCK_VIEWS_lazulite_tte) \
+	  $(FLOW_COMMON) flow/lib/abstract.tcl flow/lazulite_tte/setup.tcl --vars $(PNR_RUN)
+
+$(handoff_views_lazulite_tte) &: $(VIEW_WORK)/lazulite_tte.sha
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "layout: lazulite_tte views at $$corner"; \
+	  ( cd $(VIEW_WORK) && env DESIGN=lazulite_tte CORNER=$$corner SDC_FOR_VIEWS=1 FLOW_DIR=$(CURDIR)/flow \
+	    FLOW_HOME=$(FLOW_HOME) BUILD_ROOT=$(abspath $(BUILD_ROOT)) BUILD_DIR=$(abspath $(VIEW_WORK)) \
+	    STAGE_IN=$(abspath $(BUILD_ROOT)/lazulite_tte/6_final.odb) ROUTED=1 SDC=$(abspath $(SDC_lazulite_tte)) \
+	    $(PNR_RUN) $(CURDIR)/flow/lib/abstract.tcl > lazulite_tte.views_$$corner.log 2>&1 ) \
+	  || { tail -n 30 $(VIEW_WORK)/lazulite_tte.views_$$corner.log; rm -f $(handoff_views_lazulite_tte); exit 1; }; \
+	done
+
+# Collect one level
+define handoff_level
+.PHONY: views-handoff-$(1)
+views-handoff-$(1): $(BUILD_ROOT)/$(1)/6_final.gds $(BUILD_ROOT)/$(1)/6_final.v $$(handoff_views_$(1)) \
+  $(foreach corner,$(SPEF_CORNERS),$(BUILD_ROOT)/$(1)/6_final_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc)
+	@rm -rf $(HANDOFF)/$(1)
+	@mkdir -p $(HANDOFF)/$(1)
+	@echo "views: $(1) into $(HANDOFF)/$(1)"
+	@cp $(BUILD_ROOT)/$(1)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	@cp $(BUILD_ROOT)/$(1)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	@cp $$(handoff_views_$(1)) $(HANDOFF)/$(1)/
+	@$(foreach corner,$(SPEF_CORNERS),cp $(BUILD_ROOT)/$(1)/6_final_$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
+	@$(foreach mode,$(HANDOFF_MODES),cp constraints/$(1).$(mode).sdc $(HANDOFF)/$(1)/;)
+	@cd $(HANDOFF)/$(1) && for file in $(1).gds $(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib $(1).v \
+	    $(foreach corner,$(SPEF_CORNERS),$(1)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc); do \
+	  if [ ! -s $$$$file ]; then echo "views: $(1) has no $$$$file"; exit 1; fi; \
+	done; \
+	grep -q '^MACRO $(1)$$$$' $(1).lef || { echo "views: $(1).lef has no macro $(1)"; exit 1; }; \
+	for lib in $(1)_*.lib; do \
+	  grep -q 'cell *( *"\?$(1)"\? *)' $$$$lib || { echo "views: $$$$lib has no cell $(1)"; exit 1; }; \
+	done; \
+	sha256sum $(1).gds $(1).lef $(1)_*.lib $(1).v $(1)_*.spef $(1).*.sdc > SHA256SUMS; \
+	echo "views: $(1), $$$$(wc -l < SHA256SUMS) files, checksums in $(HANDOFF)/$(1)/SHA256SUMS"
+endef
+$(foreach level,$(FLAT_LEVELS),$(eval $(call handoff_level,$(level))))
+
+.NOTPARALLEL: flat-timing test-flat-timing views
+
+.PHONY: views
+views: $(foreach level,$(FLAT_LEVELS),views-handoff-$(level))
+
+clean::
+	rm -rf $(FLAT_BUILD) $(HANDOFF) $(foreach level,$(FLAT_LEVELS),$(BUILD_ROOT)/$(level)/6_final_*.spef $(BUILD_ROOT)/$(level)/6_final.spef.log)
