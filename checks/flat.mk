@@ -208,3 +208,108 @@ views: $(foreach level,$(FLAT_LEVELS),views-handoff-$(level))
 
 clean::
 	rm -rf $(FLAT_BUILD) $(HANDOFF) $(foreach level,$(FLAT_LEVELS),$(BUILD_ROOT)/$(level)/6_final_*.spef $(BUILD_ROOT)/$(level)/6_final.spef.log)
+
+# Clock insertion delay and skew at each level and across the cluster boundary
+# The check loads the top with its clusters as the flat timing does, so it
+# runs through flat_run with its own script and folder. The settings are
+# private so that the rules of the inputs never see them.
+CLOCK_BUILD := $(BUILD_ROOT)/clock_check
+CLOCK_CORNERS := SS FF
+CLOCK_SUMMARY := $(CLOCK_BUILD)/summary.rpt
+
+clock-check: private FLAT_BUILD := $(CLOCK_BUILD)
+clock-check test-clock-check: private FLAT_SCRIPT := scripts/clock_check.tcl
+test-clock-check: private FLAT_BUILD := $(CLOCK_BUILD)/cases
+
+define clock_step
+echo "clock check: lazulite_tte func $(1)"; \
+log=$(abspath $(CLOCK_BUILD))/lazulite_tte_func_$(1).log; \
+if ( $(call flat_run,lazulite_tte,func,$(1),$(abspath constraints/lazulite_tte.func.sdc),$(abspath $(call flat_netlists,lazulite_tte)),$(call flat_spefs,lazulite_tte,$(1)),$$log) ); then \
+  grep -E '^clock: (u_|lazulite_tte|boundary)' $$log; grep '^PASS' $$log; \
+else \
+  grep -E '^clock: (u_|lazulite_tte|boundary)|^clock: fault' $$log | head -n 30; \
+  grep '^FAIL' $$log || echo "FAIL clock lazulite_tte func $(1): no verdict, see $$log"; \
+  status=1; \
+fi; \
+if [ ! -s $(CLOCK_BUILD)/lazulite_tte_func_$(1).figures ]; then \
+  echo "clock check: no figures at $(1)"; status=1; \
+fi
+endef
+
+.PHONY: clock-check
+clock-check: $(call flat_netlists,lazulite_tte) \
+  $(foreach corner,$(CLOCK_CORNERS),$(call flat_spef_files,lazulite_tte,$(corner)))
+	@mkdir -p $(CLOCK_BUILD)
+	@rm -f $(CLOCK_BUILD)/*.figures $(CLOCK_SUMMARY)
+	@status=0; \
+	$(foreach corner,$(CLOCK_CORNERS),$(call clock_step,$(corner)); ) \
+	{ \
+	  echo "# Clock insertion delay and skew, written by make clock-check from scripts/clock_check.tcl, in ps"; \
+	  echo "# level clock corner pins min mean max skew bound verdict"; \
+	  $(foreach corner,$(CLOCK_CORNERS),sed -n 's/^level //p' $(CLOCK_BUILD)/lazulite_tte_func_$(corner).figures 2>/dev/null; ) \
+	  echo "# boundary corner pairs widest_difference worst_difference ocv common_latency used bound verdict"; \
+	  $(foreach corner,$(CLOCK_CORNERS),sed -n 's/^boundary //p' $(CLOCK_BUILD)/lazulite_tte_func_$(corner).figures 2>/dev/null; ) \
+	} > $(CLOCK_SUMMARY); \
+	{ echo "level clock corner pins min mean max skew bound verdict"; \
+	  sed -n '3,/^# boundary/p' $(CLOCK_SUMMARY) | grep -v '^#'; } | column -t; \
+	{ echo "boundary corner pairs widest_difference worst_difference ocv common_latency used bound verdict"; \
+	  sed -n '/^# boundary/,$$p' $(CLOCK_SUMMARY) | grep -v '^#'; } | column -t; \
+	if [ $$status -ne 0 ]; then echo "clock check: FAIL, see $(CLOCK_BUILD)"; exit 1; fi; \
+	echo "clock check: every level and boundary within its bound"
+
+# Bad inputs for the clock check
+# Each case changes one input of the top by a sed script, named as sdc,
+# netlist:LEVEL or spef:LEVEL, and the check in func mode at SS must then
+# fail with the fault that the case expects.
+CLOCK_CASES := $(sort $(wildcard tests/cases/clock/*.sed))
+
+.PHONY: test-clock-check
+test-clock-check: $(call flat_netlists,lazulite_tte) $(call flat_spef_files,lazulite_tte,SS)
+	@mkdir -p $(CLOCK_BUILD)/cases
+	@if [ -z "$(CLOCK_CASES)" ]; then echo "clock cases: none in tests/cases/clock"; exit 1; fi; \
+	for case_file in $(CLOCK_CASES); do \
+	  name=$$(basename $$case_file .sed); \
+	  input=$$(sed -n 's/^# input: //p' $$case_file); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case_file); \
+	  if [ -z "$$input" ] || [ -z "$$expect" ]; then \
+	    echo "clock cases: $$case_file names no input or expectation"; exit 1; \
+	  fi; \
+	  sdc=$(abspath constraints/lazulite_tte.func.sdc); \
+	  netlists="$(abspath $(call flat_netlists,lazulite_tte))"; \
+	  spefs="$(call flat_spefs,lazulite_tte,SS)"; \
+	  case $$input in \
+	    sdc) original=$$sdc ;; \
+	    netlist:*) original=$(abspath $(BUILD_ROOT))/$${input#netlist:}/6_final.v ;; \
+	    spef:*) original=$(abspath $(BUILD_ROOT))/$${input#spef:}/6_final_SS.spef ;; \
+	    *) echo "clock cases: $$case_file names an unknown input $$input"; exit 1 ;; \
+	  esac; \
+	  changed=$(abspath $(CLOCK_BUILD))/cases/$$name.$${original##*.}; \
+	  sed -f $$case_file $$original > $$changed || exit 1; \
+	  if cmp -s $$original $$changed; then echo "clock cases: $$case_file changed nothing"; exit 1; fi; \
+	  case $$input in \
+	    sdc) sdc=$$changed ;; \
+	    *) netlists=$$(echo " $$netlists " | sed "s| $$original | $$changed |"); \
+	      spefs=$$(echo " $$spefs " | sed "s|=$$original |=$$changed |") ;; \
+	  esac; \
+	  case "$$sdc $$netlists $$spefs " in \
+	    *"$$changed "*) ;; \
+	    *) echo "clock cases: $$case_file changes $$original, which the check does not read"; exit 1 ;; \
+	  esac; \
+	  log=$(abspath $(CLOCK_BUILD))/cases/$$name.log; \
+	  echo "clock cases: $$case_file, expecting '$$expect'"; \
+	  if ( $(call flat_run,lazulite_tte,func,SS,$$sdc,$$netlists,$$spefs,$$log) ); then \
+	    grep -E '^clock: (u_|lazulite_tte|boundary)' $$log; echo "clock cases: $$case_file passed, but it must fail"; exit 1; \
+	  fi; \
+	  if ! grep -q -- "^clock: fault, .*$$expect" $$log || ! grep -q '^FAIL clock' $$log; then \
+	    grep '^clock: fault\|^FAIL' $$log | head -n 10; echo "clock cases: $$case_file failed, but not with '$$expect'"; exit 1; \
+	  fi; \
+	  grep -E '^clock: boundary .*worst pair' $$log; \
+	  grep -- "^clock: fault, .*$$expect" $$log; \
+	  grep '^FAIL clock' $$log; \
+	done
+	@echo "clock cases: every bad input was caught"
+
+.NOTPARALLEL: clock-check test-clock-check
+
+clean::
+	rm -rf $(CLOCK_BUILD)

@@ -7,23 +7,26 @@ set label [join [concat $top $mode $corner] " "]
 set out_dir $::env(FLAT_OUT)
 set path_count [expr {[info exists ::env(FLAT_PATHS)] ? $::env(FLAT_PATHS) : 10}]
 set faults {}
+if {![info exists check_name]} {
+  set check_name flat
+}
 
 source $::env(FLOW_DIR)/$top/setup.tcl
 source $::env(FLOW_DIR)/lib/checks.tcl
 
 proc fault {message} {
-  global faults
+  global faults check_name
   lappend faults $message
-  puts "flat: fault, $message"
+  puts "$check_name: fault, $message"
 }
 
 proc finish {} {
-  global faults label
+  global faults label check_name
   if {[llength $faults]} {
-    puts "FAIL flat $label: [lindex $faults 0] ([llength $faults] faults)"
+    puts "FAIL $check_name $label: [lindex $faults 0] ([llength $faults] faults)"
     exit 1
   }
-  puts "PASS flat $label"
+  puts "PASS $check_name $label"
   exit 0
 }
 
@@ -260,6 +263,11 @@ foreach clock $clocks {
   if {![get_property $clock is_virtual] && ![get_property $clock is_propagated]} {
     fault "clock [get_name $clock] is not propagated"
   }
+}
+
+# Hand the loaded design back to a check that sources this script
+if {[info exists load_only] && $load_only} {
+  return
 }
 
 # Check that no register or endpoint inside a block is left untimed
