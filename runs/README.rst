@@ -61,6 +61,18 @@ and DRC before routing.
      - --
      - --
      - 4,184
+   * - r04
+     - db31f85
+     - tte_cluster
+     - sign-off, SIGNOFF PASS
+     - +60.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 3,164
 
 The records are r01 (trial synthesis and the lane count), r02 (sustained
-throughput of the workload) and r03 (first placement of both levels).
+throughput of the workload), r03 (first placement of both levels) and r04
+(the cluster routed and signed off). ``signoff.csv`` holds the figures of the
+last whole sign-off run of each level, written by the command's ``--record``.
