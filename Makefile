@@ -162,7 +162,7 @@ model-check:
 
 # Function checks of the sign-off command
 # Each level gets its own report folder, since a run empties its folder.
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 define signoff_function_level
 .PHONY: function-$(1)
@@ -221,5 +221,6 @@ signoff:
 	$(SIGNOFF) run signoff/lazulite_tte.toml --out $(BUILD)/signoff/lazulite_tte -j $(SIGNOFF_CORES)
 	$(MAKE) own-checks $(FINAL_NETLISTS)
 	$(MAKE) flat-timing
+	$(MAKE) clock-check
 	$(MAKE) check-floorplan
 	@echo "signoff: every level and every own check passed"

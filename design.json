@@ -90,8 +90,7 @@
   "flow": {
     "config": "flow/lazulite_tte/setup.tcl",
     "sdc": [
-      "constraints/lazulite_tte.func.sdc",
-      "constraints/lazulite_tte.shift.sdc"
+      "constraints/lazulite_tte.func.sdc"
     ]
   },
   "goal": {

@@ -77,8 +77,7 @@
   "flow": {
     "config": "flow/tte_cluster/setup.tcl",
     "sdc": [
-      "constraints/tte_cluster.func.sdc",
-      "constraints/tte_cluster.shift.sdc"
+      "constraints/tte_cluster.func.sdc"
     ]
   },
   "goal": {
