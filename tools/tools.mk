@@ -14,6 +14,8 @@ lint_trusted = $(foreach file,$(1),--ours $(file))
 PNR_THREADS := 8
 PNR_EXE = laypnr
 PNR_RUN = laypnr -exit -no_splash -threads $(PNR_THREADS)
+# Router settings of a level, sourced by its floorplan as tools/hooks/LEVEL.tcl
+PNR_HOOK_DIR := tools/hooks
 
 # Simulation
 SIM_RUN = poppy sim
