@@ -19,7 +19,7 @@ BLOCK_VIEWS_lazulite_tte := $(addprefix $(BUILD_ROOT)/tte_cluster/tte_cluster, .
 
 # Run one stage of one level: level, stage, stage inputs
 define layout_stage
-$(BUILD_ROOT)/$(1)/$(2).sha: FORCE $(filter $(BUILD_ROOT)/%,$(3)) $$(BLOCK_VIEWS_$(1))
+$(BUILD_ROOT)/$(1)/$(2).sha: FORCE $$(filter $(BUILD_ROOT)/%,$(3)) $$(BLOCK_VIEWS_$(1))
 	@scripts/stamp.sh $$@ $(3) $(FLOW_COMMON) flow/lib/$(2).tcl flow/$(1)/setup.tcl \
 	  $$(SDC_$(1)) $$(BLOCK_VIEWS_$(1)) --vars $$(PNR_RUN) $$(FLOW_HOME)
 
@@ -34,8 +34,12 @@ $(BUILD_ROOT)/$(1)/$(2).odb: $(BUILD_ROOT)/$(1)/$(2).sha
 endef
 
 # Define each level's stages
+# A level's router settings, where it has any, go in with its floorplan and
+# stay in the database.
+layout_hook = $(wildcard $(PNR_HOOK_DIR)/$(1).tcl)
+
 define layout_level
-$(call layout_stage,$(1),2_1_floorplan,$$(NETLIST_$(1)) flow/$(1)/floorplan.tcl flow/lib/tracks.tcl flow/lib/scan_swap.tcl,)
+$(call layout_stage,$(1),2_1_floorplan,$$(NETLIST_$(1)) flow/$(1)/floorplan.tcl flow/lib/tracks.tcl flow/lib/scan_swap.tcl $(call layout_hook,$(1)),$(if $(call layout_hook,$(1)),LAYOUT_HOOK=$(abspath $(call layout_hook,$(1)))))
 $(call layout_stage,$(1),2_2_pdn,$(BUILD_ROOT)/$(1)/2_1_floorplan.odb flow/$(1)/pdn.tcl,STAGE_IN=2_1_floorplan.odb)
 $(call layout_stage,$(1),3_1_scan,$(BUILD_ROOT)/$(1)/2_2_pdn.odb flow/lib/scan_stitch.tcl,STAGE_IN=2_2_pdn.odb)
 $(call layout_stage,$(1),3_2_place,$(BUILD_ROOT)/$(1)/3_1_scan.odb,STAGE_IN=3_1_scan.odb)

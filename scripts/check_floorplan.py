@@ -266,6 +266,15 @@ def check_orientation(design, macros, master, facing):
     die = design["die"]
     centre_x = (die[0] + die[2]) / 2
     names = [name for name, c in design["components"].items() if c["master"] == master]
+
+    # Pins of a pair face each other: each lies nearer the pair's middle
+    if facing == "each other" and names:
+        mids = [design["components"][name]["x"] + macros[master]["size"][0] / 2 for name in names]
+        centre_x = sum(mids) / len(mids)
+        facing = "centre"
+        label = "each other"
+    else:
+        label = facing
     bad = []
     for name in names:
         component = design["components"][name]
@@ -280,7 +289,7 @@ def check_orientation(design, macros, master, facing):
         if not ok:
             bad.append(f"{name} {component['orient']}")
     report(f"orientation {master}", bool(names) and not bad,
-           f"{len(names)} placed, pins facing the {facing}" + ("; wrong: " + ", ".join(bad[:4]) if bad else ""))
+           f"{len(names)} placed, pins facing " + ("each other" if label == "each other" else f"the {label}") + ("; wrong: " + ", ".join(bad[:4]) if bad else ""))
 
 
 # Check that every signal pin is on its edge and supply pins on their layer
@@ -518,7 +527,7 @@ def main():
         check_chains(placed, macros, settings, set())
         check_lane_distance(placed, macros, settings)
     else:
-        check_orientation(placed, macros, settings.get("SAMPLE_BUFFER_MASTER", ""), "west")
+        check_orientation(placed, macros, settings.get("SAMPLE_BUFFER_MASTER", ""), "each other")
         check_pins(placed, "west", "M9", "M7")
         check_layers(settings, "M7")
         check_chains(placed, macros, settings, set(settings.get("BLOCK_NAMES", "").split()))

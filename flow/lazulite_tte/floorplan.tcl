@@ -2,6 +2,11 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Apply the router settings of this level
+if {[info exists ::env(LAYOUT_HOOK)]} {
+  source $::env(LAYOUT_HOOK)
+}
 set row_height 0.27
 set site_width 0.054
 set grid_y 2.16
@@ -67,27 +72,35 @@ foreach cluster $clusters {
 }
 set region_ux [expr {$core_lx + $region_width}]
 
-# Stack the sample buffer SRAMs against the east side of the top region,
-# pins facing west
-# Stacked SRAMs stand SRAM_GAP apart, one M4 track step over the 0.072 um
-# that M4 keeps between wide shapes, which their abutted obstructions break.
+# Put the sample buffer SRAMs on the north edge, pins facing each other
+# Even samples go to one SRAM and odd ones to the other over one write bus,
+# and both feed one read mux. With the pin edges across a channel, that bus and
+# that mux stand between them and no sample bit crosses an SRAM. The west one
+# is mirrored.
 set buffers [insts_by_index $SAMPLE_BUFFER_MASTER bank]
+if {[llength $buffers] != 2} {
+  error "expected two $SAMPLE_BUFFER_MASTER, found [llength $buffers]"
+}
+lassign $buffers west_buffer east_buffer
 set buffer_master [$db findMaster $SAMPLE_BUFFER_MASTER]
 set buffer_width [to_um [$buffer_master getWidth]]
 set buffer_height [to_um [$buffer_master getHeight]]
-set buffer_x [expr {$region_ux - $buffer_width}]
-set y [expr {$core_uy + $SRAM_GAP}]
+set buffer_y [expr {$core_uy - $buffer_height}]
+set channel_lx [expr {$core_lx + $buffer_width}]
+set channel_ux [expr {$region_ux - $buffer_width}]
+place_macro -macro_name [$west_buffer getName] -location [list $core_lx $buffer_y] -orientation MY
+place_macro -macro_name [$east_buffer getName] -location [list $channel_ux $buffer_y] -orientation R0
 foreach buffer $buffers {
-  set y [expr {$y - $SRAM_GAP - $buffer_height}]
-  place_macro -macro_name [$buffer getName] -location [list $buffer_x $y] -orientation R0
   $buffer setPlacementStatus FIRM
 }
 
-# Keep cells out of their pin escape area
-set buffers_ly $y
-create_blockage -region [list [expr {$buffer_x - $SRAM_PIN_HALO}] $buffers_ly $buffer_x $core_uy]
+# Keep cells out of their pin escape areas
+create_blockage -region [list $channel_lx $buffer_y [expr {$channel_lx + $SRAM_PIN_HALO}] $core_uy]
+create_blockage -region [list [expr {$channel_ux - $SRAM_PIN_HALO}] $buffer_y $channel_ux $core_uy]
 
-# Put the result queue on the north edge, midway to the west pins
+# Put the result queue in the south-west corner, pins facing east
+# The result path beside it writes each result, and m_axis leaves on the west
+# pins just north of it.
 set queues [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq $RESULT_QUEUE_MASTER ? $inst : [continue]}
 }]
@@ -96,11 +109,11 @@ if {[llength $queues] != 1} {
 }
 set queue [lindex $queues 0]
 set queue_master [$db findMaster $RESULT_QUEUE_MASTER]
-set queue_x [expr {floor(($core_lx + $buffer_x - $SRAM_PIN_HALO) / 2.0)}]
-set queue_y [expr {$core_uy - [to_um [$queue_master getHeight]]}]
-place_macro -macro_name [$queue getName] -location [list $queue_x $queue_y] -orientation R0
+set queue_ux [expr {$core_lx + [to_um [$queue_master getWidth]]}]
+set queue_uy [expr {$core_ly + [to_um [$queue_master getHeight]]}]
+place_macro -macro_name [$queue getName] -location [list $core_lx $core_ly] -orientation MY
 $queue setPlacementStatus FIRM
-create_blockage -region [list [expr {$queue_x - $SRAM_PIN_HALO}] $queue_y $queue_x $core_uy]
+create_blockage -region [list $queue_ux $core_ly [expr {$queue_ux + $SRAM_PIN_HALO}] $queue_uy]
 
 # Hold each band register stage under its own cluster
 # The region takes the middle of the cluster's width, which leaves the band's
@@ -129,28 +142,110 @@ dict for {index members} $stages {
   puts "floorplan: band stage $index, [llength $members] cells under [$cluster getName]"
 }
 
-# Hold the result path in the south of the top region, between the band
-# that brings the sums and the result queue
-# Without it the placer spreads the adder tree along the band.
-set unit_cells {}
-set unit_area 0.0
-foreach inst [$block getInsts] {
-  if {[regexp $RESULT_PATH_PATTERN [$inst getName]]} {
-    lappend unit_cells $inst
+# Sort the top's cells into modules
+# Synthesis keeps module names on registers only. Each other cell joins the
+# module that most of its neighbours on small nets belong to, over a few
+# rounds, so that a fence holds a module's logic with its registers.
+proc module_cells {rounds max_pins} {
+  set owner [dict create]
+  set free {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    if {[regexp {^([^.]+)[.]} [$inst getName] -> module]} {
+      dict set owner $inst $module
+    } else {
+      lappend free $inst
+    }
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set found {}
+    foreach inst $free {
+      set votes [dict create]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $max_pins} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour ne $inst && [dict exists $owner $neighbour]} {
+            dict incr votes [dict get $owner $neighbour]
+          }
+        }
+      }
+      if {[dict size $votes]} {
+        lappend found $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      }
+    }
+    dict for {inst module} $found {
+      dict set owner $inst $module
+    }
+    set free [lmap inst $free {expr {[dict exists $owner $inst] ? [continue] : $inst}}]
+  }
+  set modules [dict create]
+  dict for {inst module} $owner {
+    dict lappend modules $module $inst
+  }
+  return $modules
+}
+
+# Return the area of cells in um2, each flop at its scan twin's size
+proc fence_area {insts} {
+  set db [ord::get_db]
+  set area 0.0
+  foreach inst $insts {
     set master [$inst getMaster]
-    set unit_area [expr {$unit_area + [to_um [$master getWidth]] * [to_um [$master getHeight]] * 1.25}]
+    if {[regexp {^DFFHQN(x\d+)(_ASAP7_75t_\w+)$} [$master getName] -> drive suffix]} {
+      set master [$db findMaster SDFH$drive$suffix]
+    }
+    set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+  }
+  return $area
+}
+
+# Make an inclusive region of one box and put cells in it
+proc make_fence {name box cells} {
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $scale)}}]
+  foreach inst $cells {
+    $region addInst $inst
   }
 }
-set unit_ux [expr {$buffer_x - $SRAM_PIN_HALO}]
-set unit_height [expr {ceil($unit_area / $RESULT_PATH_DENSITY / ($unit_ux - $core_lx) / $row_height) * $row_height}]
-set region [odb::dbRegion_create $block result_path]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($core_lx * $scale)}] [expr {round($core_ly * $scale)}] \
-  [expr {round($unit_ux * $scale)}] [expr {round(($core_ly + $unit_height) * $scale)}]
-foreach inst $unit_cells {
-  $region addInst $inst
+
+set modules [module_cells $MODULE_ROUNDS $MODULE_MAX_PINS]
+
+# Hold the result path in the south of the top region, from the result queue
+# to the band that brings the sums
+set path_cells [dict get $modules $RESULT_PATH_MODULE]
+set path_area [expr {[fence_area $path_cells] * $FENCE_GROWTH}]
+set path_lx [expr {$queue_ux + $SRAM_PIN_HALO}]
+set path_height [expr {ceil($path_area / $RESULT_PATH_DENSITY / ($region_ux - $path_lx) / $row_height) * $row_height}]
+set path_uy [expr {$core_ly + $path_height}]
+make_fence result_path [list $path_lx $core_ly $region_ux $path_uy] $path_cells
+puts [format "floorplan: result path, %d cells, %.1f um2 in the south %.2f um of the top region" \
+  [llength $path_cells] $path_area $path_height]
+
+# Hold the tag FIFO on the west side, between the result path and the sample
+# buffer
+# Its only ports are the tag that the stream input writes and the head tag
+# that the result path reads. Without a fence it fills the gaps beside the
+# band, which the command bus and the sums need.
+set fifo_cells [dict get $modules $TAG_FIFO_MODULE]
+set fifo_area [expr {[fence_area $fifo_cells] * $FENCE_GROWTH}]
+set fifo_ly [expr {$path_uy + $SRAM_ROW_HALO}]
+set fifo_uy [expr {$buffer_y - $SRAM_ROW_HALO}]
+set fifo_width [expr {ceil($fifo_area / $TAG_FIFO_DENSITY / ($fifo_uy - $fifo_ly) / $site_width) * $site_width}]
+if {$core_lx + $fifo_width > $region_ux - $CHANNEL_WIDTH} {
+  error [format "tag FIFO needs %.2f um, which leaves no lane for the command bus" $fifo_width]
 }
-puts [format "floorplan: result path, %d cells in the south %.2f um of the top region" [llength $unit_cells] $unit_height]
+make_fence tag_fifo [list $core_lx $fifo_ly [expr {$core_lx + $fifo_width}] $fifo_uy] $fifo_cells
+puts [format "floorplan: tag FIFO, %d cells, %.1f um2 in the west %.2f um of the middle" \
+  [llength $fifo_cells] $fifo_area $fifo_width]
 
 # Place the pins on the west edge, the clock in the middle
 set centre [expr {$die_uy / 2.0}]

@@ -30,7 +30,10 @@ define_pdn_grid -name srams -macro -cells [list $SAMPLE_BUFFER_MASTER $RESULT_QU
 add_pdn_connect -grid srams -layers {M4 M5}
 
 # Join the clusters' M6 supply pins from the M7 straps above them
-define_pdn_grid -name clusters -macro -cells $BLOCK_NAMES -voltage_domains CORE -halo {0 0 0 0}
+# The band's straps stop a row halo short of each cluster, so that wires to the
+# pins on its south edge do not pass the ends of the straps.
+define_pdn_grid -name clusters -macro -cells $BLOCK_NAMES -voltage_domains CORE \
+  -halo [list 0 $SRAM_ROW_HALO 0 0]
 add_pdn_connect -grid clusters -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

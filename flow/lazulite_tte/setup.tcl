@@ -11,7 +11,7 @@ set ASYNC_RESET_PORTS {rst_core_n rst_reg_n}
 
 # Floorplan
 set SITE asap7sc7p5t
-set TOP_UTILIZATION 50
+set TOP_UTILIZATION 45
 set CORE_MARGIN 2.16
 set BAND_HEIGHT 12.42
 set CHANNEL_WIDTH 10.08
@@ -19,21 +19,28 @@ set SAMPLE_BUFFER_MASTER fakeram7_64x256
 set RESULT_QUEUE_MASTER fakeram7_128x64
 set SRAM_PIN_HALO 3.0
 set SRAM_ROW_HALO 1.08
-set SRAM_GAP 0.096
 set BAND_STAGE_PATTERN {^u_band(\d+)\.}
 set BAND_REGION_SHARE 0.6
-set RESULT_PATH_PATTERN {^u_result_path\.}
+set MODULE_ROUNDS 4
+set MODULE_MAX_PINS 32
+set FENCE_GROWTH 1.15
+set RESULT_PATH_MODULE u_result_path
 set RESULT_PATH_DENSITY 0.55
+set TAG_FIFO_MODULE u_tag_fifo
+set TAG_FIFO_DENSITY 0.6
 set TAP_CELL TAPCELL_ASAP7_75t_L
 set TAP_DISTANCE 25
 
 # Pins
+# Each stream sits at the end of the edge nearest its SRAM: m_axis south of the
+# clock, beside the result queue, and s_axis at the north end, at the sample
+# buffer. The register port takes the middle.
 set PIN_LAYER M4
 set PIN_STEP 0.384
 set PIN_GAP 1.92
-set PINS_NORTH_OF_CLOCK {m_axis_tready m_axis_tlast m_axis_tvalid m_axis_tdata* s_axis_tready s_axis_tlast s_axis_tvalid s_axis_tdata*}
+set PINS_NORTH_OF_CLOCK {ck_reg rst_reg_n reg_req reg_we reg_addr* reg_wdata* reg_rdata* reg_ack reg_err s_axis_tready s_axis_tlast s_axis_tvalid s_axis_tdata*}
 set PIN_CLOCK ck_core
-set PINS_SOUTH_OF_CLOCK {rst_core_n ck_reg rst_reg_n reg_req reg_we reg_addr* reg_wdata* reg_rdata* reg_ack reg_err scan_en scan_mode scan_in* scan_out*}
+set PINS_SOUTH_OF_CLOCK {rst_core_n scan_en scan_mode scan_in* scan_out* m_axis_tready m_axis_tlast m_axis_tvalid m_axis_tdata*}
 
 # Power grid
 set RAIL_WIDTH 0.018
@@ -41,8 +48,8 @@ set RAIL_PITCH 0.54
 set M5_STRAP {0.12 0.072 5.4 1.2}
 set M6_STRAP {0.288 0.096 5.4 1.5}
 set M7_STRAP {0.544 0.384 10.8 2.0}
-set M8_STRAP {1.6 0.8 21.6 4.0}
-set M9_STRAP {1.6 0.8 21.6 4.0}
+set M8_STRAP {1.6 1.2 21.6 4.0}
+set M9_STRAP {1.6 1.2 21.6 4.0}
 set SUPPLY_PIN_LAYER M9
 
 # Scan
