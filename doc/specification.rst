@@ -579,9 +579,9 @@ Floorplan
 
 The block is a strip about four times as long as it is high, between the
 audio DSP to the north and the application cores to the south. From west to
-east it holds the top's logic, the top's SRAMs, and the four clusters in a row
-with channels of at most 12 um between them. All signal pins are on the west
-edge.
+east it holds the top region, with its logic and SRAMs, and the four clusters
+in a row with channels of at most 12 um between them. All signal pins are on
+the west edge.
 
 Above the clusters the top has only M7, which runs north to south, so no
 top-level signal can cross a cluster. A routing band about 12 um high
@@ -631,10 +631,21 @@ takes 2 x 86.4 = 173 um2 and raises the utilization by about one point.
 Top region
 ~~~~~~~~~~
 
-The two 64x256 SRAMs (33.25 x 46.8 um each) are stacked against the east side
-of the top region with their pins facing west, and take 93.6 um of height. The
-result queue sits beside the output logic, and the interface logic sits
-against the west pins on a short local clock tree.
+The two 64x256 SRAMs (33.25 x 46.8 um each) stand on the north edge of the
+top region and face each other, the west one mirrored, so that the sample
+write bus and the read mux sit in the 29 um channel between them. The result
+queue sits in the south-west corner, mirrored,
+with its pins facing east toward the result path. The result path is held in
+a fence along the south of the region, next to the band that brings the sum
+vectors, and the tag FIFO in a fence west of the middle, between the stream
+input and the result path. Along the west edge, ``s_axis`` comes in at the north
+end beside the SRAMs, the register port in the middle, and ``m_axis`` south of
+the clocks beside the result queue.
+
+The plan first stacked the two SRAMs against the east side of the region with
+their pins facing west. Global routing then overflowed, up to twice the
+capacity, in the corridor under the stack, where all traffic between the band
+and the result path passed next to the tag FIFO (DR-13).
 
 .. list-table::
    :header-rows: 1
@@ -662,9 +673,36 @@ most 50% leaves about 345 um2 for halos and keep-outs.
 Strip
 ~~~~~
 
-With a channel of 12 um west of each cluster, the strip is
-74 + 4 x 98 + 4 x 12 = 514 um long, taken as about 515 um, and
-112 + 12 = 124 um high with the band. That is a ratio of about 4.2 to 1.
+At the estimated sizes, with a channel of 12 um west of each cluster, the
+strip is 74 + 4 x 98 + 4 x 12 = 514 um long, taken as about 515 um, and
+112 + 12 = 124 um high with the band, a ratio of about 4.2 to 1. The strip as
+built is given below.
+
+As built
+~~~~~~~~
+
+The outline follows from the synthesized areas of the RTL as frozen, which
+lie below the estimates (see Lane count).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - cluster die, core
+     - 92.72 x 108.00 um, 88.40 x 103.68 um
+   * - cluster starting utilization
+     - 46.0% of the core left after the banks
+   * - top region width, utilization
+     - 95.85 um, 45%
+   * - strip die
+     - 511.38 x 125.28 um (10,014 um2 a cluster, 64,066 um2 in all), 4.08 to 1
+   * - channels between clusters
+     - 10.05 to 10.10 um
+
+The top region is wider than the plan's 74 um because the top has about
+25,000 placed cells against the estimate of 15,000, and its fences need room
+at 45%.
 
 Lane-to-bank paths
 ~~~~~~~~~~~~~~~~~~
@@ -789,6 +827,15 @@ These are the specification's targets. Setup is checked at SS (0.63 V,
      - at most 80 x 4 / ``LANES`` cycles per sample
    * - B-stepping ECO
      - at most 300 cells added or moved per cluster
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4263736, after the first full pass took both
+levels to GDS. The testbench covers 100% of its lines and branches at both
+levels, and coverage runs in continuous integration from then on. A later
+change to the RTL needs a reason from a report, a review or a failing test,
+and is listed here with that reason. None has been made.
 
 B stepping
 ----------

@@ -52,3 +52,37 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# Every result is a packet of one beat, so tlast marks every beat
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tlast"]
+reason = "every result beat is a whole packet, so tlast is 1 whenever tvalid is"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset pin goes only to its own synchronizer, which asserts at once and releases on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.core_ack", "u_reset_seq.top_reset"]
+reason = "the acknowledge of the register handshake and the core domain's reset state each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_front.core_request"]
+gated_by = ["u_reset_seq.top_reset"]
+reason = "the request of the register handshake passes a two-flop synchronizer, which the core domain's own reset clears so that a request from before the reset is never served after it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.request_we", "u_reg_front.request_addr", "u_reg_front.request_wdata"]
+reason = "held by the register front end from before its request rises until the acknowledge returns; the core domain captures them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.core_rdata", "u_reg_core.core_err"]
+reason = "held by the core domain from before its acknowledge rises until the request falls; the front end captures them only on the synchronized acknowledge"
