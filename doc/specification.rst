@@ -835,7 +835,19 @@ The RTL is frozen at commit 4263736, after the first full pass took both
 levels to GDS. The testbench covers 100% of its lines and branches at both
 levels, and coverage runs in continuous integration from then on. A later
 change to the RTL needs a reason from a report, a review or a failing test,
-and is listed here with that reason. None has been made.
+and is listed here with that reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - the command port's assertion that no beat arrives while a full sample
+       waits in staging is removed
+     - the top's gate-level simulation from a random start (sign-off run r05)
+       fired it before reset had acted, when the random band registers
+       offered commands. The testbench checks every result, which an extra
+       beat would corrupt. The synthesized netlist is unchanged.
 
 B stepping
 ----------

@@ -48,10 +48,10 @@ gds = "build/tte_cluster/6_final.gds"
 lib = { slow = "build/tte_cluster/tte_cluster_ss.lib", typical = "build/tte_cluster/tte_cluster_tt.lib", fast = "build/tte_cluster/tte_cluster_ff.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_cluster*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the stitch drives the clusters' scan inputs, which the RTL ties low and which each cluster's own check proves unread while scan_en is 0"
 
 # Every result is a packet of one beat, so tlast marks every beat
 [[allow]]

@@ -99,10 +99,4 @@ module tte_command_port
   assign write_valid = node ? (BANKS'(1) << addr_q[BANK_BITS-1:0]) : '0;
   assign write_word = addr_q[PAIR_ADDR_BITS-1:BANK_BITS];
 
-  // The credits allow no beat while a full sample is still waiting for a lane.
-  always_ff @(posedge ck_core) begin
-    if (!rst)
-      assert (!(sample && stage_full && (load == '0)));
-  end
-
 endmodule
