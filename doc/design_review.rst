@@ -4,16 +4,15 @@ Design review
 The architecture of Lazulite-TTE was reviewed against its requirements
 before design work started, by working concrete cases through its data flow,
 budgets, floorplan, clocking and resets. Twelve faults were shown, each with a
-failing case, and each is fixed in Lazulite-TTE specification. The test names
+failing case, and each is fixed in Lazulite-TTE specification. The change of
+the top floorplan after its first global routing (DR-13) was reviewed in the
+same way, which gave DR-14 to DR-17. The test names
 below are testbench runs selected by their ``test=`` plusarg.
 
-At this revision the RTL, the testbench, the cycle-level model and the
-floorplan check script exist. Every testbench run named below passes, the
-equivalence run of the synthesized netlists (``make equiv-synth``) passes,
-and the floorplan check passes at the first placement with a cluster
-utilization of 46.0%, channels of 10.07 um and a longest lane-to-bank path of
-81.3 um. The flat timing script is still planned, and so is the B-stepping
-sign-off run.
+At this revision both levels are routed. Every testbench run named below
+passes, the synthesized and placed netlists are proved equal to the RTL, the
+cluster passes its whole sign-off run, and the floorplan check, flat timing
+and the clock check pass. The B-stepping sign-off run is still planned.
 
 .. list-table::
    :header-rows: 1
@@ -126,15 +125,17 @@ sign-off run.
      - One register stage beside each cluster on its trunk tap, and a split
        of 0.6 ns for the top, 0.3 ns for the cluster and 0.3 ns for
        uncertainty, skew and OCV.
-     - flat timing script across the hierarchy at SS and FF
-     - planned for the first routed run, not yet run
+     - flat timing script across the hierarchy at SS and FF, and the clock
+       check of the boundary arrival
+     - passes at both corners in both modes (worst boundary path +389.6 ps
+       setup, +44.3 ps hold; boundary arrival uses at most 79.2 of 300 ps)
    * - DR-11
      - At 0.149 um2 a cell, the top's 15,000 cells need 2,235 um2, which is
        59% of a 65 x 124 um region after its SRAMs and the band.
      - minor
      - A top region of about 74 um at most 50% utilization.
-     - floorplan check script at the first placement
-     - passes at the first placement
+     - floorplan check script, which holds the top region to at most 50%
+     - passes: 45.0% of a 95.86 um region (the top has about 25,000 cells)
    * - DR-12
      - With the bank pin edges 64.6 um apart and the control pins spread over
        64.8 um, no lane can be within 60 um of every bank, although C2 closes
@@ -142,5 +143,53 @@ sign-off run.
      - minor
      - A lane-to-bank bound of about 110 um, derived from the C0 and C2 slack
        at SS.
-     - the floorplan check script's lane-to-bank bound, and placed timing
-     - bound passes (81.3 um against 110 um), placed timing planned
+     - the floorplan check script's lane-to-bank bound, and routed timing
+     - bound passes (89.7 um against 110 um), and the routed cluster signs
+       off with +60.7 ps of setup slack
+   * - DR-13
+     - Global routing of the top overflowed up to twice the capacity in the
+       corridor under the two sample-buffer SRAMs stacked on the east side of
+       the top region, where all traffic between the band and the result path
+       passed beside the unfenced tag FIFO.
+     - serious
+     - The SRAMs stand on the north edge facing each other, the result queue
+       in the south-west corner facing east, and the result path and tag FIFO
+       get fences sized from their area.
+     - global and detailed routing of the top
+     - detailed routing clean; global routing leaves 58 tracks over the
+       derated capacity at the band-stage fence edges
+   * - DR-14
+     - The top's IR drop check counted the clusters at 0 W. With each
+       cluster's 35.3 mW, the drop reads 2.41% against the top's share of
+       2%, most of it in the clusters' M6 between their centre line, where
+       their current is fed, and the nearest M7 strap.
+     - serious
+     - M7 straps placed so that a supply pair crosses every cluster's centre
+       line, and the top judged with the clusters' power.
+     - the top's sign-off IR check with each cluster's own power
+     - open until the top is judged again
+   * - DR-15
+     - The figures recorded for the top's routing came from a database
+       older than the committed floorplan scripts, and its parasitics no
+       longer matched it.
+     - minor
+     - Every figure is taken again from a build of the committed scripts,
+       and each record names its run.
+     - the run records
+     - figures of r05 are from the committed build
+   * - DR-16
+     - The floorplan check held only the cluster to its targets, so a top
+       region at 60% or an SRAM without its pin halo would have passed.
+     - minor
+     - The check holds the top region's utilization, the three SRAMs' halos
+       and orientation, and every fenced cell inside its fence.
+     - floorplan check script and its bad inputs
+     - passes, and four bad inputs fail
+   * - DR-17
+     - The specification still described the stacked SRAMs, a 74 um top
+       region and a 515 um strip.
+     - minor
+     - The floorplan section describes the top region as built, with the
+       built sizes.
+     - this specification
+     - done

@@ -160,12 +160,19 @@ check-floorplan: $(foreach level,$(LAYOUT_LEVELS),$(BUILD_ROOT)/$(level)/3_2_pla
 
 CASE_LOG := $(BUILD_ROOT)/check_floorplan_case.log
 
+# A case names its level on a '# level:' line, else it is a cluster case.
 test-check-floorplan:
 	@for case in tests/cases/floorplan/*.def; do \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
-	  echo "check_floorplan: bad input $$case, expecting a failed $$expect check"; \
-	  if $(FLOORPLAN_CHECK) --level tte_cluster --setup flow/tte_cluster/setup.tcl \
-	      --floorplan $$case --placed $$case --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $(CASE_LOG) 2>&1; then \
+	  level=$$(sed -n 's/^# level: //p' $$case); \
+	  level=$${level:-tte_cluster}; \
+	  if [ -z "$$expect" ] || [ ! -f flow/$$level/setup.tcl ]; then \
+	    echo "check_floorplan: $$case names no check, or an unknown level $$level"; exit 1; \
+	  fi; \
+	  echo "check_floorplan: bad input $$case at $$level, expecting a failed $$expect check"; \
+	  if $(FLOORPLAN_CHECK) --level $$level --setup flow/$$level/setup.tcl \
+	      --floorplan $$case --placed $$case --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	      --lef $(BUILD_ROOT)/tte_cluster/tte_cluster.lef > $(CASE_LOG) 2>&1; then \
 	    cat $(CASE_LOG); echo "check_floorplan: $$case passed, but it must fail"; exit 1; \
 	  fi; \
 	  if ! grep -q "FAIL $$expect" $(CASE_LOG); then \

@@ -2,7 +2,9 @@
 """Floorplan and scan check"""
 
 import argparse
+import fnmatch
 import glob
+import math
 import os
 import re
 import sys
@@ -17,6 +19,9 @@ import sys
 # more. The bound is held at the floorplan's own 110 um, so that a lane or a
 # bank that drifts outward is caught long before the loop runs short.
 LANE_BANK_BOUND_UM = 110.0
+
+TOP_UTILIZATION_BOUND = 50.0
+TOP_FENCES = ("result_path", "tag_fifo")
 
 failures = []
 
@@ -117,6 +122,8 @@ def read_def(path):
 
     design["components"] = {}
     for entry in section(text, "COMPONENTS").split(";"):
+        region = re.search(r"\+ REGION (\S+)", entry)
+        region = region.group(1) if region else None
         match = re.search(r"- (\S+) (\S+).*?\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry, re.S)
         if match:
             name = match.group(1).replace("\\", "")
@@ -125,12 +132,31 @@ def read_def(path):
                 "x": int(match.group(4)) / units,
                 "y": int(match.group(5)) / units,
                 "orient": match.group(6),
+                "region": region,
             }
         else:
             match = re.search(r"- (\S+) (\S+)", entry)
             if match:
                 design["components"][match.group(1).replace("\\", "")] = {
-                    "master": match.group(2), "x": None, "y": None, "orient": None}
+                    "master": match.group(2), "x": None, "y": None, "orient": None, "region": region}
+
+    design["regions"] = {}
+    for entry in section(text, "REGIONS").split(";"):
+        match = re.match(r"\s*- (\S+)", entry)
+        if match:
+            corners = [int(value) / units for value in re.findall(r"-?\d+", entry.split("+")[0][match.end():])]
+            design["regions"][match.group(1)] = [tuple(corners[index:index + 4]) for index in range(0, len(corners) - 3, 4)]
+
+    # Take group members as region members, as does a DEF written with GROUPS
+    for entry in section(text, "GROUPS").split(";"):
+        match = re.match(r"\s*- (\S+)(.*?)\+ REGION (\S+)", entry, re.S)
+        if not match:
+            continue
+        for pattern in match.group(2).split():
+            pattern = pattern.replace("\\", "")
+            for name in fnmatch.filter(design["components"], pattern) if "*" in pattern else [pattern]:
+                if name in design["components"]:
+                    design["components"][name]["region"] = match.group(3)
 
     design["pins"] = {}
     for entry in section(text, "PINS").split(";"):
@@ -229,35 +255,54 @@ def check_utilization(design, macros, settings):
            f"{utilization:.1f}% of the core left after macros (setting {target:g}%, target 46 +/- 1)")
 
 
-# Check the keep-outs in front of each bank's pin edge
-def check_keepouts(design, macros, settings, master):
-    halo = float(settings.get("BANK_PIN_HALO", "0"))
-    banks = [name for name, c in design["components"].items() if c["master"] == master]
-    if not banks or halo < 2.0:
-        report("keepouts", False, f"{len(banks)} {master}, pin halo {halo} um (at least 2 um)")
+# Find the edge of a macro that its signal pins lie on
+def pin_edge(component, macro):
+    boxes = [box for pin, box in signal_pin_boxes(component, macro)]
+    if not boxes:
+        return None
+    pin_x = sum((box[0] + box[2]) / 2 for box in boxes) / len(boxes)
+    pin_y = sum((box[1] + box[3]) / 2 for box in boxes) / len(boxes)
+    width, height = macro["size"]
+    distances = {"west": pin_x - component["x"], "east": component["x"] + width - pin_x,
+                 "south": pin_y - component["y"], "north": component["y"] + height - pin_y}
+    return min(distances, key=distances.get)
+
+
+# Check the keep-outs in front of each macro's pin edge
+def check_keepouts(design, macros, masters, halo, noun):
+    found = {master: [name for name, c in design["components"].items()
+                      if c["master"] == master and c["x"] is not None] for master in masters}
+    counts = ", ".join(f"{len(names)} {master}" for master, names in found.items())
+    if not all(found.values()) or halo < 2.0:
+        report("keepouts", False, f"{counts}, pin halo {halo} um (at least 2 um)")
         return
     cells = [(name, c) for name, c in design["components"].items()
              if c["x"] is not None and not macros[c["master"]]["class"].startswith("BLOCK")
              and not macros[c["master"]]["class"].startswith("CORE WELLTAP")]
     bad = []
-    for bank in banks:
-        component = design["components"][bank]
+    for master, names in found.items():
         macro = macros[master]
-        boxes = [box for pin, box in signal_pin_boxes(component, macro)]
-        edge_x = boxes[0][0] if abs(boxes[0][0] - component["x"]) < 0.1 else boxes[0][2]
-        low_y = component["y"]
-        high_y = component["y"] + macro["size"][1]
-        if edge_x > component["x"] + macro["size"][0] / 2:
-            keepout = (edge_x, low_y, edge_x + halo - 0.01, high_y)
-        else:
-            keepout = (edge_x - halo + 0.01, low_y, edge_x, high_y)
-        rows = [row for row in design["rows"] if overlaps(row, keepout)]
-        placed = [name for name, c in cells
-                  if overlaps((c["x"], c["y"], c["x"] + macros[c["master"]]["size"][0],
-                               c["y"] + macros[c["master"]]["size"][1]), keepout)]
-        if rows or placed:
-            bad.append(f"{bank}: {len(rows)} rows, {len(placed)} cells")
-    report("keepouts", not bad, f"{len(banks)} banks, {halo} um clear of rows and cells in front of the pins"
+        for name in names:
+            component = design["components"][name]
+            low_x, low_y = component["x"], component["y"]
+            high_x, high_y = low_x + macro["size"][0], low_y + macro["size"][1]
+            edge = pin_edge(component, macro)
+            keepout = {"west": (low_x - halo + 0.01, low_y, low_x, high_y),
+                       "east": (high_x, low_y, high_x + halo - 0.01, high_y),
+                       "south": (low_x, low_y - halo + 0.01, high_x, low_y),
+                       "north": (low_x, high_y, high_x, high_y + halo - 0.01)}.get(edge)
+            if keepout is None:
+                bad.append(f"{name}: no signal pins")
+                continue
+            rows = [row for row in design["rows"] if overlaps(row, keepout)]
+            placed = [other for other, c in cells
+                      if overlaps((c["x"], c["y"], c["x"] + macros[c["master"]]["size"][0],
+                                   c["y"] + macros[c["master"]]["size"][1]), keepout)]
+            if rows or placed:
+                bad.append(f"{name}: {len(rows)} rows, {len(placed)} cells in front of its {edge} edge")
+    total = sum(len(names) for names in found.values())
+    detail = f"{total} {noun}" + (f" ({counts})" if len(masters) > 1 else "")
+    report("keepouts", not bad, f"{detail}, {halo} um clear of rows and cells in front of the pins"
            + ("; " + ", ".join(bad[:4]) if bad else ""))
 
 
@@ -279,17 +324,97 @@ def check_orientation(design, macros, master, facing):
     for name in names:
         component = design["components"][name]
         macro = macros[master]
+        if component["x"] is None:
+            bad.append(f"{name} unplaced")
+            continue
         boxes = [box for pin, box in signal_pin_boxes(component, macro)]
         pin_x = sum((box[0] + box[2]) / 2 for box in boxes) / len(boxes)
         mid_x = component["x"] + macro["size"][0] / 2
         if facing == "centre":
             ok = abs(pin_x - centre_x) < abs(mid_x - centre_x)
         else:
-            ok = pin_x < mid_x
+            ok = pin_edge(component, macro) == facing
         if not ok:
             bad.append(f"{name} {component['orient']}")
     report(f"orientation {master}", bool(names) and not bad,
-           f"{len(names)} placed, pins facing " + ("each other" if label == "each other" else f"the {label}") + ("; wrong: " + ", ".join(bad[:4]) if bad else ""))
+           f"{len(names)} placed, pins facing " + ("the centre" if label == "centre" else label) + ("; wrong: " + ", ".join(bad[:4]) if bad else ""))
+
+
+# Check the start utilization of the top region
+# The region runs from the core's west edge to one channel short of the first
+# cluster. Every plain flop counts at its scan twin's size, as in the floorplan.
+def check_top_utilization(design, macros, settings):
+    blocks = settings.get("BLOCK_NAMES", "").split()
+    margin = float(settings.get("CORE_MARGIN", "nan"))
+    channel = float(settings.get("CHANNEL_WIDTH", "nan"))
+    target = float(settings.get("TOP_UTILIZATION", "nan"))
+    clusters = [c for c in design["components"].values() if c["master"] in blocks and c["x"] is not None]
+    if not clusters or math.isnan(margin) or math.isnan(channel):
+        report("utilization", False, f"{len(clusters)} {' '.join(blocks) or 'blocks'} placed, "
+               f"core margin {margin}, channel {channel} um")
+        return
+    die = design["die"]
+    low_x, low_y, high_y = die[0] + margin, die[1] + margin, die[3] - margin
+    high_x = min(c["x"] for c in clusters) - channel
+    region_area = (high_x - low_x) * (high_y - low_y)
+    cell_area = 0.0
+    sram_area = 0.0
+    for component in design["components"].values():
+        if component["master"] in blocks:
+            continue
+        master = component["master"]
+        twin = re.match(r"DFFHQN(x\d+)(_ASAP7_75t_\w+)$", master)
+        if twin and "SDFH" + twin.group(1) + twin.group(2) in macros:
+            master = "SDFH" + twin.group(1) + twin.group(2)
+        macro = macros.get(master)
+        if macro is None:
+            report("utilization", False, f"no LEF for {master}")
+            return
+        area = macro["size"][0] * macro["size"][1]
+        if macro["class"].startswith("BLOCK"):
+            sram_area += area
+        elif not macro["class"].startswith(("CORE WELLTAP", "ENDCAP")):
+            cell_area += area
+    utilization = 100.0 * cell_area / (region_area - sram_area) if region_area > sram_area else float("inf")
+    ok = utilization <= TOP_UTILIZATION_BOUND and target <= TOP_UTILIZATION_BOUND and abs(utilization - target) <= 1.0
+    report("utilization", ok,
+           f"{utilization:.1f}% of the top region ({high_x - low_x:.2f} x {high_y - low_y:.2f} um) left after "
+           f"{sram_area:.1f} um2 of SRAMs, {cell_area:.1f} um2 of cells (setting {target:g}%, target "
+           f"{target:g} +/- 1, at most {TOP_UTILIZATION_BOUND:g})")
+
+
+# Check that every member of a region is placed inside it
+def check_fences(floorplan, placed, macros, required):
+    members = {}
+    for name, component in placed["components"].items():
+        if component["region"]:
+            members.setdefault(component["region"], []).append(name)
+    for name in sorted(set(required) | set(placed["regions"]) | set(members)):
+        boxes = placed["regions"].get(name, [])
+        cells = members.get(name, [])
+        outside = []
+        for cell in cells:
+            component = placed["components"][cell]
+            if component["x"] is None:
+                outside.append(cell)
+                continue
+            width, height = macros[component["master"]]["size"]
+            box = (component["x"], component["y"], component["x"] + width, component["y"] + height)
+            if not any(box[0] >= fence[0] - 0.001 and box[1] >= fence[1] - 0.001 and box[2] <= fence[2] + 0.001
+                       and box[3] <= fence[3] + 0.001 for fence in boxes):
+                outside.append(cell)
+        lost = [cell for cell, component in floorplan["components"].items()
+                if component["region"] == name and cell in placed["components"]
+                and placed["components"][cell]["region"] != name]
+        area = ", ".join(f"{fence[0]:.2f},{fence[1]:.2f} to {fence[2]:.2f},{fence[3]:.2f}" for fence in boxes)
+        area = f"{area} um" if boxes else "a region missing from the DEF"
+        before = sum(1 for component in floorplan["components"].values() if component["region"] == name)
+        detail = f"{len(cells) - len(outside)} of {len(cells)} cells inside {area} ({before} at the floorplan)"
+        if outside:
+            detail += f"; outside: {', '.join(outside[:3])}"
+        if lost:
+            detail += f"; {len(lost)} left the region after the floorplan, as {lost[0]}"
+        report(f"fence {name}", bool(boxes) and bool(cells) and not outside and not lost, detail)
 
 
 # Check that every signal pin is on its edge and supply pins on their layer
@@ -520,14 +645,20 @@ def main():
 
     if args.level == "tte_cluster":
         check_utilization(floorplan, macros, settings)
-        check_keepouts(placed, macros, settings, settings.get("BANK_MASTER", ""))
+        check_keepouts(placed, macros, [settings.get("BANK_MASTER", "")],
+                       float(settings.get("BANK_PIN_HALO", "0")), "banks")
         check_orientation(placed, macros, settings.get("BANK_MASTER", ""), "centre")
         check_pins(placed, "south", "M6", "M6")
         check_layers(settings, "M6")
         check_chains(placed, macros, settings, set())
         check_lane_distance(placed, macros, settings)
     else:
+        check_top_utilization(floorplan, macros, settings)
+        check_keepouts(placed, macros, [settings.get("SAMPLE_BUFFER_MASTER", ""), settings.get("RESULT_QUEUE_MASTER", "")],
+                       float(settings.get("SRAM_PIN_HALO", "0")), "SRAMs")
         check_orientation(placed, macros, settings.get("SAMPLE_BUFFER_MASTER", ""), "each other")
+        check_orientation(placed, macros, settings.get("RESULT_QUEUE_MASTER", ""), "east")
+        check_fences(floorplan, placed, macros, TOP_FENCES)
         check_pins(placed, "west", "M9", "M7")
         check_layers(settings, "M7")
         check_chains(placed, macros, settings, set(settings.get("BLOCK_NAMES", "").split()))
