@@ -71,8 +71,19 @@ and DRC before routing.
      - 0
      - 0
      - 3,164
+   * - r05
+     - b3b9aad
+     - lazulite_tte
+     - whole sign-off run, SIGNOFF FAIL
+     - +299.3
+     - 0
+     - +6.5
+     - 58
+     - 0
+     - 3,997
 
 The records are r01 (trial synthesis and the lane count), r02 (sustained
-throughput of the workload), r03 (first placement of both levels) and r04
-(the cluster routed and signed off). ``signoff.csv`` holds the figures of the
+throughput of the workload), r03 (first placement of both levels), r04
+(the cluster routed and signed off) and r05 (the top routed, and its first
+whole sign-off run). ``signoff.csv`` holds the figures of the
 last whole sign-off run of each level, written by the command's ``--record``.
