@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 # level: lazulite_tte
 # expect: chain 2 shift
-# Tie the scan input of the first flop on scan_in[2] low, which cuts the chain
-# off its input.
+# Tie low the scan input of the first register-port flop, which is on the
+# ck_reg chain, and so cut that chain in two.
 
 import re
 import sys
 
 text = sys.stdin.read()
-changed, count = re.subn(r"\.SI\(\s*scan_in\[2\]\s*\)", ".SI(1'b0)", text)
+pattern = r"(SDFH\w+ \\u_reg_front\.[^(]*\([^;]*?\.SI\()([^)]*)(\))"
+changed, count = re.subn(pattern, r"\g<1>1'b0\g<3>", text, count=1)
 if count != 1:
-    sys.exit(f"break_chain: {count} flops on scan_in[2], expected 1")
+    sys.exit("break_chain: no register-port scan flop found")
 sys.stdout.write(changed)
