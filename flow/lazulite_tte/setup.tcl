@@ -47,7 +47,10 @@ set RAIL_WIDTH 0.018
 set RAIL_PITCH 0.54
 set M5_STRAP {0.12 0.072 5.4 1.2}
 set M6_STRAP {0.288 0.096 5.4 1.5}
-set M7_STRAP {0.544 0.384 10.8 2.0}
+set M7_STRAP {0.544 0.384}
+# The M7 pitch and offset come from the placed clusters, this many pairs to
+# the cluster pitch.
+set M7_PAIRS_PER_CLUSTER 10
 set M8_STRAP {1.6 1.2 21.6 4.0}
 set M9_STRAP {1.6 1.2 21.6 4.0}
 set SUPPLY_PIN_LAYER M9
