@@ -81,9 +81,19 @@ and DRC before routing.
      - 58
      - 0
      - 3,997
+   * - r06
+     - 17b4364
+     - lazulite_tte
+     - sign-off, SIGNOFF PASS
+     - +320
+     - 0
+     - +6.5
+     - 58
+     - 0
+     - 3,997
 
 The records are r01 (trial synthesis and the lane count), r02 (sustained
 throughput of the workload), r03 (first placement of both levels), r04
-(the cluster routed and signed off) and r05 (the top routed, and its first
-whole sign-off run). ``signoff.csv`` holds the figures of the
+(the cluster routed and signed off), r05 (the top routed, and its first
+whole sign-off run) and r06 (the top's second whole sign-off run). ``signoff.csv`` holds the figures of the
 last whole sign-off run of each level, written by the command's ``--record``.
