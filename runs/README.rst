@@ -97,3 +97,6 @@ throughput of the workload), r03 (first placement of both levels), r04
 (the cluster routed and signed off), r05 (the top routed, and its first
 whole sign-off run) and r06 (the top's second whole sign-off run). ``signoff.csv`` holds the figures of the
 last whole sign-off run of each level, written by the command's ``--record``.
+
+The layout pictures in this folder are made by ``make picture-LEVEL`` (placed)
+and ``make picture-final-LEVEL`` (routed) and scaled down for the records.
