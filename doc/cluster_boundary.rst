@@ -114,6 +114,17 @@ holding registers and is free in the next cycle. The vector is sent from the
 holding registers, so a lane waits only while they still hold an older vector
 of its own. Up to 2 x ``LANES`` vectors can wait in a cluster.
 
+A lane that ends its sample's walks at the walk limit sends a vector in
+which every class sum is -2^27 (``0x8000000``), a value that no sample's
+walks can sum to, in the vector's usual place in the order. The top reads
+such a vector as a walk error.
+
+The command bus names no lane. A sample's beats carry their beat number in
+``cmd_addr`` bits 1:0, and the cluster copies the whole sample into its own
+lowest free lane. A lane credit is owed only once the lane's sums are in its
+holding registers, so a credit never makes the top send a sample that would
+overwrite sums still waiting to leave.
+
 Each ``credit_valid`` pulse returns one lane credit, and at most one pulse is
 sent a cycle. The cluster owes a credit for every lane that becomes free, and
 one more for the staging register while it holds any sample. That extra

@@ -6,8 +6,10 @@ before design work started, by working concrete cases through its data flow,
 budgets, floorplan, clocking and resets. Twelve faults were shown, each with a
 failing case, and each is fixed in Lazulite-TTE specification. The change of
 the top floorplan after its first global routing (DR-13) was reviewed in the
-same way, which gave DR-14 to DR-17. The test names
-below are testbench runs selected by their ``test=`` plusarg.
+same way, which gave DR-14 to DR-17. A second review of the plan, made by
+reading it against the requirements after both levels had reached GDS, gave
+DR-18 to DR-22. The test names below are testbench runs selected by their
+``test=`` plusarg.
 
 At this revision both levels are routed. Every testbench run named below
 passes, the synthesized and placed netlists are proved equal to the RTL, the
@@ -193,3 +195,73 @@ and the clock check pass. The B-stepping sign-off run is still planned.
        built sizes.
      - this specification
      - done
+   * - DR-18
+     - A node image declares 512 words from pair 0 and ends after 300. Its
+       words are written as they arrive, so the dropped packet leaves new
+       pairs 0 to 299 beside old ones, and a new pair that points to an old
+       one can close a loop. The next sample's walk never ends, the engine
+       never goes idle, and the repairing image waits for it forever. A
+       ``ck_core`` reset in mid-image leaves the same mixed image, since node
+       memory is kept.
+     - serious
+     - Words already written stay. An ``incomplete`` flag for each cluster,
+       without a reset, is set by every node image and cleared only by one
+       of exactly its declared length, and samples are dropped with
+       ``ERRORS.IMAGE`` while a flag is set. Each lane ends a sample's walks
+       after 16,384 reads without a leaf, and the sample's result carries
+       ``walk_error``.
+     - ``test=packets`` (short, long and reset-cut images), ``test=loop``,
+       the cluster bench's loop run, the stream-input unit bench
+     - see the README
+   * - DR-19
+     - ``rst_core_n`` falls 100 ps before a ``ck_core`` edge while samples
+       flow. The synchronizer output falls at once and gated
+       ``s_axis_tready`` inside the source's setup window, and reached
+       synchronous resets untimed, so some flops could reset at this edge and
+       others at the next.
+     - serious
+     - The synchronizer output drives only two plain flops of its domain,
+       whose output is the domain's reset and the ready and valid gate.
+     - a check in every testbench run that no output moves between edges of
+       its clock, a ``test=reset_core`` reset 100 ps ahead of an edge, and
+       the reset unit bench's sweep of the reset's phase
+     - see the README
+   * - DR-20
+     - The B-stepping mask adds gate levels in C0 ahead of the arbiter, after
+       macros, clock tree and pins are frozen, and the C0 row left out the
+       grant's return to the lane. A base design that closes C0 with little
+       slack would fail setup on the B stepping.
+     - moderate
+     - C0 is two paths, to the SRAM pins and through the grant back to the
+       lane, and both keep 100 ps of setup reserve at SS, checked at every
+       layout stage from placement and on the routed cluster.
+     - the layout's stage check and the C0 reserve check with its two bad
+       inputs
+     - see the README
+   * - DR-21
+     - A ``ck_core`` reset falls just after the acknowledge of a read has
+       reached the front end's first synchronizer flop. If the read data
+       were reset, the read would return 0 without ``reg_err``. A write
+       raised just before a short reset could be served after the release
+       while the controller is told ``reg_err``.
+     - moderate
+     - The answer registers have no reset, and the request synchronizer on
+       the ``ck_core`` side resets to 1 and serves only after it has seen
+       the request low. Both were in the RTL before this review.
+     - the register crossing unit bench's sweep of the reset's start over
+       two ``ck_reg`` periods, for a read and for a write
+     - see the README
+   * - DR-22
+     - Samples 0 to 3 fill the lanes of every cluster. Lane 1 finishes first
+       in cluster 0 and lane 2 in cluster 1, and sample 4 goes to both in
+       shared beats. If a beat named a lane, no one number would fit both,
+       and a lane that had finished could still hold sums that wait for
+       in-order return.
+     - moderate
+     - A sample beat names no lane, and each cluster copies the sample into
+       its own lowest free lane. A lane is free, and its credit owed, only
+       once its sums are in its holding registers. Both were in the RTL
+       before this review.
+     - ``test=lanes`` on a case whose walk lengths differ by cluster, and the
+       cluster bench's lane-order run
+     - see the README

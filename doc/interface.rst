@@ -207,19 +207,46 @@ set and ``DROPPED`` counts the packet.
      - 1 (``LENGTH``)
    * - a node image with ``start + length`` over 1,024
      - 2 (``RANGE``)
-   * - ``tlast`` on a beat before the last payload beat (a short packet),
-       the header included
+   * - ``tlast`` on the header beat
+     - 1 (``LENGTH``)
+   * - a sample while the image of any cluster is incomplete (see `Node
+       image state`_)
+     - 3 (``IMAGE``)
+   * - ``tlast`` on a payload beat before the last one (a short packet)
      - 1 (``LENGTH``)
    * - no ``tlast`` on the last payload beat (a long packet)
      - 1 (``LENGTH``)
 
 The checks are made in the order of the table, and only the first that
-holds sets its bit. The first three are decided by the header alone, and a
-packet that fails one of them writes nothing. A dropped sample writes nothing
-and gives no result. A short node image has written the payload beats ahead
-of the one that carries ``tlast``, and that beat is not written. A long node
-image has written all of its ``length`` beats, and the beats after them up to
-``tlast`` are dropped.
+holds sets its bit. The first five are decided by the header beat alone, and
+a packet that fails one of them writes nothing. A sample dropped for
+``IMAGE`` is dropped up to its ``tlast`` whatever its length. A dropped sample writes nothing and
+gives no result. A node image is written beat by beat as it arrives, and no
+buffer holds it until its end, so a dropped node image may already have
+written part of its payload, and those pair words stay written. A short node
+image has written the payload beats ahead of the one that carries ``tlast``,
+and that beat is not written. A long node image has written all of its
+``length`` beats, and the beats after them up to ``tlast`` are dropped.
+
+Node image state
+~~~~~~~~~~~~~~~~
+
+Each cluster has an ``incomplete`` flag, which ``STATUS`` shows. It is set
+when a node image for that cluster passes the header checks, before its first
+payload beat is written, and cleared when a node image for that cluster ends
+with ``tlast`` on exactly its last payload beat. A short or long node image,
+or one cut off by a ``ck_core`` reset, therefore leaves the flag set. A node
+image with ``tlast`` on its header fails a header check, writes nothing and
+leaves the flag as it was. A whole node image whose last beat is taken in the
+eight ``ck_core`` cycles before a ``ck_core`` reset takes effect may leave its
+flag set, since its last writes may not reach the banks. Neither reset changes
+the flags otherwise, which keep the state of node memory, and like node memory
+they are unknown after power-up.
+
+While any flag is set, every sample that passes the other checks is dropped
+with ``ERRORS.IMAGE``. Node images are still taken, since no sample is then
+in the engine, and a whole image for the cluster clears its flag. After
+power-up, load each cluster with a whole image before the first sample.
 
 Note that a payload beat whose bits 63:32 look like a valid header is taken
 as one when the parser expects a header, after a reset in mid-packet for
@@ -239,8 +266,11 @@ leave in the order in which their samples were accepted.
      - field
    * - 63:48
      - tag of the sample
-   * - 47:35
+   * - 47:36
      - 0
+   * - 35
+     - ``walk_error``: a walk of this sample was ended by the walk limit
+       (see `Ensemble evaluation`_); class and score are then 0
    * - 34:32
      - class
    * - 31:0
@@ -285,9 +315,23 @@ the direction is left, and with the right record otherwise. The direction is:
 
 Feature values and thresholds compare as signed 8-bit numbers. A cluster's
 class sums are 28-bit signed and final scores are 30-bit signed. With at most
-2,048 leaves per cluster and per sample, neither can overflow. An image must
-be a forest: a walk that never reaches a leaf never ends, and the engine then
-stops giving results until a ``ck_core`` reset.
+2,048 leaves per cluster and per sample, neither can overflow.
+
+A walk that reads the same record twice repeats itself and never ends. An
+image left mixed by a cut node image can hold such a walk. The engine bounds
+every walk: once a lane has read 16,384 pair words for its sample without
+reaching a leaf, it ends that sample's walks. The sample then gives a result
+beat with ``walk_error`` set, class 0 and score 0, in its place in the result
+order, and ``ERRORS.WALK`` is set. The engine goes on with the next sample.
+
+An image is well formed when no record can reach itself by child pointers,
+taking both records of each child pair. A walk in a well-formed image reads no
+pair word twice and reaches a leaf within 1,024 reads, so the eight threads of
+a lane read at most 8,192 pair words between two of its leaves, half the
+limit. In an image that is not well formed, a walk that ends reads no record
+twice, within 2,048 reads. Eight such walks side by side come closer to the
+limit. The worst case that the reference model's check builds stays 28 reads
+below it, but the limit is not proved out of reach there.
 
 Node memory
 -----------
@@ -386,12 +430,13 @@ and ``RESET_STATUS`` are in the ``ck_reg`` domain, all others in the
      - ``STATUS``
      - RO
      - 0
-     - 0 ``busy``, 1 ``results_waiting``, 15:8 samples in the engine
+     - 0 ``busy``, 1 ``results_waiting``, 15:8 samples in the engine,
+       19:16 ``incomplete`` of clusters 0 to 3 (see `Node image state`_)
    * - ``0x124``
      - ``ERRORS``
      - W1C
      - 0
-     - 0 ``MARKER``, 1 ``LENGTH``, 2 ``RANGE``
+     - 0 ``MARKER``, 1 ``LENGTH``, 2 ``RANGE``, 3 ``IMAGE``, 4 ``WALK``
    * - ``0x130``
      - ``SAMPLES``
      - RO
@@ -411,7 +456,8 @@ and ``RESET_STATUS`` are in the ``ck_reg`` domain, all others in the
 ``busy`` is 1 while any sample is in the engine (accepted, with its result not
 yet in the result queue) or a node image is being written. ``results_waiting``
 is 1 while the result queue holds a result. The sample count in ``STATUS``
-saturates at 255.
+saturates at 255. The ``incomplete`` bits keep their value over a reset, so
+the reset value of ``STATUS`` applies to its other fields.
 
 An access completes with ``reg_err`` and changes nothing when:
 
@@ -432,8 +478,11 @@ A configuration write takes effect for every sample accepted after its
 Resets
 ------
 
-The two resets are asynchronous, active low, and independent. Each is
-released inside the block on its own clock, two cycles after its pin rises.
+The two resets are asynchronous, active low, and independent. Inside the
+block each acts on its own clock only: it takes effect at the third edge of
+that clock after its pin falls, and is released at the fourth edge after its
+pin rises. No output changes between the edges of its clock, whenever a
+reset pin moves.
 
 .. list-table::
    :header-rows: 1
@@ -442,15 +491,18 @@ released inside the block on its own clock, two cycles after its pin rises.
      - while asserted
      - after release
    * - ``rst_core_n``
-     - ``s_axis_tready`` and ``m_axis_tvalid`` are 0 from the edge at which
-       the pin falls. Register accesses to ``ck_core`` registers complete with
-       ``reg_err``. ``RESET_STATUS.core_in_reset`` reads 1.
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are 0 after the second
+       ``ck_core`` edge that follows the fall of the pin. Register accesses to
+       ``ck_core`` registers complete with ``reg_err``.
+       ``RESET_STATUS.core_in_reset`` reads 1.
      - Samples in the engine and results in the result queue are gone.
        Configuration registers hold their reset values, and ``ERRORS`` and the
-       counters are 0. Node memory keeps its contents. ``s_axis_tready`` rises
-       no earlier than 16 ``ck_core`` cycles after the release.
+       counters are 0. Node memory and the ``incomplete`` flags keep their
+       contents. ``s_axis_tready`` rises no earlier than 16 ``ck_core`` cycles
+       after the release.
    * - ``rst_reg_n``
-     - ``reg_ack`` is 0 and requests wait. The engine goes on, and no sample,
+     - ``reg_ack`` is 0 after the third ``ck_reg`` edge that follows the fall
+       of the pin, and requests wait. The engine goes on, and no sample,
        result or configuration is lost.
      - A request that is already raised is served. A write to a ``ck_core``
        register that was in progress when the reset came may or may not have
@@ -458,13 +510,19 @@ released inside the block on its own clock, two cycles after its pin rises.
 
 A ``ck_core`` reset of any length, down to one cycle, is stretched inside the
 block to at least 16 cycles. A register access to a ``ck_core`` register that
-is in progress when ``rst_core_n`` falls, or that starts before the domain has
-left reset, completes with ``reg_err``, and a write in it may or may not have
-taken effect. ``RESET_STATUS.core_in_reset`` tells you when the domain is out
-of reset. A sample beat offered at the edge where
-``rst_core_n`` falls is not taken, and the source must offer it again after
-the reset. A packet cut off by a ``ck_core`` reset is lost, and the source
-must send whole packets after it.
+is in progress when ``rst_core_n`` falls completes in one of two ways. If the
+``ck_core`` domain had answered it before the reset, it completes without
+``reg_err``: a read returns the value read then, and a write took effect then
+and is undone by the reset. Otherwise it completes with ``reg_err`` and has no
+effect. An access that starts before the domain has left reset completes with
+``reg_err`` and has no effect. No access is served by the ``ck_core`` domain
+after a reset that it saw raised before the reset, and no read returns a
+value that it did not read. ``RESET_STATUS.core_in_reset`` tells you when the
+domain is out of reset. Sample beats can still be taken at the first two ``ck_core`` edges
+after ``rst_core_n`` falls, and result beats can still leave there. A packet
+cut off by a ``ck_core`` reset is lost, and the source must send whole packets
+after it. A node image cut off this way leaves its cluster's ``incomplete``
+flag set (see `Node image state`_).
 
 Concurrent requests
 -------------------

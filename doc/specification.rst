@@ -34,7 +34,9 @@ taken by several clusters in the same cycle. A sample leaves the buffer once
 all four clusters have taken it.
 
 A cluster assembles each sample in a 256-bit staging register and copies it
-whole into its lowest-numbered free lane. The lane holds the features in flops
+whole into its lowest-numbered free lane. The command bus names no lane: a
+sample beat carries only its beat number, and each cluster chooses its own
+lane, so the lanes that serve one sample may differ between clusters (DR-22). The lane holds the features in flops
 and walks every tree of its cluster for that sample, adding each leaf score to
 a 28-bit sum for the leaf's class. When the walk is done, the lane copies its
 eight sums into its own holding registers and is free for the next sample in
@@ -50,6 +52,17 @@ waits until no sample is in flight and then writes one pair word per beat over
 the command bus into that cluster's banks. An image therefore applies to every
 sample behind it on the stream and to none ahead of it. Node memory keeps its
 contents over a reset of either domain.
+
+No buffer could hold a node image until its ``tlast``, so a node image whose
+length turns out wrong, or that a ``ck_core`` reset cuts off, has already
+written part of its payload, and those words stay. The stream input keeps an
+``incomplete`` flag for each cluster, set by every node image that passes its
+header checks and cleared only by one that ends on exactly its declared
+length. The flags have no reset, like the memory whose state they describe.
+While any flag is set, sample packets are dropped with ``ERRORS.IMAGE``, so no
+sample is walked on a mixed image and the engine stays empty for the repairing
+image (DR-18). Independently, each lane bounds its walks (see The node loop),
+so an image that holds a loop, whatever its origin, cannot hang the engine.
 
 Top units
 ---------
@@ -232,6 +245,26 @@ No stage can be added to this loop. Four stages already take the whole
 the leaf add lie outside it. Extra pipelining cannot absorb the wire between
 a lane and a far bank either, so the floorplan holds every lane-to-bank path
 to the length that C0 and C2 allow at the slow corner (see Floorplan).
+
+The grant returns to the lane in C0 as well: a request that loses stays in
+the request register and a request that wins lets the register take the next
+one at the same edge. C0 is therefore two paths from the request register, one
+through the arbiter to the SRAM's address and enable pins and one through the
+arbiter's grant back into the lane's registers. The B-stepping mask adds a few
+gate levels to both (see B stepping), so both keep a setup reserve of 100 ps
+at the slow corner from the first placement on, checked at every layout stage
+and on the routed cluster (DR-20).
+
+A lane counts the pair words that it reads for its sample since its last
+leaf. At 16,384 it ends the sample's walks: it issues no further request and
+starts no further tree, lets its threads in flight return without issuing
+again, and moves a mark (every class sum at -2^27, a value that no walk can
+sum to) into its holding registers in place of its sums. The result path
+turns a vector that holds the mark into a result with ``walk_error`` set. The
+limit lies at twice the count that a well-formed image can reach (see
+Lazulite-TTE interface, Ensemble evaluation). The counter lies outside the
+loop, and its top bit, a register output, gates the request and the start of
+trees (DR-18).
 
 Each lane runs eight threads, which cover the 4-cycle loop twice. A lane
 therefore still finds a ready thread after a lost grant. Trees start one a
@@ -508,6 +541,17 @@ flops with an asynchronous reset, because the ASAP7 scan flop has none. Every
 other flop that needs a reset has a synchronous one, and every flop but the
 reset synchronizers is scanned.
 
+The synchronizer's output falls at the moment the pin falls, which can be
+just ahead of a clock edge, and no timing analysis covers that edge. It
+therefore drives nothing but two plain flops of its own domain, which take
+the assertion to a clock edge as the synchronizer takes the release. The
+second flop's output is the domain's reset: it drives the ``ck_core``
+sequencer, the ``ck_reg`` front end's synchronous reset and the gates of
+``s_axis_tready`` and ``m_axis_tvalid``. Every reset path that leaves these
+flops is an ordinary timed path, and every output changes only at an edge of
+its clock (DR-19). The reset acts two edges later than the pin would have it
+alone, and is released two edges later.
+
 The ``ck_core`` reset sequencer stretches every reset to at least 16 cycles,
 however short the pulse on the pin. The clusters get their reset through the
 band's pipeline and are released first. The top's own logic is released
@@ -519,8 +563,10 @@ for its staging register while it holds any sample (see Cluster boundary).
 The top can then send ``LANES`` + 1 samples to an empty cluster, and the
 counter never rises above ``LANES``.
 
-``s_axis_tready`` is gated by the synchronizer output to avoid taking a beat
-at the edge where the reset asserts (DR-6). The stream parser starts at a
+``s_axis_tready`` is gated by the domain's reset, from the second plain flop,
+so that no beat is taken at an edge where the parser is reset (DR-6). Beats
+taken at the two edges before that are lost with their packet, as any beat of
+a packet that the reset cuts off. The stream parser starts at a
 header after every reset, and the header marker and length check limit the
 damage of a packet cut off by the reset to that packet (DR-4).
 
@@ -539,6 +585,15 @@ synchronizers. The ``ck_core`` reset state is a level that the front end takes
 through its own two-flop synchronizer, for ``RESET_STATUS`` and to answer an
 access to a ``ck_core`` register with ``reg_err`` while that domain is in
 reset.
+
+A ``ck_core`` reset can fall between the acknowledge and the front end's use
+of the read data. The ``ck_core`` answer registers (read data and error)
+therefore have no reset and keep their value until the next access is served,
+so a read that the front end sees acknowledged returns what was read. The
+``ck_core`` side's request synchronizer resets to 1, and it serves a request
+only after it has seen the request low, so a request that was raised before a
+reset is never served after it, whatever the length of the reset and the delay
+of the front end's reset synchronizer (DR-21).
 
 Every crossing path is bounded by ``set_max_delay`` of one ``ck_core`` period
 (1.25 ns) rather than cut. The first synchronizer flop can sample the
@@ -716,6 +771,16 @@ the column would be up to 64.6 + 64.8 = 129 um away, so the lanes must be kept
 toward the middle. The floorplan check script holds every lane-to-bank path to
 the bound, and placed timing confirms it (DR-12).
 
+The bound of 110 um was first derived without the grant's return to the lane
+and without the B-stepping mask (DR-20). Both are now held by slack rather
+than by length: every path from a lane's request register to the banks'
+address and enable pins, and every path from it through a grant back into
+the lane, keeps 100 ps of setup slack at the slow corner at every layout stage
+from placement on, and the routed cluster is checked for it with its extracted
+wires. The 100 ps cover the mask's three gate levels (an AND of the request
+with the inverted root bit, an OR over the four lanes and the masking AND, at
+most 25 ps each at the slow corner) and 25 ps of detour to the ECO strip.
+
 Boundary timing
 ~~~~~~~~~~~~~~~
 
@@ -848,6 +913,18 @@ and is listed here with that reason.
        fired it before reset had acted, when the random band registers
        offered commands. The testbench checks every result, which an extra
        beat would corrupt. The synthesized netlist is unchanged.
+   * - ``incomplete`` flags for each cluster's image in the stream input,
+       samples dropped with ``ERRORS.IMAGE`` while one is set, ``STATUS``
+       19:16
+     - review case DR-18: a node image of the wrong length, or cut by a
+       reset, left a mixed image that was walked without any sign
+   * - walk limit in each lane, the mark in the holding registers, the
+       ``walk_error`` result bit and ``ERRORS.WALK``
+     - review case DR-18: a loop in a mixed image hung the engine, and the
+       repairing image then waited for an idle engine that never came
+   * - two plain flops behind each reset synchronizer
+     - review case DR-19: the synchronizer's asynchronous assertion reached
+       ``s_axis_tready`` and synchronous resets between clock edges
 
 B stepping
 ----------
@@ -861,8 +938,9 @@ The root bit that every request already carries for the record select is the
 flag. The change is therefore wires from each lane's request register to the
 eight arbiters and about 130 mask gates, with no flop. The base design keeps
 the bit because the record select reads it, and synthesis cannot remove it
-(DR-3). The mask sits in C0 ahead of the arbiter, so the base C0 path must
-keep slack at SS for a few more gate levels.
+(DR-3). The mask sits in C0 ahead of the arbiter, so the base C0 paths, to the
+SRAM pins and through the grant back to the lane, keep a reserve of 100 ps at
+SS (see Lane-to-bank paths).
 
 The change is made as an ECO on the routed cluster database. Macros, power
 grid, clock tree and pins stay frozen, and at most 300 cells per cluster may be
