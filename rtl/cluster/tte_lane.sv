@@ -42,6 +42,8 @@ module tte_lane
   logic [CLASSES-1:0][LANE_SUM_BITS-1:0] class_sums;
   logic [CLASSES-1:0][LANE_SUM_BITS-1:0] hold;
   logic [FEATURES*8-1:0] features;
+  logic [WALK_LIMIT_BITS-1:0] quiet_reads;
+  logic walk_stop;
 
   logic [THREADS-1:0] busy;
   logic [THREADS-1:0] ready;
@@ -170,8 +172,24 @@ module tte_lane
   // start trees one at a time on the lowest idle thread
   assign all_started = next_tree == cfg_trees;
   assign idle_first = ~busy & (busy + THREADS'(1));
-  assign start_valid = walking & ~all_started & ~(&busy);
-  assign finished = all_started & ~(|busy) & ~c4_leaf_valid;
+  assign start_valid = walking & ~all_started & ~(&busy) & ~walk_stop;
+  assign finished = (all_started | walk_stop) & ~(|busy) & ~c4_leaf_valid;
+
+  // Count the reads since the lane's last leaf. A well-formed image cannot
+  // reach half the limit, so reaching it means a loop: the lane then stops
+  // issuing and starting trees and lets its threads in flight drain.
+  assign walk_stop = quiet_reads[WALK_LIMIT_BITS-1];
+
+  always_ff @(posedge lane_clk) begin
+    if (rst || load)
+      quiet_reads <= '0;
+    else if (!walk_stop) begin
+      if (leaf_valid)
+        quiet_reads <= '0;
+      else if (granted)
+        quiet_reads <= quiet_reads + WALK_LIMIT_BITS'(1);
+    end
+  end
 
   always_ff @(posedge lane_clk) begin
     if (load)
@@ -200,6 +218,10 @@ module tte_lane
       ready_next[c3_thread] = 1'b1;
     if (leaf_valid)
       busy_next[c3_thread] = 1'b0;
+    if (walk_stop) begin
+      busy_next = busy_next & ~ready_next;
+      ready_next = '0;
+    end
   end
 
   always_ff @(posedge lane_clk) begin
@@ -277,10 +299,10 @@ module tte_lane
   // Request register, C0. A request that loses stays ready in its thread and
   // competes again, so the register can take a better one in the next cycle.
   assign granted = |request_grant;
-  assign request_bank = request_bank_q;
+  assign request_bank = request_bank_q & {BANKS{~walk_stop}};
 
   always_ff @(posedge lane_clk) begin
-    if (rst) begin
+    if (rst || walk_stop) begin
       request_bank_q <= '0;
       current <= '0;
     end else if (pick_valid) begin
@@ -372,7 +394,7 @@ module tte_lane
 
   // holding registers, read one class a cycle by the result port
   always_ff @(posedge hold_clk)
-    hold <= class_sums;
+    hold <= walk_stop ? {CLASSES{WALK_MARK}} : class_sums;
 
   assign read_sum = hold[read_class];
 

@@ -19,6 +19,8 @@ package tte_pkg;
 
   // sum widths
   localparam int LANE_SUM_BITS = 28;
+  localparam logic [LANE_SUM_BITS-1:0] WALK_MARK = LANE_SUM_BITS'(1) << (LANE_SUM_BITS - 1);
+  localparam int WALK_LIMIT_BITS = 15;
   localparam int SCORE_BITS = 30;
 
   // packet header

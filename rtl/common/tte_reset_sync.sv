@@ -8,6 +8,8 @@ module tte_reset_sync (
 );
 
   logic [1:0] stage;
+  logic meta;
+  logic held;
 
   // assert at once, release on the second edge
   always_ff @(posedge clk or negedge rst_n_async) begin
@@ -17,8 +19,16 @@ module tte_reset_sync (
       stage <= {stage[0], 1'b1};
   end
 
+  // The stage output falls whenever the pin falls, which no timing analysis
+  // covers. Two plain flops bring the assertion to a clock edge as well, and
+  // nothing else sees the stage output.
+  always_ff @(posedge clk) begin
+    meta <= stage[1];
+    held <= meta;
+  end
+
   // Hold the output released in scan mode so that shifting never resets the
   // logic behind it.
-  assign rst_n = stage[1] | scan_mode;
+  assign rst_n = held | scan_mode;
 
 endmodule

@@ -47,9 +47,12 @@ module lazulite_tte
   logic node_write;
   logic [63:0] node_data;
   logic node_open;
+  logic [CLUSTERS-1:0] image_incomplete;
   logic error_marker;
   logic error_length;
   logic error_range;
+  logic error_image;
+  logic error_walk;
   logic packet_dropped;
 
   logic [CLUSTERS-1:0] node_valid;
@@ -187,9 +190,11 @@ module lazulite_tte
     .node_write(node_write),
     .node_data(node_data),
     .node_open(node_open),
+    .image_incomplete(image_incomplete),
     .error_marker(error_marker),
     .error_length(error_length),
     .error_range(error_range),
+    .error_image(error_image),
     .packet_dropped(packet_dropped)
   );
 
@@ -256,7 +261,8 @@ module lazulite_tte
     .queue_full(results_full),
     .head_tag(head_tag),
     .result_write(result_write),
-    .result_data(result_data)
+    .result_data(result_data),
+    .error_walk(error_walk)
   );
 
   tte_result_queue u_result_queue (
@@ -307,6 +313,7 @@ module lazulite_tte
     .core_err(core_err),
     .samples_in_engine(samples_in_engine),
     .node_busy(node_open | node_write),
+    .image_incomplete(image_incomplete),
     .results_waiting(results_waiting),
     .sample_commit(sample_commit),
     .result_sent(result_sent),
@@ -314,6 +321,8 @@ module lazulite_tte
     .error_marker(error_marker),
     .error_length(error_length),
     .error_range(error_range),
+    .error_image(error_image),
+    .error_walk(error_walk),
     .cfg_forest(cfg_forest),
     .cfg_classes(cfg_classes),
     .cfg_trees(cfg_trees)

@@ -16,6 +16,7 @@ module tte_reg_core
 
   input  logic [7:0] samples_in_engine,
   input  logic node_busy,
+  input  logic [CLUSTERS-1:0] image_incomplete,
   input  logic results_waiting,
   input  logic sample_commit,
   input  logic result_sent,
@@ -23,6 +24,8 @@ module tte_reg_core
   input  logic error_marker,
   input  logic error_length,
   input  logic error_range,
+  input  logic error_image,
+  input  logic error_walk,
 
   output logic cfg_forest,
   output logic [3:0] cfg_classes,
@@ -44,8 +47,8 @@ module tte_reg_core
   logic trees_ok;
   logic [31:0] read_value;
   logic write_error;
-  logic [2:0] errors;
-  logic [2:0] errors_clear;
+  logic [4:0] errors;
+  logic [4:0] errors_clear;
   logic [31:0] samples;
   logic [31:0] results;
   logic [31:0] dropped;
@@ -122,10 +125,10 @@ module tte_reg_core
       end
       REG_STATUS: begin
         write_error = 1'b1;
-        read_value = {16'd0, samples_in_engine, 6'd0, results_waiting, busy};
+        read_value = {12'd0, image_incomplete, samples_in_engine, 6'd0, results_waiting, busy};
       end
       REG_ERRORS: begin
-        read_value = {29'd0, errors};
+        read_value = {27'd0, errors};
       end
       REG_SAMPLES: begin
         write_error = 1'b1;
@@ -171,13 +174,13 @@ module tte_reg_core
 
   // Set error flags and clear them by writing 1. A new error wins over a
   // clear in the same cycle.
-  assign errors_clear = (serve && we && {address, 2'b00} == REG_ERRORS) ? wdata[2:0] : 3'd0;
+  assign errors_clear = (serve && we && {address, 2'b00} == REG_ERRORS) ? wdata[4:0] : 5'd0;
 
   always_ff @(posedge ck_core) begin
     if (rst)
       errors <= '0;
     else
-      errors <= (errors & ~errors_clear) | {error_range, error_length, error_marker};
+      errors <= (errors & ~errors_clear) | {error_walk, error_image, error_range, error_length, error_marker};
   end
 
   // count samples, results and drops

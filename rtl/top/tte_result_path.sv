@@ -15,7 +15,8 @@ module tte_result_path
   input  logic [15:0] head_tag,
 
   output logic result_write,
-  output logic [63:0] result_data
+  output logic [63:0] result_data,
+  output logic error_walk
 );
 
   logic [CLUSTERS-1:0] ready;
@@ -38,6 +39,11 @@ module tte_result_path
   logic better;
   logic [SCORE_BITS-1:0] best;
   logic [2:0] best_class;
+  logic head_marked;
+  logic sum_marked;
+  logic pair_marked;
+  logic total_marked;
+  logic walk_error;
 
   for (genvar k = 0; k < CLUSTERS; k++) begin : g_fifo
     tte_sum_fifo u_fifo (
@@ -100,6 +106,32 @@ module tte_result_path
     sum <= head_sum;
   end
 
+  // Follow the walk limit's mark down the adder pipeline. Every class of a
+  // marked vector holds the mark, so class 0 alone decides.
+  always_comb begin
+    head_marked = 1'b0;
+    for (int k = 0; k < CLUSTERS; k++)
+      head_marked = head_marked | (head_sum[k] == WALK_MARK);
+  end
+
+  always_ff @(posedge ck_core) begin
+    sum_marked <= head_marked;
+    pair_marked <= sum_marked;
+    total_marked <= pair_marked;
+  end
+
+  always_ff @(posedge ck_core) begin
+    if (total_valid && total_class == 3'd0)
+      walk_error <= total_marked;
+  end
+
+  always_ff @(posedge ck_core) begin
+    if (rst)
+      error_walk <= 1'b0;
+    else
+      error_walk <= total_valid & (total_class == 3'(CLASSES - 1)) & walk_error;
+  end
+
   // add the four clusters
   always_ff @(posedge ck_core) begin
     pair_class <= sum_class;
@@ -124,6 +156,7 @@ module tte_result_path
   end
 
   // form the result beat
-  assign result_data = {head_tag, 13'd0, best_class, {(32 - SCORE_BITS){best[SCORE_BITS-1]}}, best};
+  assign result_data = walk_error ? {head_tag, 12'd0, 1'b1, 35'd0}
+                                   : {head_tag, 13'd0, best_class, {(32 - SCORE_BITS){best[SCORE_BITS-1]}}, best};
 
 endmodule

@@ -26,10 +26,12 @@ module tte_stream_in
   output logic node_write,
   output logic [63:0] node_data,
   output logic node_open,
+  output logic [CLUSTERS-1:0] image_incomplete,
 
   output logic error_marker,
   output logic error_length,
   output logic error_range,
+  output logic error_image,
   output logic packet_dropped
 );
 
@@ -86,6 +88,9 @@ module tte_stream_in
   logic long_packet;
   logic [1:0] beat;
   logic commit_now;
+  logic node_complete;
+  logic [1:0][CLUSTERS-1:0] image_done;
+  logic [CLUSTERS-1:0] image_pending;
   logic [3:0][63:0] assembly;
 
   // Gate ready with the synchronizer output, so that no beat moves at the
@@ -166,6 +171,7 @@ module tte_stream_in
   assign short_packet = main_last & ~last_expected;
   assign long_packet = ~main_last & last_expected;
   assign commit_now = pop & (state == PAYLOAD) & (mode == MODE_SAMPLE) & last_expected & main_last;
+  assign node_complete = pop & (state == PAYLOAD) & (mode == MODE_NODE) & last_expected & main_last;
 
   always_ff @(posedge ck_core) begin
     if (rst) begin
@@ -179,6 +185,7 @@ module tte_stream_in
       error_marker <= 1'b0;
       error_length <= 1'b0;
       error_range <= 1'b0;
+      error_image <= 1'b0;
       packet_dropped <= 1'b0;
     end else begin
       sample_commit <= commit_now;
@@ -187,6 +194,7 @@ module tte_stream_in
       error_marker <= 1'b0;
       error_length <= 1'b0;
       error_range <= 1'b0;
+      error_image <= 1'b0;
       packet_dropped <= 1'b0;
 
       if (sample_commit)
@@ -210,6 +218,11 @@ module tte_stream_in
             packet_dropped <= 1'b1;
             sample_open <= 1'b0;
             state <= header_last ? HEADER : DROP;
+          end else if (header_is_sample && (image_pending != '0)) begin
+            error_image <= 1'b1;
+            packet_dropped <= 1'b1;
+            sample_open <= 1'b0;
+            state <= DROP;
           end else if (header_is_node && range_bad) begin
             mode <= MODE_RANGE;
             state <= PAYLOAD;
@@ -246,6 +259,31 @@ module tte_stream_in
             state <= HEADER;
         end
       endcase
+    end
+  end
+
+  // Clear a cluster's flag two cycles after the last beat of a whole image,
+  // once that beat is past the top's registers and ahead of any reset in the
+  // band. A reset in those cycles drops the beat and keeps the flag.
+  always_ff @(posedge ck_core) begin
+    if (rst) begin
+      image_done <= '0;
+    end else begin
+      image_done[0] <= node_complete ? (CLUSTERS'(1) << node_cluster) : '0;
+      image_done[1] <= image_done[0];
+    end
+  end
+
+  assign image_pending = image_incomplete & ~image_done[0] & ~image_done[1];
+
+  // Track each cluster's image. The flags have no reset, because node memory
+  // keeps a half-written image over a reset as well.
+  always_ff @(posedge ck_core) begin
+    for (int k = 0; k < CLUSTERS; k++) begin
+      if (image_done[1][k] && !rst)
+        image_incomplete[k] <= 1'b0;
+      else if (node_start && node_cluster == 2'(k))
+        image_incomplete[k] <= 1'b1;
     end
   end
 
