@@ -222,5 +222,6 @@ signoff:
 	$(MAKE) own-checks $(FINAL_NETLISTS)
 	$(MAKE) flat-timing
 	$(MAKE) clock-check
+	$(MAKE) c0-reserve
 	$(MAKE) check-floorplan
 	@echo "signoff: every level and every own check passed"

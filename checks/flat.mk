@@ -313,3 +313,50 @@ test-clock-check: $(call flat_netlists,lazulite_tte) $(call flat_spef_files,lazu
 
 clean::
 	rm -rf $(CLOCK_BUILD)
+
+# C0 setup reserve of the routed cluster for the B-stepping mask
+# The check loads the cluster as the flat timing does and reads the worst
+# slack from the lanes' request registers to the banks and back through the
+# grants, at SS in func mode.
+C0_BUILD := $(BUILD_ROOT)/c0_reserve
+C0_RESERVE := 100
+
+c0-reserve test-c0-reserve: private FLAT_SCRIPT := scripts/c0_reserve.tcl
+
+.PHONY: c0-reserve
+c0-reserve: private FLAT_BUILD := $(C0_BUILD)
+c0-reserve: $(call flat_netlists,tte_cluster) $(call flat_spef_files,tte_cluster,SS)
+	@mkdir -p $(C0_BUILD)
+	@echo "C0 reserve: tte_cluster func SS, reserve $(C0_RESERVE) ps"
+	@log=$(abspath $(C0_BUILD))/tte_cluster_func_SS.log; \
+	if ( export C0_RESERVE=$(C0_RESERVE); $(call flat_run,tte_cluster,func,SS,$(abspath constraints/tte_cluster.func.sdc),$(abspath $(call flat_netlists,tte_cluster)),$(call flat_spefs,tte_cluster,SS),$$log) ); then \
+	  grep -E '^c0: .*worst' $$log; grep '^PASS' $$log; \
+	else \
+	  grep -E '^c0: .*worst|^c0: fault' $$log | head -n 10; \
+	  grep '^FAIL' $$log || echo "FAIL c0 tte_cluster func SS: no verdict, see $$log"; exit 1; \
+	fi
+
+# Bad inputs for the C0 check
+# A reserve above any slack that C0 can have must fail, and so must a netlist
+# whose request registers are renamed out of the check's reach.
+.PHONY: test-c0-reserve
+test-c0-reserve: private FLAT_BUILD := $(C0_BUILD)/cases
+test-c0-reserve: $(call flat_netlists,tte_cluster) $(call flat_spef_files,tte_cluster,SS)
+	@mkdir -p $(C0_BUILD)/cases
+	@sed 's/u_lane\(\\\?\)\.request_/u_lane\1.asked_/g' $(call flat_netlists,tte_cluster) > $(C0_BUILD)/cases/renamed.v
+	@sed 's/u_lane\(\\\?\)\.request_/u_lane\1.asked_/g' $(call flat_spef_files,tte_cluster,SS) > $(C0_BUILD)/cases/renamed.spef
+	@status=0; \
+	for case in reserve:1250:$(abspath $(call flat_netlists,tte_cluster)):$(abspath $(call flat_spef_files,tte_cluster,SS)):reserve \
+	  renamed:$(C0_RESERVE):$(abspath $(C0_BUILD)/cases/renamed.v):$(abspath $(C0_BUILD)/cases/renamed.spef):found; do \
+	  name=$${case%%:*}; rest=$${case#*:}; reserve=$${rest%%:*}; rest=$${rest#*:}; netlist=$${rest%%:*}; rest=$${rest#*:}; \
+	  spef=$${rest%%:*}; expect=$${rest#*:}; \
+	  log=$(abspath $(C0_BUILD))/cases/$$name.log; \
+	  if ( export C0_RESERVE=$$reserve; $(call flat_run,tte_cluster,func,SS,$(abspath constraints/tte_cluster.func.sdc),$$netlist,tte_cluster=$$spef,$$log) ); then \
+	    echo "C0 case $$name: passed, but must fail"; status=1; \
+	  elif grep -q "^FAIL c0 .*$$expect" $$log; then \
+	    echo "C0 case $$name: fails as expected, $$(grep '^FAIL' $$log)"; \
+	  else \
+	    echo "C0 case $$name: failed without the expected fault ($$expect), see $$log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

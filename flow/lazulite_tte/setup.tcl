@@ -66,7 +66,10 @@ set SCAN_STRIP_WIDTH 6.0
 set SCAN_NOT_LAST_PATTERN {\.meta\M}
 set SCAN_ENABLE_MAX_LOADS 100
 set SCAN_BUFFER_CELL BUFx2_ASAP7_75t_L
-set SCAN_LAST_PATTERN {\$_SDFF}
+# A chain ends on a register that its synchronous reset sets, so that the
+# scan output is known after reset. Synthesis folds resets that come through
+# the reset flops into the data logic, so these are named from the RTL.
+set SCAN_LAST_PATTERN {\.(cmd_valid_out|res_valid_out|credit_valid_out|res_credit_out|cluster_reset|top_reset|pointer|credit|in_flight|read_request|sending|main_valid|spare_valid|ready|expect_header|state|sample_open|node_open|pending|reading|sum_valid|pair_valid|total_valid|result_write|armed|serve|core_ack|errors|samples|results|dropped|request|core_request|reg_ack|reg_err|settle)(\[\d+\])?\$_}
 set TIE_LOW_CELL TIELOx1_ASAP7_75t_L
 
 # Placement

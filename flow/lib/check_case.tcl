@@ -12,4 +12,7 @@ check_macros
 check_supplies
 estimate_parasitics -placement
 check_constraints_cover $ASYNC_RESET_PORTS
+if {[info exists ::C0_RESERVE_PS]} {
+  check_c0_reserve 3_2_place
+}
 puts "check case: every check passed"

@@ -218,3 +218,60 @@ proc check_constraints_cover {async_inputs} {
   }
   puts "check: every endpoint and register timed, inputs without a delay: [expr {[llength $missing] ? $missing : {none}}]"
 }
+
+# Stop when C0 has less than its setup reserve
+# The B-stepping ECO adds its mask in C0 and may add no stage, so the paths
+# from the lanes' request registers to the banks' address and enable pins,
+# and back through the grants into the lanes, keep C0_RESERVE_PS of slack
+# from placement on.
+proc check_c0_reserve {stage} {
+  global C0_RESERVE_PS LANE_REQUEST_PATTERN BANK_MASTER
+  set request_regs {}
+  set lane_regs {}
+  foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    if {[regexp $LANE_REQUEST_PATTERN $name]} {
+      lappend request_regs $cell
+    }
+    if {[string match {*u_lane.*} $name]} {
+      lappend lane_regs $cell
+    }
+  }
+  set bank_pins {}
+  foreach cell [get_cells -hier *] {
+    if {[get_property $cell ref_name] ne $BANK_MASTER} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {![regexp {/(clk|wd_in\[\d+\])$} [get_full_name $pin]]} {
+        lappend bank_pins $pin
+      }
+    }
+  }
+  set lane_data {}
+  foreach pin [all_registers -data_pins] {
+    if {[string match {*u_lane.*} [get_full_name $pin]]} {
+      lappend lane_data $pin
+    }
+  }
+  if {![llength $request_regs] || ![llength $bank_pins] || ![llength $lane_data]} {
+    error "C0 check found [llength $request_regs] request registers, [llength $bank_pins] bank pins and [llength $lane_data] lane register inputs"
+  }
+
+  # Take the worst path of each kind
+  set faults 0
+  foreach {kind ends} [list "request to bank" $bank_pins "grant return" $lane_data] {
+    set paths [find_timing_paths -from $request_regs -to $ends -path_delay max -group_path_count 1]
+    set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    if {![string is double -strict $slack] || abs($slack) > 1e20} {
+      error "C0 check timed no $kind path"
+    }
+    puts [format "check: %s C0 %s slack %.1f ps, reserve %.1f ps" $stage $kind $slack $C0_RESERVE_PS]
+    if {$slack < $C0_RESERVE_PS} {
+      incr faults
+    }
+  }
+  if {$faults} {
+    error "C0 keeps less than its B-stepping reserve of $C0_RESERVE_PS ps"
+  }
+}
