@@ -6,7 +6,7 @@ import sys
 import time
 from pathlib import Path
 
-from tte_model import BANKS, CLUSTERS, bank_of, load_case, walk
+from tte_model import BANKS, CLUSTERS, ModelError, bank_of, load_case, walk
 
 THREADS = 8
 CLASSES = 8
@@ -33,12 +33,17 @@ def bank_paths(folder):
         for _, features in samples:
             trees = []
             for tree in range(config.trees[cluster]):
-                trace = []
-                walk(image[cluster], tree, features, config.mode == 1, trace)
-                trees.append(tuple(bank_of(address) for address in trace))
+                trees.append(walk_banks(image[cluster], tree, features, config.mode == 1))
             per_sample.append(trees)
         paths.append(per_sample)
     return paths
+
+
+def walk_banks(words, tree, features, forest):
+    trace = []
+    if walk(words, tree, features, forest, trace) is None:
+        raise ModelError(f"tree {tree} never reaches a leaf, and the cycle model has no walk limit")
+    return tuple(bank_of(address) for address in trace)
 
 
 # Lane
@@ -164,6 +169,7 @@ class Cluster:
         self.paths = paths
         self.after_last = [(1 << lanes) - 1] * BANKS
         self.beats = {}
+        self.lane_of = {}
 
         # command port
         self.stage_busy = False
@@ -280,6 +286,7 @@ class Cluster:
             self.order.pop(0)
         if load is not None:
             self.order.append(load)
+            self.lane_of[self.stage_sample] = load
         self.result_credits += int(self.credit_in) - int(start)
         self.credit_in = result_credit
         if start:
@@ -372,6 +379,12 @@ def run(paths, lanes, samples, interval=0, limit=2_000_000):
     return popped, arrival, clusters, max_credit
 
 
+def lane_choices(paths, lanes, samples):
+    """Return, for each cluster, the lane that each sample was copied into."""
+    _, _, clusters, _ = run(paths, lanes, samples)
+    return [[cluster.lane_of[sample] for sample in range(samples)] for cluster in clusters]
+
+
 def result_window(samples):
     """Return the first and last result of the rate, as the testbench takes them."""
     last = min(samples, 160)
@@ -410,7 +423,11 @@ def main():
     arguments = parser.parse_args()
 
     print(f"walking {arguments.case}")
-    paths = bank_paths(arguments.case)
+    try:
+        paths = bank_paths(arguments.case)
+    except ModelError as error:
+        print(f"FAIL  {error}")
+        return 1
     count = len(paths[0])
     reads = [sum(len(tree) for per_sample in cluster for tree in per_sample) / count for cluster in paths]
     print("reads per sample by cluster: " + " ".join(f"{value:.1f}" for value in reads))

@@ -194,3 +194,23 @@ def build_image(trees, forest=False, missing_rate=0.0):
         image.trees.append(len(local_trees))
         image.words.append(words + [0] * (PAIR_WORDS - len(words)))
     return image
+
+
+def place_image(held):
+    """Build the node images of four clusters from the trees given for each.
+
+    Unlike build_image, nothing is dealt: cluster k holds exactly the trees
+    of held[k], as local trees 0, 1 and so on.
+    """
+    image = Image(words=[], trees=[], used=[], placement=[])
+    for cluster, local_trees in enumerate(held):
+        if not 1 <= len(local_trees) <= MAX_TREES:
+            raise ModelError(f"cluster {cluster} is given {len(local_trees)} trees")
+        for tree in local_trees:
+            check_tree(tree)
+        words = lay_out(local_trees)
+        image.placement += [(cluster, local) for local in range(len(local_trees))]
+        image.used.append(len(words))
+        image.trees.append(len(local_trees))
+        image.words.append(words + [0] * (PAIR_WORDS - len(words)))
+    return image

@@ -12,10 +12,11 @@ import tempfile
 from dataclasses import dataclass
 from pathlib import Path
 
-from image_builder import Leaf, Split, Tree, build_image, left_probability
-from tte_model import (CLASS_SLOTS, CLUSTERS, FEATURES, MISSING, Config, Engine, LeafRecord, ModelError, evaluate,
-                       final_scores, goes_right, node_packets, sample_packet, unpack_pair, unpack_record,
-                       unpack_result, walk)
+from cycle_model import lane_choices, walk_banks
+from image_builder import Leaf, Split, Tree, build_image, left_probability, place_image
+from tte_model import (CLASS_SLOTS, CLUSTERS, ERROR_WALK, FEATURES, MISSING, Config, Engine, LeafRecord, ModelError,
+                       NodeRecord, evaluate, final_scores, goes_right, node_packets, pack_pair, pack_record,
+                       sample_packet, unpack_pair, unpack_record, unpack_result, walk)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -282,8 +283,138 @@ def case_short():
     return Case("short", config_of(image, 0, 8), image, samples)
 
 
+def random_node(rng, child):
+    return NodeRecord(feature=rng.randrange(FEATURES), threshold=rng.randint(-100, 100),
+                      default_right=rng.randint(0, 1), child=child)
+
+
+def set_child(words, address, side, child):
+    halves = list(unpack_pair(words[address]))
+    record = unpack_record(halves[side])
+    halves[side] = pack_record(NodeRecord(record.feature, record.threshold, record.default_right, child))
+    words[address] = pack_pair(*halves)
+
+
+def case_loop():
+    rng = random.Random(8009)
+    thresholds = list(range(-90, 91, 15))
+
+    # A sample whose feature for a cluster is below 0 sends that cluster's
+    # first trees into a ring of pair words, which only the walk limit ends.
+    # Four threads or more in the ring keep the lane near one read a cycle, so
+    # it reaches the limit within about 20,000 cycles.
+    loop_features = [1, 8, 15, 22]
+    tree_counts = [8, 7, 8, 6]
+    looping_trees = [6, 4, 8, 4]
+    ring_lengths = [8, 3, 1, 5]
+    held = []
+    for cluster in range(CLUSTERS):
+        trees = []
+        for local in range(tree_counts[cluster]):
+            cls = (local + cluster) % 8
+            if local < looping_trees[cluster]:
+                entry = Split(rng.randrange(FEATURES), rng.choice(thresholds), rng.randint(0, 1),
+                              Leaf(score=0), Leaf(score=0))
+                root = Split(loop_features[cluster], 0, 1, entry, full_tree(rng, 2, thresholds, (-900, 900)))
+            else:
+                root = full_tree(rng, 2, thresholds, (-900, 900))
+            trees.append(Tree(cls=cls, root=root))
+        held.append(trees)
+
+    # Add a tree that reads one pair word on both sides and ends. Its inner
+    # node has threshold -128, which sends every value right.
+    double_tree = 6
+    inner = Split(31, MISSING, 1, Leaf(score=-50), Leaf(score=-60))
+    held[1][double_tree] = Tree(cls=3, root=Split(30, 20, 0, inner, Leaf(score=700)))
+    image = place_image(held)
+
+    # point the entries into the rings, which follow the used pair words
+    for cluster in range(CLUSTERS):
+        words = image.words[cluster]
+        ring = image.used[cluster]
+        length = ring_lengths[cluster]
+        for offset in range(length):
+            following = ring + (offset + 1) % length
+            words[ring + offset] = pack_pair(pack_record(random_node(rng, following)),
+                                             pack_record(random_node(rng, following)))
+        image.used[cluster] += length
+        for local in range(looping_trees[cluster]):
+            entry = unpack_record(unpack_pair(words[local >> 1])[local & 1]).child
+            set_child(words, entry, 0, ring + local % length)
+    double = unpack_record(unpack_pair(image.words[1][double_tree >> 1])[double_tree & 1]).child
+    set_child(image.words[1], double, 0, double)
+
+    # samples 3, 7 and 8 loop, sample 8 in two clusters
+    looping = {3: [0], 7: [1], 8: [2, 3]}
+    features = []
+    for index in range(16):
+        sample = random_features(rng, 0.05)
+        for cluster, feature in enumerate(loop_features):
+            sample[feature] = rng.randint(-127, -1) if cluster in looping.get(index, []) else rng.randint(0, 127)
+        features.append(sample)
+    samples = tagged(rng, features)
+
+    config = config_of(image, 0, 8)
+    errors = [index for index, (_, sample) in enumerate(samples) if evaluate(image.words, config, sample)[2]]
+    if errors != sorted(looping):
+        raise ModelError(f"loop gives walk errors on samples {errors}")
+    print(f"  samples {', '.join(map(str, errors))} give walk errors")
+    return Case("loop", config, image, samples)
+
+
+def case_lanes():
+    rng = random.Random(8010)
+    thresholds = list(range(-90, 91, 15))
+
+    # Each cluster's trees are long when the cluster's own feature is 0 or
+    # more, so consecutive samples finish, and free their lanes, in a
+    # different order in each cluster.
+    lane_features = [4, 11, 19, 27]
+    held = []
+    for cluster in range(CLUSTERS):
+        trees = []
+        for local in range(12):
+            long_path = full_tree(rng, 2, thresholds, (-1000, 1000))
+            for _ in range(12):
+                long_path = Split(rng.randrange(FEATURES), rng.randint(-127, -100), 1,
+                                  Leaf(score=rng.randint(-1000, 1000)), long_path)
+            short_path = full_tree(rng, 1, thresholds, (-1000, 1000))
+            trees.append(Tree(cls=(local + 3 * cluster) % 8, root=Split(lane_features[cluster], 0, 1, short_path,
+                                                                       long_path)))
+        held.append(trees)
+    image = place_image(held)
+
+    # long in cluster 0 on even samples, in cluster 1 on odd ones
+    patterns = [lambda index: index % 2 == 0, lambda index: index % 2 == 1,
+                lambda index: index // 2 % 2 == 0, lambda index: rng.random() < 0.5]
+    features = []
+    for index in range(32):
+        sample = random_features(rng, 0.05)
+        for cluster, feature in enumerate(lane_features):
+            if patterns[cluster](index):
+                sample[feature] = MISSING if rng.random() < 0.125 else rng.randint(0, 127)
+            else:
+                sample[feature] = rng.randint(-127, -1)
+        features.append(sample)
+    samples = tagged(rng, features)
+    config = config_of(image, 0, 8)
+
+    # show the lane choices of the cycle model
+    paths = [[[walk_banks(image.words[cluster], local, sample, False) for local in range(image.trees[cluster])]
+              for _, sample in samples] for cluster in range(CLUSTERS)]
+    choices = lane_choices(paths, 4, len(samples))
+    differing = sum(len({choices[cluster][index] for cluster in range(CLUSTERS)}) > 1
+                    for index in range(len(samples)))
+    reads = [sum(map(len, per_sample)) for per_sample in paths[0]]
+    print(f"  cluster 0 reads per sample from {min(reads)} to {max(reads)}, "
+          f"cycle model with 4 lanes: {differing} of {len(samples)} samples in different lanes across clusters")
+    if differing < len(samples) // 2:
+        raise ModelError("lanes has too few samples whose lane differs between clusters")
+    return Case("lanes", config, image, samples)
+
+
 GENERATORS = (case_workload, case_reload, case_classes3, case_classes1, case_fullcluster, case_smalltrees,
-              case_forest, case_short)
+              case_forest, case_short, case_loop, case_lanes)
 
 
 # Expected results
@@ -298,8 +429,10 @@ def run_engine(engine, image, config, samples):
     for tag, features in samples:
         engine.send(sample_packet(tag, features))
     results = engine.results[first:]
-    if engine.errors or len(results) != len(samples):
+    if engine.errors & ~ERROR_WALK or engine.dropped or len(results) != len(samples):
         raise ModelError(f"engine model dropped packets, errors {engine.errors:#x}")
+    if any(unpack_result(beat)[3] for beat in results) and not engine.errors & ERROR_WALK:
+        raise ModelError("engine model gives a walk error without ERRORS.WALK")
 
     # cross-check against direct evaluation
     for (tag, features), beat in zip(samples, results):
@@ -341,9 +474,11 @@ def write_case(case, folder):
     write_lines(folder / "samples.hex", beats, 16, case.name)
     write_lines(folder / "count.hex", [len(case.samples)], 8, case.name)
 
-    classes = [unpack_result(beat)[1] for beat in expected]
+    classes = [unpack_result(beat)[1] for beat in expected if not unpack_result(beat)[3]]
     histogram = " ".join(str(classes.count(cls)) for cls in range(CLASS_SLOTS))
-    print(f"  TREES {case.config.trees}, used {case.image.used}, result classes {histogram}")
+    walk_errors = len(expected) - len(classes)
+    print(f"  TREES {case.config.trees}, used {case.image.used}, result classes {histogram}"
+          + (f", walk errors {walk_errors}" if walk_errors else ""))
     if case.image_b is not None:
         print(f"  image b: TREES {case.config_b.trees}, used {case.image_b.used}")
 

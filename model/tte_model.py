@@ -30,6 +30,14 @@ MAX_NODE_BEATS = 1024
 ERROR_MARKER = 1 << 0
 ERROR_LENGTH = 1 << 1
 ERROR_RANGE = 1 << 2
+ERROR_IMAGE = 1 << 3
+ERROR_WALK = 1 << 4
+
+# A lane ends its sample after this many reads without a leaf. A well-formed
+# image stays below it and a walk that repeats a record always reaches it (see
+# check_model.py), so the model flags exactly the samples with an endless walk.
+WALK_LIMIT = 16384
+WALK_ERROR = 1 << 35
 
 
 class ModelError(Exception):
@@ -113,14 +121,17 @@ def goes_right(record, value, forest):
 
 
 def walk(words, tree, features, forest, trace=None):
-    """Return the leaf record that tree `tree` of one cluster reaches.
+    """Return the leaf record that tree `tree` of one cluster reaches, or None.
 
     `words` holds the cluster's 1,024 pair words. The pair address of every
-    read is appended to `trace` when one is given.
+    read is appended to `trace` when one is given. A walk that reads a record
+    twice repeats itself and never reaches a leaf, so after 2,048 reads None
+    is returned. Reading a pair word twice is not enough, because the second
+    read can take its other record.
     """
     address = tree >> 1
     side = tree & 1
-    for _ in range(PAIR_WORDS):
+    for _ in range(RECORDS):
         word = words[address]
         if word is None:
             raise ModelError(f"tree {tree} reads pair word {address}, which was never written")
@@ -131,7 +142,7 @@ def walk(words, tree, features, forest, trace=None):
             return record
         side = 1 if goes_right(record, features[record.feature], forest) else 0
         address = record.child
-    raise ModelError(f"tree {tree} does not reach a leaf")
+    return None
 
 
 # Sums and argmax
@@ -156,17 +167,23 @@ class Config:
 
 
 def cluster_sums(words, trees, features, forest):
+    """Return the class sums of one cluster, or None when a walk never ends."""
     sums = [0] * CLASS_SLOTS
     for tree in range(trees):
         leaf = walk(words, tree, features, forest)
+        if leaf is None:
+            return None
         sums[leaf.cls] = to_signed(sums[leaf.cls] + leaf.score, SUM_BITS)
     return sums
 
 
 def final_scores(image, config, features):
+    """Return the eight final scores, or None when a walk never ends."""
     scores = [0] * CLASS_SLOTS
     for cluster in range(CLUSTERS):
         sums = cluster_sums(image[cluster], config.trees[cluster], features, config.mode == 1)
+        if sums is None:
+            return None
         for cls in range(CLASS_SLOTS):
             scores[cls] = to_signed(scores[cls] + sums[cls], SCORE_BITS)
     return scores
@@ -181,20 +198,27 @@ def argmax(scores, classes):
 
 
 def evaluate(image, config, features):
+    """Return (class, score, walk_error) of one sample."""
     scores = final_scores(image, config, features)
+    if scores is None:
+        return 0, 0, True
     best = argmax(scores, config.classes)
-    return best, scores[best]
+    return best, scores[best], False
 
 
 # Result beat
 
-def result_beat(tag, cls, score):
+def result_beat(tag, cls, score, walk_error=False):
     to_field(score, SCORE_BITS, signed=True)
-    return to_field(tag, 16) << 48 | to_field(cls, 3) << 32 | (score & 0xFFFFFFFF)
+    if walk_error and (cls or score):
+        raise ModelError("a walk error result has class 0 and score 0")
+    beat = to_field(tag, 16) << 48 | to_field(cls, 3) << 32 | (score & 0xFFFFFFFF)
+    return beat | WALK_ERROR if walk_error else beat
 
 
 def unpack_result(beat):
-    return beat >> 48 & 0xFFFF, beat >> 32 & 7, to_signed(beat, 32)
+    """Return (tag, class, score, walk_error) of a result beat."""
+    return beat >> 48 & 0xFFFF, beat >> 32 & 7, to_signed(beat, 32), bool(beat & WALK_ERROR)
 
 
 # Packet encodings
@@ -250,13 +274,15 @@ def node_packets(cluster, words, start=0, beats=MAX_NODE_BEATS):
 class Engine:
     """Transaction-level model of the engine behind s_axis and m_axis.
 
-    Node memory starts unknown (None), as after power-up. Samples are walked
-    when they are accepted, which gives the same results as the hardware
-    because a node image waits until no sample is in the engine.
+    Node memory and the incomplete flags start unknown (None), as after
+    power-up. Samples are walked when they are accepted, which gives the same
+    results as the hardware because a node image waits until no sample is in
+    the engine.
     """
 
     def __init__(self, config=None):
         self.memory = [[None] * PAIR_WORDS for _ in range(CLUSTERS)]
+        self.incomplete = [None] * CLUSTERS
         self.config = config or Config()
         self.errors = 0
         self.dropped = 0
@@ -291,6 +317,12 @@ class Engine:
             error = ERROR_LENGTH
         elif kind == TYPE_NODE and start + length > PAIR_WORDS:
             error = ERROR_RANGE
+        elif not payload:
+            error = ERROR_LENGTH
+        elif kind == TYPE_SAMPLE and any(flag is not False for flag in self.incomplete):
+            if None in self.incomplete:
+                raise ModelError("a sample before every cluster has taken a whole node image")
+            error = ERROR_IMAGE
         else:
             header_ok = True
             error = ERROR_LENGTH if len(payload) != length else 0
@@ -299,9 +331,12 @@ class Engine:
         # A short packet's tlast beat is taken as part of the drop and never
         # written, so only the beats ahead of it reach memory.
         if kind == TYPE_NODE and header_ok:
+            self.incomplete[cluster] = True
             written = payload[:length] if len(payload) >= length else payload[:-1]
             for offset, data in enumerate(written):
                 self.memory[cluster][start + offset] = data
+            if len(payload) == length:
+                self.incomplete[cluster] = False
 
         if error:
             self.errors |= error
@@ -310,8 +345,33 @@ class Engine:
         if kind == TYPE_SAMPLE:
             self.samples += 1
             features = unpack_sample_beats(payload)
-            cls, score = evaluate(self.memory, self.config, features)
-            self.results.append(result_beat(head & 0xFFFF, cls, score))
+            cls, score, walk_error = evaluate(self.memory, self.config, features)
+            if walk_error:
+                self.errors |= ERROR_WALK
+            self.results.append(result_beat(head & 0xFFFF, cls, score, walk_error))
+
+    def reset_core(self):
+        """Apply a ck_core reset between two beats.
+
+        A packet in progress is lost. The interface leaves open which beats of
+        a cut node image were written, so its pair words become unknown and
+        its cluster stays incomplete. Results already in `results` are kept.
+        """
+        if self.beats:
+            head = self.beats[0][0]
+            length = head >> 32 & 0xFFF
+            start = head & 0x3FF
+            cluster = head >> 16 & 3
+            node = head >> 48 == MARKER and head >> 44 & 0xF == TYPE_NODE
+            if node and 1 <= length <= MAX_NODE_BEATS and start + length <= PAIR_WORDS:
+                self.incomplete[cluster] = True
+                for offset in range(min(len(self.beats) - 1, length)):
+                    self.memory[cluster][start + offset] = None
+        self.beats = []
+        self.config = Config()
+        self.errors = 0
+        self.dropped = 0
+        self.samples = 0
 
 
 # Case files
@@ -353,10 +413,11 @@ def check_case(folder, verbose=False):
             print(f"{folder.name}{suffix}: count {count}, samples {len(samples)}, expected {len(expected)}")
             failures += 1
         for (tag, features), beat in zip(samples, expected):
-            cls, score = evaluate(image, config, features)
-            got = result_beat(tag, cls, score)
+            cls, score, walk_error = evaluate(image, config, features)
+            got = result_beat(tag, cls, score, walk_error)
             if verbose:
-                print(f"{folder.name}{suffix} tag {tag:04x} class {cls} score {score}")
+                shown = "walk error" if walk_error else f"class {cls} score {score}"
+                print(f"{folder.name}{suffix} tag {tag:04x} {shown}")
             if got != beat:
                 print(f"{folder.name}{suffix} tag {tag:04x}: model {got:016x}, file {beat:016x}")
                 failures += 1
