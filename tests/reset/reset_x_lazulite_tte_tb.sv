@@ -38,6 +38,7 @@ module reset_x_lazulite_tte_tb;
   logic checking = 1'b0;
   int core_cycles = 0;
   int unknown = 0;
+  logic [31:0] rdata_known = '1;
   int valid_beats = 0;
   int acks = 0;
   int reads = 0;
@@ -105,7 +106,7 @@ module reset_x_lazulite_tte_tb;
       end
       if (reg_ack === 1'b1) begin
         acks++;
-        expect_known("reg_rdata", reg_rdata);
+        expect_known("reg_rdata", reg_rdata & rdata_known);
       end
     end
   end
@@ -113,6 +114,9 @@ module reset_x_lazulite_tte_tb;
   // Read one register in a four-phase handshake
   task automatic read_register(logic [11:0] address);
     int wait_cycles = 0;
+    // Leave out the incomplete flags of STATUS, which keep their value over a
+    // reset and are unknown after power-up until each cluster takes an image.
+    rdata_known = (address == 12'h120) ? 32'hFFF0_FFFF : '1;
     @(posedge ck_reg);
     reg_addr <= address[11:2];
     reg_req <= 1'b1;
