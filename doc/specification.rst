@@ -925,6 +925,11 @@ and is listed here with that reason.
    * - two plain flops behind each reset synchronizer
      - review case DR-19: the synchronizer's asynchronous assertion reached
        ``s_axis_tready`` and synchronous resets between clock edges
+   * - the range check of a node image made at the header, ahead of
+       ``tlast`` on the header and of the payload's length
+     - a failing testbench run: an image out of range with a short or long
+       payload, or with ``tlast`` on its header, set ``LENGTH`` where the
+       order of the packet checks gives ``RANGE``
 
 B stepping
 ----------
