@@ -29,6 +29,8 @@ module tte_tb;
   localparam logic [31:0] ERR_MARKER = 32'h1;
   localparam logic [31:0] ERR_LENGTH = 32'h2;
   localparam logic [31:0] ERR_RANGE = 32'h4;
+  localparam logic [31:0] ERR_IMAGE = 32'h8;
+  localparam logic [31:0] ERR_WALK = 32'h10;
 
   // engine limits
   localparam int ACK_CYCLES = 16;
@@ -37,6 +39,14 @@ module tte_tb;
   localparam int QUEUE_SLOTS = 128;
   localparam int MAX_SAMPLES = 4096;
   localparam int MAX_ERRORS = 20;
+  localparam int WALK_LIMIT = 16384;
+  localparam int NODE_LOOP_CYCLES = 4;
+  localparam int LATE_IMAGE_EDGES = 8;
+
+  // reset timing, in edges of the domain's clock after the pin moves
+  localparam int CORE_GATE_EDGES = 2;
+  localparam int REG_ACT_EDGES = 3;
+  localparam int RELEASE_EDGES = 4;
 
   // m_axis_tready patterns
   localparam int READY_ALWAYS = 0;
@@ -135,7 +145,8 @@ module tte_tb;
   bit in_reset_checks = 1'b0;
   int ready_mode = READY_ALWAYS;
   int ready_percent = 50;
-  int expected [$];
+  logic [63:0] expected [$];
+  int expected_sample [$];
   logic [64:0] packet [$];
   int packet_epoch = 0;
   int beats_taken = 0;
@@ -149,6 +160,26 @@ module tte_tb;
   bit reg_active = 1'b0;
   bit bench_ready = 1'b0;
   logic [31:0] config_now [0:5];
+  realtime watchdog_at = 0.0;
+
+  // Follow the incomplete flag of each cluster. The flags have no reset, so
+  // they are unknown until a whole image is sent.
+  bit [3:0] image_flags = 4'h0;
+  bit [3:0] image_flags_known = 4'h0;
+  int image_end_edge [0:3] = '{-1000, -1000, -1000, -1000};
+  int last_taken_edge = 0;
+
+  // clock edges, counted before each rising edge is driven
+  int core_edges = 0;
+  int reg_edges = 0;
+  realtime core_rise_time = -1.0;
+  realtime reg_rise_time = -1.0;
+  int core_fall_edge = 0;
+  int core_rise_edge = 0;
+  int reg_fall_edge = 0;
+  int reg_rise_edge = 0;
+  int reg_falls = 0;
+  bit edge_checks = 1'b0;
 
   // report and stop
   function automatic void fail(string text);
@@ -177,6 +208,8 @@ module tte_tb;
     ck_core = 1'b0;
     #(core_period * 0.5);
     forever begin
+      core_edges++;
+      core_rise_time = $realtime;
       ck_core = 1'b1;
       #(core_period * 0.5);
       ck_core = 1'b0;
@@ -188,6 +221,8 @@ module tte_tb;
     ck_reg = 1'b0;
     #(reg_phase);
     forever begin
+      reg_edges++;
+      reg_rise_time = $realtime;
       ck_reg = 1'b1;
       #(reg_period * 0.5);
       ck_reg = 1'b0;
@@ -202,17 +237,54 @@ module tte_tb;
     last_core_edge = $realtime;
   end
 
-  // count resets and forget lost samples
+  // note where each reset pin moves
   always @(negedge rst_core_n) begin
     core_resets++;
-    expected.delete();
-    samples_sent = 0;
-    results_seen = 0;
-    dropped_sent = 0;
+    core_fall_edge = core_edges;
   end
 
-  always @(posedge rst_core_n) core_releases++;
-  always @(posedge rst_reg_n) reg_releases++;
+  always @(posedge rst_core_n) begin
+    core_releases++;
+    core_rise_edge = core_edges;
+  end
+
+  always @(negedge rst_reg_n) begin
+    reg_falls++;
+    reg_fall_edge = reg_edges;
+  end
+
+  always @(posedge rst_reg_n) begin
+    reg_releases++;
+    reg_rise_edge = reg_edges;
+  end
+
+  // The ck_core reset gates s_axis_tready and m_axis_tvalid after the second
+  // edge that follows the fall of the pin, and the top is released at the
+  // fourth edge after the rise, with s_axis_tready low for 16 more cycles.
+  function automatic bit core_outputs_gated();
+    if (core_edges - core_fall_edge <= CORE_GATE_EDGES)
+      return 1'b0;
+    return rst_core_n !== 1'b1 || core_rise_edge < core_fall_edge ||
+           core_edges - core_rise_edge <= RELEASE_EDGES + READY_HOLDOFF;
+  endfunction
+
+  // The ck_reg reset clears reg_ack at the third edge after the fall.
+  function automatic bit reg_ack_cleared();
+    if (reg_edges - reg_fall_edge <= REG_ACT_EDGES)
+      return 1'b0;
+    return rst_reg_n !== 1'b1 || reg_rise_edge < reg_fall_edge || reg_edges - reg_rise_edge <= RELEASE_EDGES;
+  endfunction
+
+  // Outputs may move only in the time step of a rising edge of their clock.
+  always @(s_axis_tready or m_axis_tvalid or m_axis_tdata or m_axis_tlast)
+    if (edge_checks && $realtime - core_rise_time > 0.0005)
+      fail($sformatf("a ck_core output moved %0.3f ns after a rising edge of ck_core (tready %b, tvalid %b, tlast %b)",
+                     $realtime - core_rise_time, s_axis_tready, m_axis_tvalid, m_axis_tlast));
+
+  always @(reg_ack or reg_err or reg_rdata)
+    if (edge_checks && $realtime - reg_rise_time > 0.0005)
+      fail($sformatf("a ck_reg output moved %0.3f ns after a rising edge of ck_reg (reg_ack %b, reg_err %b)",
+                     $realtime - reg_rise_time, reg_ack, reg_err));
 
   // step to the next drive point
   task automatic core_wait(int cycles);
@@ -231,6 +303,16 @@ module tte_tb;
     return entry[0] ? expect_b[index] : expect_a[index];
   endfunction
 
+  function automatic void expect_result(logic [63:0] beat, int entry);
+    expected.push_back(beat);
+    expected_sample.push_back(entry);
+  endfunction
+
+  function automatic void forget_results();
+    expected.delete();
+    expected_sample.delete();
+  endfunction
+
   function automatic void take_result(logic [63:0] data);
     int entry;
     logic [63:0] want;
@@ -238,9 +320,11 @@ module tte_tb;
       fail($sformatf("result %016h with no sample outstanding", data));
       return;
     end
-    entry = expected.pop_front();
-    want = expected_beat(entry);
-    if (data !== want)
+    entry = expected_sample.pop_front();
+    want = expected.pop_front();
+    if (data !== want && entry < 0)
+      fail($sformatf("sample with tag %04h: result %016h, expected %016h", want[63:48], data, want));
+    else if (data !== want)
       fail($sformatf("sample %0d (image %s): result %016h, expected %016h", entry >> 1, entry[0] ? "b" : "a", data, want));
     results_seen++;
     results_total++;
@@ -251,30 +335,27 @@ module tte_tb;
   // check the stream ports at every ck_core edge
   bit out_held = 1'b0;
   logic [63:0] out_data = '0;
-  int core_epoch_seen = 0;
-  int release_epoch_seen = 0;
-  int since_release = 1000;
 
   always @(posedge ck_core) begin
-    if (core_epoch_seen != core_resets) begin
-      core_epoch_seen = core_resets;
-      out_held = 1'b0;
-    end
-    if (release_epoch_seen != core_releases) begin
-      release_epoch_seen = core_releases;
-      since_release = 0;
+    // Forget lost samples at the edge where the reset acts. Results can
+    // still leave at the edges ahead of it.
+    if (core_edges - core_fall_edge == CORE_GATE_EDGES + 1) begin
+      forget_results();
+      samples_sent = 0;
+      results_seen = 0;
+      dropped_sent = 0;
+      forget_late_images();
     end
     if (core_checks) begin
-      if (rst_core_n !== 1'b1) begin
+      if (core_outputs_gated()) begin
         if (in_reset_checks && s_axis_tready !== 1'b0)
-          fail($sformatf("s_axis_tready is %b while rst_core_n is low", s_axis_tready));
+          fail($sformatf("s_axis_tready is %b %0d ck_core edges after rst_core_n fell, %0d after it rose", s_axis_tready,
+                         core_edges - core_fall_edge, rst_core_n === 1'b1 ? core_edges - core_rise_edge : 0));
         if (in_reset_checks && m_axis_tvalid !== 1'b0)
-          fail($sformatf("m_axis_tvalid is %b while rst_core_n is low", m_axis_tvalid));
+          fail($sformatf("m_axis_tvalid is %b %0d ck_core edges after rst_core_n fell, %0d after it rose", m_axis_tvalid,
+                         core_edges - core_fall_edge, rst_core_n === 1'b1 ? core_edges - core_rise_edge : 0));
         out_held = 1'b0;
       end else begin
-        since_release++;
-        if (since_release <= READY_HOLDOFF && s_axis_tready !== 1'b0)
-          fail($sformatf("s_axis_tready is %b %0d cycles after rst_core_n rose", s_axis_tready, since_release));
         if ($isunknown(s_axis_tready))
           fail("s_axis_tready is unknown");
         if ($isunknown(m_axis_tvalid))
@@ -301,9 +382,9 @@ module tte_tb;
   // check the register port at every ck_reg edge
   always @(posedge ck_reg) begin
     if (reg_checks) begin
-      if (rst_reg_n !== 1'b1) begin
+      if (reg_ack_cleared()) begin
         if (in_reset_checks && reg_ack !== 1'b0)
-          fail($sformatf("reg_ack is %b while rst_reg_n is low", reg_ack));
+          fail($sformatf("reg_ack is %b %0d ck_reg edges after rst_reg_n fell", reg_ack, reg_edges - reg_fall_edge));
       end else begin
         if ($isunknown(reg_ack))
           fail("reg_ack is unknown");
@@ -363,6 +444,7 @@ module tte_tb;
         taken = 1'b1;
         packet_epoch = epoch;
         last_accept_cycle = core_cycle;
+        last_taken_edge = core_edges;
         break;
       end
     end
@@ -393,18 +475,66 @@ module tte_tb;
       beats_taken++;
     end
     packet_complete = taken && packet_epoch == core_resets;
+    follow_image_flags();
   endtask
+
+  // Apply the flag rules to a node image that passes the header checks. A
+  // cut-off image whose header or end may have moved at the two edges ahead
+  // of the reset leaves its flag unknown unless it was set.
+  function automatic void follow_image_flags();
+    logic [63:0] head = packet[0][63:0];
+    int length = head[43:32];
+    int start = head[9:0];
+    int cluster = head[17:16];
+    int ends_at = -1;
+    if (head[63:48] != MARKER || head[47:44] != TYPE_NODE || length < 1 || length > MAX_NODE_BEATS ||
+        start + length > PAIR_WORDS || packet[0][64])
+      return;
+    foreach (packet[index])
+      if (ends_at < 0 && packet[index][64])
+        ends_at = index;
+    if (packet_complete) begin
+      image_flags[cluster] = ends_at != length;
+      image_flags_known[cluster] = 1'b1;
+      if (ends_at == length)
+        image_end_edge[cluster] = last_taken_edge;
+    end else if (beats_taken > 0 && packet.size() - beats_taken > 2) begin
+      image_flags[cluster] = 1'b1;
+      image_flags_known[cluster] = 1'b1;
+    end else if (!(image_flags_known[cluster] && image_flags[cluster])) begin
+      image_flags_known[cluster] = 1'b0;
+    end
+  endfunction
+
+  // A whole image whose last beat was taken in the eight cycles before the
+  // reset takes effect may keep its flag set. One more edge is allowed for
+  // the beat itself.
+  function automatic void forget_late_images();
+    for (int cluster = 0; cluster < 4; cluster++)
+      if (core_edges - image_end_edge[cluster] <= LATE_IMAGE_EDGES + 1 && !image_flags[cluster])
+        image_flags_known[cluster] = 1'b0;
+  endfunction
 
   // Samples are numbered through the case and wrap around it. A ck_core
   // reset stops the run.
   task automatic stream_samples();
+    int entry;
     repeat (request_samples) begin
       build_sample(next_sample);
       stream_packet();
       if (!packet_complete)
         break;
-      expected.push_back((next_sample % sample_count) * 2 + request_use_b);
-      samples_sent++;
+
+      // count a sample on an incomplete image as dropped
+      entry = (next_sample % sample_count) * 2 + request_use_b;
+      if (image_flags_known != 4'hF)
+        fail($sformatf("sample %0d sent while the image state is unknown (%b known)", entry >> 1, image_flags_known));
+      if (image_flags != 4'h0) begin
+        dropped_sent++;
+      end else begin
+        expect_result(expected_beat(entry), entry);
+        samples_sent++;
+      end
       next_sample++;
     end
   endtask
@@ -489,6 +619,12 @@ module tte_tb;
     core_wait(1);
   endtask
 
+  function automatic void extend_watchdog(int cycles);
+    realtime deadline = $realtime + cycles * core_period + 10000.0;
+    if (deadline > watchdog_at)
+      watchdog_at = deadline;
+  endfunction
+
   task automatic wait_results(int limit_cycles);
     longint start = core_cycle;
     while (expected.size() != 0) begin
@@ -509,8 +645,8 @@ module tte_tb;
       ADDR_RESET_STATUS: return 32'hFFFF_FFFE;
       ADDR_MODE: return 32'hFFFF_FFFE;
       ADDR_CLASSES: return 32'hFFFF_FFF0;
-      ADDR_STATUS: return 32'hFFFF_00FC;
-      ADDR_ERRORS: return 32'hFFFF_FFF8;
+      ADDR_STATUS: return 32'hFFF0_00FC;
+      ADDR_ERRORS: return 32'hFFFF_FFE0;
       ADDR_SAMPLES, ADDR_RESULTS, ADDR_DROPPED: return 32'h0;
       default: return (address >= ADDR_TREES0 && address <= ADDR_TREES0 + 12'hC) ? 32'hFFFF_F000 : 32'h0;
     endcase
@@ -543,9 +679,10 @@ module tte_tb;
 
   task automatic serve_register_access();
     int waited = 0;
-    int epoch = reg_releases;
+    int falls;
     string kind = request_write ? "write" : "read";
     logic [11:0] address = request_address;
+    logic [31:0] unknown_flags = (address == ADDR_STATUS) ? {12'h0, ~image_flags_known, 16'h0} : 32'h0;
     reply_data = '0;
     reply_error = 1'b1;
     @(posedge ck_reg);
@@ -556,17 +693,19 @@ module tte_tb;
     reg_wdata = request_write ? request_data : $urandom;
     reg_req = 1'b1;
 
-    // wait for the acknowledge, which a register reset holds off
+    // Wait for the acknowledge, which a register reset holds off. An
+    // acknowledge in the edges between the fall of rst_reg_n and the reset
+    // taking effect is left, and the request is served again after it.
     forever begin
       @(posedge ck_reg);
-      if (rst_reg_n !== 1'b1) begin
+      if (rst_reg_n !== 1'b1 || reg_ack_cleared()) begin
         waited = 0;
         continue;
       end
       if (reg_ack === 1'b1)
         break;
       waited++;
-      if (waited > ACK_CYCLES + ((epoch != reg_releases) ? 2 : 0)) begin
+      if (waited > ACK_CYCLES) begin
         fail($sformatf("%s: no reg_ack %0d cycles after a %s of 0x%03h", request_what, waited, kind, address));
         reg_req = 1'b0;
         reg_active = 1'b0;
@@ -577,7 +716,7 @@ module tte_tb;
     reply_error = reg_err;
 
     // check the answer
-    if ($isunknown(reg_err) || $isunknown(reg_rdata))
+    if ($isunknown(reg_err) || $isunknown(reg_rdata & ~unknown_flags))
       fail($sformatf("%s: reg_err %b, reg_rdata %h for 0x%03h", request_what, reg_err, reg_rdata, address));
     if ((request_write || reg_err === 1'b1) && reg_rdata !== 32'h0)
       fail($sformatf("%s: reg_rdata is %08h on a %s of 0x%03h with reg_err %b", request_what, reg_rdata, kind, address,
@@ -591,11 +730,14 @@ module tte_tb;
     if (request_check == CHECK_VALUE && reg_err === 1'b0 && reg_rdata !== request_data)
       fail($sformatf("%s: 0x%03h reads %08h, expected %08h", request_what, address, reg_rdata, request_data));
 
-    // hold the request a little while the acknowledge stays up
+    // Hold the request a little while the acknowledge stays up, which it
+    // must also do until a register reset takes effect.
     #(reg_drive);
+    falls = reg_falls;
     repeat ($urandom_range(2)) begin
       @(posedge ck_reg);
-      if (rst_reg_n === 1'b1 && (reg_ack !== 1'b1 || reg_rdata !== reply_data || reg_err !== reply_error))
+      if ((falls == reg_falls || !reg_ack_cleared()) &&
+          (reg_ack !== 1'b1 || reg_rdata !== reply_data || reg_err !== reply_error))
         fail($sformatf("%s: the acknowledge of 0x%03h changed before the request fell", request_what, address));
       #(reg_drive);
     end
@@ -689,6 +831,15 @@ module tte_tb;
     reg_expect(ADDR_DROPPED, dropped_sent, {what, ", DROPPED"});
   endtask
 
+  // Compare STATUS with the flags as far as they are known.
+  task automatic expect_status(logic [15:0] low, string what);
+    logic [31:0] data;
+    reg_read(ADDR_STATUS, data);
+    if (data[15:0] !== low || ((data[19:16] ^ image_flags) & image_flags_known) !== 4'h0)
+      fail($sformatf("%s: STATUS reads %08h, expected %05h with incomplete bits %b of %b known", what, data,
+                     {image_flags & image_flags_known, low}, image_flags, image_flags_known));
+  endtask
+
   task automatic wait_core_ready();
     logic [31:0] data;
     int polls = 0;
@@ -758,7 +909,7 @@ module tte_tb;
       return;
     end
     loaded_case = name;
-    if (image_a[0] === '1 || sample_words[0][63:16] !== '0 || expect_a[0][47:35] !== '0)
+    if (image_a[0] === '1 || sample_words[0][63:16] !== '0 || expect_a[0][47:36] !== '0)
       fail($sformatf("case %s: image.hex, samples.hex or expect.hex is missing or wrong", name));
     for (int index = 0; index < 4; index++)
       if (used_a[index] > PAIR_WORDS)
@@ -777,7 +928,7 @@ module tte_tb;
     $readmemh({folder, "/image_b.hex"}, image_b);
     $readmemh({folder, "/used_b.hex"}, used_b);
     $readmemh({folder, "/expect_b.hex"}, expect_b);
-    if (image_b[0] === '1 || expect_b[0][47:35] !== '0)
+    if (image_b[0] === '1 || expect_b[0][47:36] !== '0)
       fail($sformatf("case %s: image_b.hex or expect_b.hex is missing or wrong", name));
     for (int index = 0; index < 4; index++)
       if (used_b[index] > PAIR_WORDS)
@@ -793,6 +944,7 @@ module tte_tb;
     while (rst_core_n !== 1'b1 || rst_reg_n !== 1'b1)
       core_wait(1);
     in_reset_checks = 1'b1;
+    edge_checks = 1'b1;
     wait_core_ready();
     check_id();
   endtask
@@ -864,7 +1016,7 @@ module tte_tb;
     check_reset_config({what, ", configuration after reset"});
     reg_expect(ADDR_ERRORS, 32'h0, {what, ", ERRORS after reset"});
     check_counters({what, ", counters after reset"});
-    reg_expect(ADDR_STATUS, 32'h0, {what, ", STATUS after reset"});
+    expect_status(16'h0, {what, ", STATUS after reset"});
     write_config(1'b0);
   endtask
 
@@ -902,7 +1054,7 @@ module tte_tb;
     end
     check_counters("after the workload");
     reg_expect(ADDR_ERRORS, 32'h0, "after the workload");
-    reg_expect(ADDR_STATUS, 32'h0, "after the workload");
+    expect_status(16'h0, "after the workload");
   endtask
 
   // run long back-pressure
@@ -923,7 +1075,7 @@ module tte_tb;
       fail($sformatf("STATUS is %08h with 6 results held and the engine idle, expected 00000002", data));
     ready_mode = READY_ALWAYS;
     wait_results(2000);
-    reg_expect(ADDR_STATUS, 32'h0, "after the queue drained");
+    expect_status(16'h0, "after the queue drained");
 
     // fill the result queue and the engine
     $display("backpressure: filling the result queue and the engine");
@@ -964,7 +1116,7 @@ module tte_tb;
     wait_results(60000);
     ready_mode = READY_ALWAYS;
     check_counters("after back-pressure");
-    reg_expect(ADDR_STATUS, 32'h0, "after back-pressure");
+    expect_status(16'h0, "after back-pressure");
   endtask
 
   // reload node images between samples
@@ -999,7 +1151,7 @@ module tte_tb;
       fail("image b cut off");
     wait_results(20000);
     wait_idle("after image b");
-    reg_expect(ADDR_STATUS, 32'h0, "after image b");
+    expect_status(16'h0, "after image b");
     check_config("configuration a kept through the reload");
 
     // run samples on image b
@@ -1058,7 +1210,7 @@ module tte_tb;
     $display("registers: reset values");
     reg_expect(ADDR_RESET_STATUS, 32'h0, "reset value");
     check_reset_config("reset value");
-    reg_expect(ADDR_STATUS, 32'h0, "reset value");
+    expect_status(16'h0, "reset value");
     reg_expect(ADDR_ERRORS, 32'h0, "reset value");
     check_counters("reset value");
 
@@ -1106,7 +1258,7 @@ module tte_tb;
       reg_write_refused(unmapped[index], 32'h3, "unmapped address");
     end
     check_id();
-    reg_expect(ADDR_STATUS, 32'h0, "after refused writes");
+    expect_status(16'h0, "after refused writes");
     reg_expect(ADDR_ERRORS, 32'h0, "after refused writes");
     check_counters("after refused writes");
     check_config("after refused writes");
@@ -1152,17 +1304,95 @@ module tte_tb;
     send_short_sample();
     send_range_image();
     reg_expect(ADDR_ERRORS, ERR_MARKER | ERR_LENGTH | ERR_RANGE, "ERRORS after three bad packets");
+
+    // leave clusters 1 and 3 incomplete and drop a sample
+    $display("registers: STATUS incomplete bits and ERRORS.IMAGE");
+    packet.delete();
+    packet.push_back({1'b0, node_header(1, 0, used_a[1] + 2)});
+    for (int beat = 0; beat < used_a[1]; beat++)
+      packet.push_back({beat == used_a[1] - 1, image_a[PAIR_WORDS + beat]});
+    send_dropped("short node image");
+    packet.delete();
+    packet.push_back({1'b0, node_header(3, 0, used_a[3])});
+    for (int beat = 0; beat <= used_a[3]; beat++)
+      packet.push_back({beat == used_a[3], image_a[3 * PAIR_WORDS + beat]});
+    send_dropped("long node image");
+    reg_expect(ADDR_STATUS, 32'h000A_0000, "STATUS with clusters 1 and 3 incomplete");
+    run_samples(1, 1'b0, "sample on an incomplete image");
+    restore_cluster(1);
+    reg_expect(ADDR_STATUS, 32'h0008_0000, "STATUS with cluster 3 incomplete");
+    restore_cluster(3);
+    expect_status(16'h0, "STATUS with every image whole");
+
+    // end every walk of cluster 0 at the walk limit
+    $display("registers: ERRORS.WALK");
+    reg_write(ADDR_TREES0, 32'h8);
+    config_now[2] = 32'h8;
+    send_looping_image(0);
+    run_looping_sample("registers");
+
+    // clear each bit on its own
+    reg_expect(ADDR_ERRORS, 32'h1F, "ERRORS after five kinds of error");
     reg_write(ADDR_ERRORS, 32'h0);
-    reg_expect(ADDR_ERRORS, 32'h7, "ERRORS after writing 0");
+    reg_expect(ADDR_ERRORS, 32'h1F, "ERRORS after writing 0");
+    reg_write(ADDR_ERRORS, ERR_IMAGE);
+    reg_expect(ADDR_ERRORS, 32'h17, "ERRORS after clearing IMAGE");
+    reg_write(ADDR_ERRORS, ERR_WALK);
+    reg_expect(ADDR_ERRORS, 32'h07, "ERRORS after clearing WALK");
     reg_write(ADDR_ERRORS, ERR_LENGTH);
-    reg_expect(ADDR_ERRORS, 32'h5, "ERRORS after clearing LENGTH");
-    reg_write(ADDR_ERRORS, 32'hFFFF_FFF8);
-    reg_expect(ADDR_ERRORS, 32'h5, "ERRORS after writing reserved bits");
+    reg_expect(ADDR_ERRORS, 32'h05, "ERRORS after clearing LENGTH");
+    reg_write(ADDR_ERRORS, 32'hFFFF_FFE0);
+    reg_expect(ADDR_ERRORS, 32'h05, "ERRORS after writing reserved bits");
     reg_write(ADDR_ERRORS, 32'h5);
     reg_expect(ADDR_ERRORS, 32'h0, "ERRORS after clearing all");
+    check_counters("after the walk limit");
+    restore_cluster(0);
+    write_config(1'b0);
     run_samples(6, 1'b0, "after bad packets");
     check_counters("after bad packets");
     check_config("after bad packets");
+  endtask
+
+  // Each root of the first eight trees points back at its own pair word, so
+  // every walk of the cluster loops until the walk limit ends it.
+  task automatic send_looping_image(int cluster);
+    bit complete;
+    packet.delete();
+    packet.push_back({1'b0, node_header(cluster, 0, 4)});
+    for (int pair = 0; pair < 4; pair++)
+      packet.push_back({pair == 3, 32'(pair << 7), 32'(pair << 7)});
+    send_packet(complete);
+    if (!complete)
+      fail("looping image cut off");
+  endtask
+
+  function automatic logic [63:0] walk_error_beat(logic [15:0] tag);
+    return {tag, 12'h0, 1'b1, 3'h0, 32'h0};
+  endfunction
+
+  // The last thread left in a loop reads once a node loop, so a sample
+  // that ends at the walk limit takes at most WALK_LIMIT node loops.
+  function automatic int walk_bound_cycles(int looping, int count);
+    return 20000 + 600 * count + looping * NODE_LOOP_CYCLES * WALK_LIMIT;
+  endfunction
+
+  task automatic run_looping_sample(string what);
+    bit complete;
+    logic [15:0] tag;
+    if (image_flags_known != 4'hF || image_flags != 4'h0)
+      fail($sformatf("%s: looping sample sent with incomplete bits %b of %b known", what, image_flags,
+                     image_flags_known));
+    build_sample(next_sample);
+    tag = packet[0][15:0];
+    send_packet(complete);
+    if (!complete)
+      fail($sformatf("%s: looping sample cut off", what));
+    expect_result(walk_error_beat(tag), -1);
+    samples_sent++;
+    next_sample++;
+    extend_watchdog(walk_bound_cycles(1, 1));
+    wait_results(walk_bound_cycles(1, 1));
+    $display("%s: walk_error result checked", what);
   endtask
 
   // build bad packets
@@ -1255,14 +1485,69 @@ module tte_tb;
     for (int beat = 0; beat < used_a[cluster]; beat++)
       packet.push_back({beat == used_a[cluster] - 1, image_a[cluster * PAIR_WORDS + beat]});
     send_packet(complete);
+    if (!complete)
+      fail($sformatf("image of cluster %0d cut off", cluster));
+  endtask
+
+  // Send a whole image to every cluster that may be incomplete.
+  task automatic repair_images(string what);
+    for (int cluster = 0; cluster < 4; cluster++)
+      if (image_flags[cluster] || !image_flags_known[cluster]) begin
+        $display("%s: whole image for cluster %0d", what, cluster);
+        restore_cluster(cluster);
+      end
+  endtask
+
+  // Rewrite pair word 0 of a cluster with its own value in a whole packet of
+  // one beat, which clears the flag and leaves the image as it was.
+  task automatic rewrite_first_word(int cluster);
+    bit complete;
+    packet.delete();
+    packet.push_back({1'b0, node_header(cluster, 0, 1)});
+    packet.push_back({1'b1, image_a[cluster * PAIR_WORDS]});
+    send_packet(complete);
+    if (!complete)
+      fail("one-beat image cut off");
   endtask
 
   task automatic expect_errors(logic [31:0] bits, string what);
     reg_expect(ADDR_ERRORS, bits, {what, ", ERRORS"});
     reg_expect(ADDR_DROPPED, dropped_sent, {what, ", DROPPED"});
+    expect_status(16'h0, what);
     reg_write(ADDR_ERRORS, bits);
     reg_expect(ADDR_ERRORS, 32'h0, {what, ", ERRORS cleared"});
+    repair_images(what);
     run_samples(3, 1'b0, {what, ", good traffic"});
+  endtask
+
+  // Check one bad packet's error and clear every bit, with no traffic after it.
+  task automatic expect_error_only(logic [31:0] bits, string what);
+    reg_expect(ADDR_ERRORS, bits, {what, ", ERRORS"});
+    reg_expect(ADDR_DROPPED, dropped_sent, {what, ", DROPPED"});
+    reg_write(ADDR_ERRORS, ERR_MARKER | ERR_LENGTH | ERR_RANGE | ERR_IMAGE | ERR_WALK);
+  endtask
+
+  // Samples on an incomplete image are dropped with ERRORS.IMAGE and give no
+  // result, until a whole image for that cluster arrives.
+  task automatic expect_incomplete(int cluster, string what);
+    if (!image_flags_known[cluster] || !image_flags[cluster])
+      fail($sformatf("%s: the bench does not hold cluster %0d incomplete", what, cluster));
+    expect_status(16'h0, {what, ", incomplete bit"});
+    run_samples(3, 1'b0, {what, ", samples on an incomplete image"});
+    wait_idle(what);
+    reg_expect(ADDR_ERRORS, ERR_IMAGE, {what, ", ERRORS after samples"});
+    check_counters({what, ", samples dropped"});
+    reg_write(ADDR_ERRORS, ERR_IMAGE);
+  endtask
+
+  task automatic expect_complete_again(int cluster, string what);
+    rewrite_first_word(cluster);
+    if (image_flags[cluster])
+      fail($sformatf("%s: the bench still holds cluster %0d incomplete", what, cluster));
+    expect_status(16'h0, {what, ", after a whole image"});
+    run_samples(3, 1'b0, {what, ", samples after a whole image"});
+    reg_expect(ADDR_ERRORS, 32'h0, {what, ", ERRORS after a whole image"});
+    check_counters(what);
   endtask
 
   // send bad packets between good traffic
@@ -1315,7 +1600,23 @@ module tte_tb;
     send_garbage_image(3, 1023, 0, 1025, 4, "node image of length 1025 out of range");
     expect_errors(ERR_LENGTH, "length ahead of range");
 
-    // A short image keeps the beats ahead of the one with tlast, which is
+    // Range is decided by the header, ahead of tlast on the header and of the
+    // payload length. The images start at pair word 1, so that a stray write
+    // shows in the results.
+    $display("packets: range checked ahead of tlast");
+    packet.delete();
+    packet.push_back({1'b1, node_header(1, 1, PAIR_WORDS)});
+    send_dropped("node header out of range with tlast");
+    expect_error_only(ERR_RANGE, "node header out of range with tlast");
+    send_garbage_image(1, 1, 1024, 1024, 12, "short node image out of range");
+    expect_error_only(ERR_RANGE, "short node image out of range");
+    send_garbage_image(1, 1, 1024, 1024, 1030, "long node image out of range");
+    expect_error_only(ERR_RANGE, "long node image out of range");
+    expect_status(16'h0, "after images out of range");
+    run_samples(3, 1'b0, "after images out of range");
+    check_counters("after images out of range");
+
+    // A short image writes the beats ahead of the one with tlast, which is
     // dropped, so the repair must land and the last beat must not.
     $display("packets: short node image");
     length = used_a[0] - 1;
@@ -1326,8 +1627,38 @@ module tte_tb;
       packet.push_back({1'b0, image_a[beat]});
     packet.push_back({1'b1, garbage_word()});
     send_dropped("short node image");
-    expect_errors(ERR_LENGTH, "short node image");
-    restore_cluster(0);
+    expect_error_only(ERR_LENGTH, "short node image");
+    expect_incomplete(0, "short node image");
+
+    // The header checks come ahead of IMAGE, and a node image that fails
+    // one of them leaves every flag as it was.
+    $display("packets: checks ahead of IMAGE");
+    send_bad_marker();
+    expect_error_only(ERR_MARKER, "bad marker on an incomplete image");
+    send_bad_type(4'd3);
+    expect_error_only(ERR_MARKER, "bad type on an incomplete image");
+    send_bad_sample_length(5);
+    expect_error_only(ERR_LENGTH, "sample length field on an incomplete image");
+    send_garbage_image(1, 1000, 25, 25, 25, "node image out of range");
+    expect_error_only(ERR_RANGE, "node image out of range on an incomplete image");
+    send_garbage_image(2, 0, 0, 0, 3, "node image of length 0");
+    expect_error_only(ERR_LENGTH, "node image of length 0 on an incomplete image");
+    send_header_only(1'b0);
+    expect_error_only(ERR_LENGTH, "sample header with tlast on an incomplete image");
+    send_header_only(1'b1);
+    expect_error_only(ERR_LENGTH, "node header with tlast on an incomplete image");
+    expect_status(16'h0, "node header with tlast on an incomplete image");
+
+    // A sample dropped for IMAGE is dropped up to its tlast, so a short or
+    // long one sets IMAGE and not LENGTH.
+    $display("packets: short and long samples on an incomplete image");
+    send_short_sample();
+    expect_error_only(ERR_IMAGE, "short sample on an incomplete image");
+    send_long_sample();
+    expect_error_only(ERR_IMAGE, "long sample on an incomplete image");
+    reg_expect(ADDR_ERRORS, 32'h0, "after the checks ahead of IMAGE");
+    expect_status(16'h0, "after the checks ahead of IMAGE");
+    expect_complete_again(0, "short node image");
 
     // A long image writes its length and drops the rest, which would spoil
     // the words after it.
@@ -1341,12 +1672,16 @@ module tte_tb;
     for (int beat = 0; beat < 3; beat++)
       packet.push_back({beat == 2, garbage_word()});
     send_dropped("long node image");
-    expect_errors(ERR_LENGTH, "long node image");
-    restore_cluster(1);
+    expect_error_only(ERR_LENGTH, "long node image");
+    expect_incomplete(1, "long node image");
+    expect_complete_again(1, "long node image");
 
     // cut a long node image with a reset and resume it in mid-packet
     $display("packets: ck_core reset in a long node image");
     test_reset_in_image();
+
+    $display("packets: ck_core reset right after a whole node image");
+    test_reset_after_image();
 
     check_counters("after the packet run");
   endtask
@@ -1354,6 +1689,8 @@ module tte_tb;
   task automatic test_reset_in_image();
     bit complete;
     logic [63:0] first;
+    logic [64:0] tail [$];
+    int cut_at;
     packet.delete();
     packet.push_back({1'b0, node_header(2, 0, PAIR_WORDS)});
     for (int beat = 0; beat < PAIR_WORDS; beat++)
@@ -1367,29 +1704,83 @@ module tte_tb;
     join
     if (complete)
       fail("the node image finished before the reset");
+    cut_at = beats_taken;
+    tail = packet[cut_at:$];
     recover_core("reset in a node image");
+    expect_incomplete(2, "reset in a node image");
 
     // resume the cut-off packet at its first beat not taken
-    $display("packets: resuming the node image after beat %0d", beats_taken);
-    repeat (beats_taken)
-      void'(packet.pop_front());
+    $display("packets: resuming the node image after beat %0d", cut_at);
+    packet = tail;
     first = packet[0][63:0];
     send_packet(complete);
     if (!complete)
       fail("resumed tail cut off");
     if (first[63:48] != MARKER || (first[47:44] != TYPE_SAMPLE && first[47:44] != TYPE_NODE)) begin
       dropped_sent++;
-      expect_errors(ERR_MARKER, "resumed tail of a node image");
+      expect_error_only(ERR_MARKER, "resumed tail of a node image");
+      expect_status(16'h0, "after the resumed tail");
     end else begin
       $display("the resumed tail starts with a valid header, so its errors are not checked");
       wait_idle("after the resumed tail");
-      reg_write(ADDR_ERRORS, 32'h7);
+      reg_write(ADDR_ERRORS, ERR_MARKER | ERR_LENGTH | ERR_RANGE | ERR_IMAGE | ERR_WALK);
       reg_read(ADDR_DROPPED, first[31:0]);
       dropped_sent = first[31:0];
     end
+
+    // end the drops with a whole image
     wait_idle("after the resumed tail");
     load_image(1'b0, chunk_beats);
+    expect_status(16'h0, "after a whole image");
     run_samples(8, 1'b0, "after a reset in a node image");
+    reg_expect(ADDR_ERRORS, 32'h0, "after a reset in a node image");
+  endtask
+
+  // A whole image that ends in the eight cycles before a reset takes effect
+  // may keep its flag set, so the bench holds that flag unknown and sends the
+  // image again. The first reset falls while the last beat is offered.
+  task automatic test_reset_after_image();
+    logic [31:0] data;
+    bit complete;
+    int delays [0:3] = '{-1, 0, 2, 5};
+    gap_percent = 0;
+    foreach (delays[index]) begin
+      packet.delete();
+      packet.push_back({1'b0, node_header(3, 0, used_a[3])});
+      for (int beat = 0; beat < used_a[3]; beat++)
+        packet.push_back({beat == used_a[3] - 1, image_a[3 * PAIR_WORDS + beat]});
+      beats_taken = 0;
+      if (delays[index] < 0) begin
+        fork
+          send_packet(complete);
+          begin
+            wait (beats_taken == packet.size() - 1);
+            #0.1;
+            $display("rst_core_n falls with the last beat offered at %0.3f ns", $realtime);
+            rst_core_n = 1'b0;
+            #(core_period * 4.3);
+            rst_core_n = 1'b1;
+          end
+        join
+      end else begin
+        send_packet(complete);
+        if (!complete)
+          fail("whole image ahead of a reset cut off");
+        core_wait(delays[index]);
+        pulse_core_reset(core_period * 4.3);
+      end
+      recover_core("reset right after a whole image");
+      if (image_flags_known[3])
+        fail("the bench holds the flag of an image that ended just before a reset as known");
+      reg_read(ADDR_STATUS, data);
+      $display("reset %s: incomplete bits %b", delays[index] < 0 ? "with the last beat offered" :
+               $sformatf("%0d cycles after a whole image", delays[index]), data[19:16]);
+      repair_images("reset right after a whole image");
+      expect_status(16'h0, "after the image was sent again");
+      run_samples(4, 1'b0, "reset right after a whole image");
+      check_counters("reset right after a whole image");
+    end
+    gap_percent = 5;
   endtask
 
   // reset ck_core in traffic
@@ -1399,6 +1790,9 @@ module tte_tb;
     bit complete;
     bit image_complete;
     bit early_ok;
+    int sent_at_request = 0;
+    int sent_at_fall = 0;
+    bit acknowledged;
     start_case(case_name == "" ? "short" : case_name, 1'b0);
     ready_mode = READY_RANDOM;
     ready_percent = 70;
@@ -1414,10 +1808,18 @@ module tte_tb;
           reg_access(1'b0, ADDR_SAMPLES, 32'h0, rdata, error);
           begin
             wait (reg_req === 1'b1);
+            sent_at_request = samples_sent;
+            sent_at_fall = samples_sent;
             assert_core_reset();
           end
         join
-        $display("read of SAMPLES across the fall of rst_core_n: %s", error ? "reg_err" : "done");
+        $display("read of SAMPLES across the fall of rst_core_n: %s, %0d with %0d sent", error ? "reg_err" : "done",
+                 rdata, sent_at_request);
+
+        // A read answered before the reset returns the count of that moment.
+        if (!error && (rdata + 2 < sent_at_request || rdata > sent_at_fall + 1))
+          fail($sformatf("SAMPLES read across the fall of rst_core_n gave %0d with %0d to %0d sent", rdata, sent_at_request,
+                         sent_at_fall));
         reg_wait(4);
         reg_read_refused(ADDR_MODE, "MODE during a ck_core reset");
         reg_write_refused(ADDR_CLASSES, 32'h3, "CLASSES during a ck_core reset");
@@ -1472,8 +1874,51 @@ module tte_tb;
     run_samples(12, 1'b0, "after the single-cycle reset");
     check_counters("after the single-cycle reset");
 
+    // A read that the ck_core domain answered before its reset returns the
+    // value read, even when the front end sees the answer only after it.
+    // The reset falls 2.4 ck_reg cycles after the request, between the
+    // answer of the ck_core domain and reg_ack in this design.
+    $display("reset_core: reset between the answer of a read and its acknowledge");
+    fork
+      send_samples(200, 1'b0, complete);
+      begin
+        core_wait(120);
+        fork
+          reg_access(1'b0, ADDR_SAMPLES, 32'h0, rdata, error);
+          begin
+            wait (reg_req === 1'b1);
+            sent_at_request = samples_sent;
+            #(reg_period * 2.4);
+            sent_at_fall = samples_sent;
+            acknowledged = reg_ack;
+            pulse_core_reset(core_period * 3.0);
+          end
+        join
+      end
+    join
+    $display("read of SAMPLES with reg_ack %b at the fall of rst_core_n: %s, %0d with %0d to %0d sent", acknowledged,
+             error ? "reg_err" : "done", rdata, sent_at_request, sent_at_fall);
+    if (!error && (rdata + 2 < sent_at_request || rdata > sent_at_fall + 1))
+      fail($sformatf("SAMPLES read across a reset gave %0d with %0d to %0d sent", rdata, sent_at_request, sent_at_fall));
+    recover_core("reset after the answer of a read");
+    run_samples(6, 1'b0, "after the reset after the answer of a read");
+
+    // A write raised just before a reset is done before it or not at all,
+    // so CLASSES holds its reset value afterwards either way.
+    $display("reset_core: configuration write raised just before a reset");
+    wait_idle("before the write");
+    fork
+      reg_access(1'b1, ADDR_CLASSES, 32'h3, rdata, error);
+      begin
+        wait (reg_req === 1'b1);
+        pulse_core_reset(core_period);
+      end
+    join
+    $display("write of CLASSES across the fall of rst_core_n: %s", error ? "reg_err" : "done");
+    recover_core("write raised just before a reset");
+
     // reset at an edge where a beat is offered and results wait
-    $display("reset_core: reset with s_axis_tvalid high and results waiting");
+    $display("reset_core: reset 100 ps ahead of an edge with s_axis_tvalid high and results waiting");
     ready_mode = READY_STALL;
     fork
       send_samples(200, 1'b0, complete);
@@ -1481,7 +1926,7 @@ module tte_tb;
         wait (samples_sent >= 10);
         do begin
           @(posedge ck_core);
-          #(core_period * 0.6 + 0.011);
+          #(core_period - 0.1);
         end while (s_axis_tvalid !== 1'b1);
         $display("rst_core_n falls with s_axis_tvalid high at %0.3f ns", $realtime);
         rst_core_n = 1'b0;
@@ -1563,9 +2008,74 @@ module tte_tb;
         ready_mode = READY_RANDOM;
       end
     join
+
+    // drop the reset just ahead of an edge with the acknowledge up
+    $display("reset_reg: reset 100 ps ahead of an edge under a register access");
+    fork
+      run_samples(20, 1'b0, "traffic through a reset under an access");
+      begin
+        wait (samples_sent >= 4);
+        reset_under_acknowledge();
+      end
+    join
     check_counters("after the register resets");
     check_config("after the register resets");
     reg_expect(ADDR_ERRORS, 32'h0, "after the register resets");
+  endtask
+
+  // The acknowledge holds at the edges before the reset takes effect, and
+  // the request, still raised, is served again after the release.
+  task automatic reset_under_acknowledge();
+    logic [31:0] held_data;
+    bit held_error;
+    int waited = 0;
+    @(posedge ck_reg);
+    #(reg_drive);
+    reg_active = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = ADDR_ID[11:2];
+    reg_req = 1'b1;
+    do begin
+      @(posedge ck_reg);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited <= ACK_CYCLES);
+    held_data = reg_rdata;
+    held_error = reg_err;
+    if (reg_ack !== 1'b1 || held_error !== 1'b0 || held_data[31:8] !== ID_PREFIX)
+      fail($sformatf("read of ID before the register reset: reg_ack %b, reg_err %b, %08h", reg_ack, held_error, held_data));
+
+    // fall 100 ps ahead of the next edge
+    #(reg_period - 0.1);
+    $display("rst_reg_n falls with reg_ack high at %0.3f ns", $realtime);
+    rst_reg_n = 1'b0;
+    for (int edge_number = 1; edge_number <= REG_ACT_EDGES; edge_number++) begin
+      @(posedge ck_reg);
+      if (reg_ack !== 1'b1 || reg_rdata !== held_data || reg_err !== held_error)
+        fail($sformatf("the acknowledge changed at ck_reg edge %0d after rst_reg_n fell: reg_ack %b, reg_err %b, %08h",
+                       edge_number, reg_ack, reg_err, reg_rdata));
+    end
+    reg_wait(3);
+    rst_reg_n = 1'b1;
+
+    // serve the raised request again
+    waited = 0;
+    do begin
+      @(posedge ck_reg);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited <= RELEASE_EDGES + ACK_CYCLES);
+    if (reg_ack !== 1'b1 || reg_err !== 1'b0 || reg_rdata !== held_data)
+      fail($sformatf("read of ID after the register reset: reg_ack %b, reg_err %b, %08h after %0d cycles", reg_ack, reg_err,
+                     reg_rdata, waited));
+    #(reg_drive);
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge ck_reg);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited <= ACK_CYCLES);
+    if (reg_ack !== 1'b0)
+      fail("reg_ack stays 1 after the request fell");
+    reg_active = 1'b0;
   endtask
 
   // run whole cases
@@ -1588,6 +2098,9 @@ module tte_tb;
     run_case("fullcluster", 1'b0);
     run_case("fullcluster", 1'b1);
     run_case("smalltrees", 1'b0);
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    run_case("lanes", 1'b0);
   endtask
 
   task automatic test_forest();
@@ -1595,6 +2108,43 @@ module tte_tb;
     ready_percent = 50;
     gap_percent = 20;
     run_case("forest", 1'b0);
+  endtask
+
+  // run samples that end at the walk limit, then normal traffic
+  task automatic test_loop();
+    bit complete;
+    int looping = 0;
+    int bound;
+    start_case(case_name == "" ? "loop" : case_name, 1'b0);
+    for (int index = 0; index < sample_count; index++)
+      if (expect_a[index][35])
+        looping++;
+    $display("loop: %0d of %0d samples end at the walk limit", looping, sample_count);
+    if (looping == 0)
+      fail("the loop case holds no walk_error result");
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    gap_percent = 5;
+    bound = walk_bound_cycles(looping, sample_count);
+    extend_watchdog(bound);
+    send_samples(sample_count, 1'b0, complete);
+    if (!complete)
+      fail("loop: samples cut off");
+    wait_results(bound);
+    $display("loop: %0d results checked", results_seen);
+    reg_expect(ADDR_ERRORS, ERR_WALK, "after the loop case");
+    check_counters("after the loop case");
+    expect_status(16'h0, "after the loop case");
+    reg_write(ADDR_ERRORS, ERR_WALK);
+    reg_expect(ADDR_ERRORS, 32'h0, "ERRORS.WALK cleared");
+
+    // go on with a well-formed image
+    ready_mode = READY_ALWAYS;
+    gap_percent = 0;
+    start_case("short", 1'b0);
+    run_samples(16, 1'b0, "after the loop case");
+    reg_expect(ADDR_ERRORS, 32'h0, "after normal traffic");
+    check_counters("after normal traffic");
   endtask
 
   // read the settings and start the clocks
@@ -1637,8 +2187,10 @@ module tte_tb;
       serve_registers();
       serve_stream();
       begin
-        #(watchdog_us * 1000.0);
-        $display("ERROR: watchdog expired after %0d us", watchdog_us);
+        watchdog_at = watchdog_us * 1000.0;
+        while ($realtime < watchdog_at)
+          #(watchdog_at - $realtime);
+        $display("ERROR: watchdog expired at %0.1f us", $realtime / 1000.0);
         $display("BENCH FAIL watchdog");
         $finish;
       end
@@ -1654,7 +2206,7 @@ module tte_tb;
 
     bench_ready = 1'b1;
     if (!(test_name inside {"workload", "backpressure", "reload", "registers", "reset_core", "reset_reg", "packets",
-                            "classes", "fullcluster", "forest"})) begin
+                            "classes", "fullcluster", "forest", "loop"})) begin
       fail({"unknown test ", test_name});
       finish_run();
     end
@@ -1737,6 +2289,14 @@ module tte_tb;
     wait (bench_ready);
     if (test_name == "forest") begin
       test_forest();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "loop") begin
+      test_loop();
       finish_run();
     end
   end
