@@ -24,6 +24,11 @@ foreach box $env(SYNTH_BLACKBOXES) {
 read_rtl -top $top {*}$boxes {*}$env(SYNTH_RTL)
 set_reset_inputs $env(SYNTH_RESETS)
 
+# Keep the modules that an ECO cuts into, with the ports of the RTL
+if {$env(SYNTH_KEEP) ne ""} {
+  set_keep_hierarchy -ports {*}$env(SYNTH_KEEP)
+}
+
 # Keep every register of the RTL
 # The sign-off rtl check pairs registers by name, and equivalence is checked
 # on stored values, so registers are neither merged nor inverted.
