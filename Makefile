@@ -28,6 +28,9 @@ tte_cluster_RESETS := rst
 tte_cluster_MACROS := fakeram7_128x64
 tte_cluster_CLOCKS := ck_core
 tte_cluster_HELD := scan_en
+# The B-stepping ECO cuts the bank arbiters' request inputs, so synthesis
+# keeps the arbiters whole and their request nets by name.
+tte_cluster_KEEP := tte_bank_arbiter
 
 lazulite_tte_RTL := $(RTL_COMMON) $(RTL_CLUSTER) $(RTL_TOP)
 lazulite_tte_BLACKBOXES := tte_cluster
@@ -35,6 +38,7 @@ lazulite_tte_RESETS := rst_core_n rst_reg_n
 lazulite_tte_MACROS := fakeram7_128x64 fakeram7_64x256
 lazulite_tte_CLOCKS := ck_core ck_reg
 lazulite_tte_HELD := scan_en scan_mode
+lazulite_tte_KEEP :=
 
 # The hardened cluster's timing view, once layout has written one
 TTE_CLUSTER_LIB ?=
@@ -65,7 +69,7 @@ level_lefs = $(STD_LEFS) $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef)
 define synth_level
 $(BUILD)/$(1)/1_synth.sha: FORCE
 	@scripts/stamp.sh $$@ tools/synth.tcl constraints/$(1).func.sdc $$($(1)_RTL) $$(call level_views,$(1)) \
-	  --vars "$$(call level_libs,$(1))" "$$(call level_lefs,$(1))" "$(SYNTH_DONT_USE)" "$$($(1)_BLACKBOXES)" "$$($(1)_RESETS)" "$$(shell $(SYNTH_VERSION))"
+	  --vars "$$(call level_libs,$(1))" "$$(call level_lefs,$(1))" "$(SYNTH_DONT_USE)" "$$($(1)_BLACKBOXES)" "$$($(1)_RESETS)" "$$($(1)_KEEP)" "$$(shell $(SYNTH_VERSION))"
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sha
 	@echo "synth: $(1)"
@@ -76,6 +80,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sha
 	SYNTH_RTL="$$($(1)_RTL)" \
 	SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
 	SYNTH_RESETS="$$($(1)_RESETS)" \
+	SYNTH_KEEP="$$($(1)_KEEP)" \
 	SYNTH_LIBS="$$(call level_libs,$(1))" \
 	SYNTH_LEFS="$$(call level_lefs,$(1))" \
 	SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl \
@@ -141,6 +146,7 @@ lint: $(foreach level,$(LEVELS),lint-$(level))
 # Testbench runs in the simulator
 test:
 	@python3 scripts/run_bench.py --sim "$(SIM_RUN)" --models $(RTL_MODELS) --out $(BUILD)/bench_runs
+	@python3 scripts/run_units.py --sim "$(SIM_RUN) $(SIM_LIMIT)" --models $(RTL_MODELS) --out $(BUILD)/units
 
 versions:
 	@$(TOOL_VERSIONS)

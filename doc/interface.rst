@@ -479,9 +479,9 @@ Resets
 ------
 
 The two resets are asynchronous, active low, and independent. Inside the
-block each acts on its own clock only: it takes effect at the third edge of
-that clock after its pin falls, and is released at the fourth edge after its
-pin rises. No output changes between the edges of its clock, whenever a
+block each acts on its own clock only. The domain's reset is asserted at the
+second edge of that clock after the pin falls, so that its logic is reset at
+the third, and is released at the fourth edge after the pin rises. No output changes between the edges of its clock, whenever a
 reset pin moves.
 
 .. list-table::

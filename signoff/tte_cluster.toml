@@ -67,4 +67,4 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 [[extra_bench]]
 top = "tte_cluster_tb"
 files = ["tests/cluster/tte_cluster_tb.sv"]
-plusargs = ["+test=share", "+test=alone"]
+plusargs = ["+test=share", "+test=alone", "+test=order", "+test=limit"]

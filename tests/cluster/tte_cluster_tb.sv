@@ -1,4 +1,4 @@
-// Cluster arbitration bench
+// Cluster bench
 
 `timescale 1ns / 1ps
 
@@ -8,6 +8,26 @@ module tte_cluster_tb;
 
   localparam int RESET_CYCLES = 20;
   localparam int WATCHDOG_CYCLES = 20000;
+
+  // Walk limit. A walk in a well-formed image reads at most 1,024 pair
+  // words, so the reference walk calls a longer one a loop.
+  localparam int WALK_LIMIT = 16384;
+  localparam int WELL_FORMED_READS = 1024;
+  localparam logic signed [31:0] WALK_MARK = -(32'sd1 <<< 27);
+  localparam int LIMIT_WATCHDOG_CYCLES = 60000;
+  localparam int LEAF_TREES = 256;
+  localparam int GATE_TREES = 8;
+  localparam int LIMIT_TREES = LEAF_TREES + GATE_TREES;
+  localparam int LEAF_BASE = LIMIT_TREES / 2 + 4;
+  localparam int GATE_BASE = LEAF_BASE + 8;
+  localparam int LOOP_BASE = GATE_BASE + GATE_TREES;
+
+  // out-of-order finishing: a tree is one read or a long chain
+  localparam int ORDER_TREES = 16;
+  localparam int ORDER_STEPS = 24;
+  localparam int ORDER_SAMPLES = 24;
+  localparam int SPLIT_BASE = ORDER_TREES / 2;
+  localparam int CHAIN_BASE = SPLIT_BASE + ORDER_TREES;
 
   // Shared rounds, a few long walks among many short ones. Trees 0 to 7
   // start on threads 0 to 7, so a long tree is one thread's long walk. Every
@@ -75,6 +95,10 @@ module tte_cluster_tb;
   int cycle = 0;
   int lane_credits = LANES;
   int vectors = 0;
+  int opened = 0;
+  int pulses = 0;
+  int watchdog_cycles = WATCHDOG_CYCLES;
+  int credit_delay = 2;
   int beat_index = 0;
   logic in_reset = 1'b1;
   int unsigned random_state = 32'h5EED_0001;
@@ -110,16 +134,25 @@ module tte_cluster_tb;
     return node(next_random() % FEATURES, int'(next_random() % 256) - 128, 1'(next_random()), child);
   endfunction
 
-  // reference walk from the record format
+  // Reference walk from the record format. A sample with a walk longer
+  // than any walk of a well-formed image gets the walk limit's mark.
   function automatic sums_t walk(sample_t x, int trees);
     sums_t sums;
     logic [31:0] record;
     logic [7:0] value;
     bit right;
+    int reads;
     sums = '0;
     for (int tree = 0; tree < trees; tree++) begin
       record = tree[0] ? image[tree >> 1][63:32] : image[tree >> 1][31:0];
+      reads = 1;
       while (!record[31]) begin
+        if (reads > WELL_FORMED_READS) begin
+          for (int c = 0; c < CLASSES; c++)
+            sums[c] = WALK_MARK;
+          return sums;
+        end
+        reads++;
         value = x[record[30:26]];
         if (value == FEATURE_MISSING)
           right = record[17];
@@ -154,20 +187,32 @@ module tte_cluster_tb;
 
   // watchdog
   always @(negedge ck_core) begin
-    if (cycle > WATCHDOG_CYCLES) begin
+    if (cycle > watchdog_cycles) begin
       $display("cluster bench: watchdog expired after %0d cycles", cycle);
       $display("BENCH FAIL");
       $fatal(1, "cluster bench: watchdog");
     end
   end
 
-  // count lane credits
+  // Count lane credits. A credit is owed only once a lane's sums are in its
+  // holding registers, and a lane holds one vector, so the pulses never pass
+  // the vectors sent plus LANES, nor the samples sent, plus one for the
+  // staging register while the cluster holds a sample.
+  function automatic int credit_bound();
+    int lanes_freed;
+    lanes_freed = (opened < vectors + LANES) ? opened : vectors + LANES;
+    return lanes_freed + int'(opened > vectors);
+  endfunction
+
   always @(negedge ck_core) begin
     if (!in_reset && credit_valid === 1'b1) begin
       lane_credits++;
+      pulses++;
       credit_cycles.push_back(cycle);
       if (lane_credits > LANES + 1)
         fail($sformatf("lane credits reached %0d", lane_credits));
+      if (pulses > credit_bound())
+        fail($sformatf("credit pulse %0d with %0d samples sent and %0d vectors out", pulses, opened, vectors));
     end
   end
 
@@ -185,7 +230,7 @@ module tte_cluster_tb;
         vectors++;
         fork
           begin
-            repeat (2) step();
+            repeat (credit_delay) step();
             res_credit = 1'b1;
             step();
             res_credit = 1'b0;
@@ -238,7 +283,19 @@ module tte_cluster_tb;
     if (lane_credits == 0)
       fail("no lane credit for a sample");
     lane_credits--;
+    opened++;
     expected.push_back(walk(x, int'(cfg_trees)));
+  endtask
+
+  // wait for a lane credit, then send a whole sample
+  task automatic send_sample(sample_t x, output int index, output int last_beat);
+    while (lane_credits == 0)
+      step();
+    open_sample(x);
+    index = opened - 1;
+    send_beats(x, 0, SAMPLE_BEATS - 2);
+    last_beat = cycle;
+    send_beats(x, SAMPLE_BEATS - 1, SAMPLE_BEATS - 1);
   endtask
 
   task automatic wait_pulses(int target, int deadline, output int last_pulse);
@@ -433,6 +490,142 @@ module tte_cluster_tb;
                 alone_limit(ALONE_TREES * (ALONE_STEPS + 1), ALONE_STEPS + 1));
   endtask
 
+  // Walk limit image. Trees 0 to LEAF_TREES - 1 reach a leaf in two reads.
+  // Each gate tree reads feature 0 at its root: a negative value leads into
+  // a pair whose records point back to it, and any other value to a leaf.
+  task automatic load_limit_image();
+    int pair;
+    $display("cluster bench: loading %0d leaf trees and %0d gate trees with loops", LEAF_TREES, GATE_TREES);
+    for (int leaf_pair = 0; leaf_pair < 8; leaf_pair++)
+      write_pair(LEAF_BASE + leaf_pair, {leaf((leaf_pair + 3) % CLASSES, int'(next_random() % 2000) - 1000),
+                                         leaf(leaf_pair, int'(next_random() % 2000) - 1000)});
+    for (int gate = 0; gate < GATE_TREES; gate++) begin
+      write_pair(GATE_BASE + gate, {leaf(gate, 100 + gate), node(2, 0, 1'b0, LOOP_BASE + gate)});
+      write_pair(LOOP_BASE + gate, {node(3, 0, 1'b1, LOOP_BASE + gate), node(3, 0, 1'b0, LOOP_BASE + gate)});
+    end
+    for (pair = 0; pair < LIMIT_TREES / 2; pair++) begin
+      logic [31:0] records [2];
+      for (int side = 0; side < 2; side++) begin
+        int tree = 2 * pair + side;
+        if (tree < LEAF_TREES)
+          records[side] = node(1 + tree % 7, int'(next_random() % 256) - 128, 1'(next_random()), LEAF_BASE + tree % 8);
+        else
+          records[side] = node(0, 0, 1'b1, GATE_BASE + tree - LEAF_TREES);
+      end
+      write_pair(pair, {records[1], records[0]});
+    end
+    cfg_trees = TREE_BITS'(LIMIT_TREES);
+    step();
+  endtask
+
+  function automatic sample_t limit_sample(bit loops);
+    sample_t x;
+    x = random_sample();
+    x[0] = loops ? 8'(-1 - int'(next_random() % 127)) : 8'(next_random() % 128);
+    return x;
+  endfunction
+
+  // The mark must come after the reads of the leaf trees and WALK_LIMIT
+  // more, at most one read a cycle, and well before twice the limit.
+  task automatic check_limit_timing(string name, int index, int last_beat);
+    int taken;
+    int earliest;
+    int latest;
+    taken = vector_starts[index] - last_beat;
+    earliest = 2 * LEAF_TREES + WALK_LIMIT - 8;
+    latest = READ_CYCLES * 2 * (LEAF_TREES + GATE_TREES) + WALK_LIMIT * 5 / 4 + 400;
+    $display("cluster bench: %s, mark %0d cycles after the last beat (bounds %0d to %0d)", name, taken, earliest, latest);
+    if (taken < earliest || taken > latest)
+      fail($sformatf("%s: mark %0d cycles after the last beat, outside %0d to %0d", name, taken, earliest, latest));
+  endtask
+
+  // Two looping samples, one behind a normal sample and one into an empty
+  // cluster, then enough normal samples to pass through every lane.
+  task automatic run_limit();
+    int index;
+    int last_beat;
+    int loop_index;
+    int loop_last_beat;
+    watchdog_cycles = cycle + LIMIT_WATCHDOG_CYCLES;
+    load_limit_image();
+
+    $display("cluster bench: limit, looping sample second of nine");
+    for (int n = 0; n < 2 * LANES + 1; n++) begin
+      send_sample(limit_sample(n == 1), index, last_beat);
+      if (n == 1) begin
+        loop_index = index;
+        loop_last_beat = last_beat;
+      end
+    end
+    wait_empty();
+    check_limit_timing("limit, first looping sample", loop_index, loop_last_beat);
+
+    $display("cluster bench: limit, looping sample into an empty cluster");
+    for (int n = 0; n < LANES + 1; n++) begin
+      send_sample(limit_sample(n == 0), index, last_beat);
+      if (n == 0) begin
+        loop_index = index;
+        loop_last_beat = last_beat;
+      end
+    end
+    wait_empty();
+    check_limit_timing("limit, second looping sample", loop_index, loop_last_beat);
+
+    $display("cluster bench: limit, every lane after the loops");
+    for (int n = 0; n < 2 * LANES + 1; n++)
+      send_sample(limit_sample(1'b0), index, last_beat);
+    wait_empty();
+  endtask
+
+  // Image for out-of-order finishing. Tree t reads feature t mod 4 at its
+  // root: a negative value leads into a chain of ORDER_STEPS pairs and any
+  // other value to a leaf.
+  task automatic load_order_image();
+    int entry;
+    $display("cluster bench: loading %0d trees with chains of %0d pairs", ORDER_TREES, ORDER_STEPS);
+    for (int tree = 0; tree < ORDER_TREES; tree++) begin
+      entry = CHAIN_BASE + tree * ORDER_STEPS;
+      for (int step_index = 0; step_index < ORDER_STEPS - 1; step_index++)
+        write_pair(entry + step_index, {random_node(entry + step_index + 1), random_node(entry + step_index + 1)});
+      write_pair(entry + ORDER_STEPS - 1, {leaf((tree + 1) % CLASSES, int'(next_random() % 2000) - 1000),
+                                           leaf(tree % CLASSES, int'(next_random() % 2000) - 1000)});
+      write_pair(SPLIT_BASE + tree, {leaf(tree % CLASSES, int'(next_random() % 2000) - 1000), random_node(entry)});
+    end
+    for (int pair = 0; pair < ORDER_TREES / 2; pair++)
+      write_pair(pair, {node(1 + 2 * pair % 4, 0, 1'b1, SPLIT_BASE + 2 * pair + 1), node(2 * pair % 4, 0, 1'b1, SPLIT_BASE + 2 * pair)});
+    cfg_trees = TREE_BITS'(ORDER_TREES);
+    step();
+  endtask
+
+  function automatic sample_t order_sample(int long_features);
+    sample_t x;
+    x = random_sample();
+    for (int feature = 0; feature < 4; feature++)
+      x[feature] = (feature < long_features) ? 8'(-1 - int'(next_random() % 127)) : 8'(next_random() % 128);
+    return x;
+  endfunction
+
+  // Long and short samples mixed, so that lanes finish out of order and
+  // wait on their holding registers, first with quick result credits and
+  // then with slow ones.
+  task automatic run_order();
+    int index;
+    int last_beat;
+    int pattern [ORDER_SAMPLES];
+    watchdog_cycles = cycle + WATCHDOG_CYCLES;
+    load_order_image();
+    for (int n = 0; n < ORDER_SAMPLES; n++)
+      pattern[n] = (n % LANES == 0) ? 4 : int'(next_random() % 3);
+    for (int round = 0; round < 2; round++) begin
+      credit_delay = round == 0 ? 2 : 40;
+      $display("cluster bench: order, %0d samples, result credits after %0d cycles", ORDER_SAMPLES, credit_delay);
+      for (int n = 0; n < ORDER_SAMPLES; n++)
+        send_sample(order_sample(pattern[n]), index, last_beat);
+      wait_empty();
+    end
+    credit_delay = 2;
+  endtask
+
   string test;
 
   initial begin
@@ -447,14 +640,19 @@ module tte_cluster_tb;
     step();
     in_reset = 1'b0;
 
-    load_image();
+    if (test == "share" || test == "alone" || test == "all")
+      load_image();
     if (test == "share" || test == "all")
       foreach (LONG_TREES[round])
         run_share_round(LONG_TREES[round], START_PHASE[round]);
     if (test == "alone" || test == "all")
       for (int bank = 0; bank < BANKS; bank++)
         run_alone_round(bank);
-    if (test != "share" && test != "alone" && test != "all")
+    if (test == "order" || test == "all")
+      run_order();
+    if (test == "limit" || test == "all")
+      run_limit();
+    if (test != "share" && test != "alone" && test != "order" && test != "limit" && test != "all")
       fail($sformatf("unknown test %s", test));
 
     $display("cluster bench: %0d vectors, %0d errors, %0d cycles", vectors, errors, cycle);

@@ -348,9 +348,9 @@ module cluster_smoke_tb;
     wait_results();
 
     if (errors == 0)
-      $display("PASS cluster smoke, %0d vectors", vectors_seen);
+      $display("cluster_smoke: PASS, %0d vectors", vectors_seen);
     else
-      $fatal(1, "FAIL cluster smoke, %0d errors", errors);
+      $fatal(1, "cluster_smoke: FAIL, %0d errors", errors);
     $finish;
   end
 

@@ -1,5 +1,7 @@
 // Register crossing unit test
 
+`timescale 1ps / 1ps
+
 module top_reg_crossing_tb;
   import tte_pkg::*;
 
@@ -28,6 +30,9 @@ module top_reg_crossing_tb;
   logic [31:0] core_rdata;
   logic core_err;
   logic [7:0] samples_in_engine = '0;
+  logic [3:0] image_incomplete = '0;
+  logic error_image = 1'b0;
+  logic error_walk = 1'b0;
   logic cfg_forest;
   logic [3:0] cfg_classes;
   logic [3:0][11:0] cfg_trees;
@@ -38,9 +43,16 @@ module top_reg_crossing_tb;
   logic err;
   bit completed;
 
-  // clocks of unrelated periods
+  // the directed reset cases watch for a write served after the reset
+  bit watch_writes = 1'b0;
+  bit core_reset_seen = 1'b0;
+  time ack_caught;
+  time request_rise;
+
+  // ck_reg is eight ck_core periods, so every access of the directed cases
+  // meets the same phase of both clocks.
   always #625 ck_core = ~ck_core;
-  always #4999 ck_reg = ~ck_reg;
+  always #5000 ck_reg = ~ck_reg;
 
   tte_reset_sync u_core_reset_sync (
     .clk(ck_core),
@@ -95,6 +107,7 @@ module top_reg_crossing_tb;
     .core_err(core_err),
     .samples_in_engine(samples_in_engine),
     .node_busy(1'b0),
+    .image_incomplete(image_incomplete),
     .results_waiting(1'b0),
     .sample_commit(1'b0),
     .result_sent(1'b0),
@@ -102,10 +115,27 @@ module top_reg_crossing_tb;
     .error_marker(1'b0),
     .error_length(1'b0),
     .error_range(1'b0),
+    .error_image(error_image),
+    .error_walk(error_walk),
     .cfg_forest(cfg_forest),
     .cfg_classes(cfg_classes),
     .cfg_trees(cfg_trees)
   );
+
+  always @(posedge ck_core) begin
+    if (top_reset === 1'b1)
+      core_reset_seen = 1'b1;
+    if (watch_writes && core_reset_seen && top_reset === 1'b0 && u_core.serve && u_core.we) begin
+      failures++;
+      $error("a write was served after the core reset, at %0t ps", $time);
+    end
+  end
+
+  always @(posedge reg_req)
+    request_rise = $time;
+
+  always @(posedge u_front.u_ack_sync.meta)
+    ack_caught = $time;
 
   // Run one four-phase access. The answer must come within 16 cycles.
   task automatic access(logic we, logic [11:0] address, logic [31:0] wdata);
@@ -162,6 +192,116 @@ module top_reg_crossing_tb;
     while (top_reset);
   endtask
 
+  task automatic wait_reset_status_clear();
+    do
+      access(1'b0, REG_RESET_STATUS, 32'd0);
+    while (rdata[0] || err);
+  endtask
+
+  // pulse the core reset pin at a time after the request's rise
+  task automatic core_reset_after_request(time delay, time width);
+    @(posedge reg_req);
+    #(delay);
+    rst_core_n = 1'b0;
+    #(width);
+    rst_core_n = 1'b1;
+  endtask
+
+  // Read cut by a core reset. The answer must be the value held before the
+  // reset, or reg_err with 0, and never anything else.
+  task automatic read_under_reset(time delay, output bit answered);
+    expect_write("classes before the cut read", REG_CLASSES, 32'd5, 1'b0);
+    core_reset_seen = 1'b0;
+    fork
+      access(1'b0, REG_CLASSES, 32'd0);
+      core_reset_after_request(delay, 1250);
+    join
+    answered = !err;
+    if (!completed) begin
+      failures++;
+      $error("read with the reset %0t ps after the request: no answer", delay);
+    end else if (!((rdata === 32'd5 && err === 1'b0) || (rdata === 32'd0 && err === 1'b1))) begin
+      failures++;
+      $error("read with the reset %0t ps after the request gave %h err %b, not 5 or reg_err",
+             delay, rdata, err);
+    end
+    wait_core_released();
+    wait_reset_status_clear();
+    expect_read("classes after the cut read", REG_CLASSES, 32'd8, 1'b0);
+  endtask
+
+  // Write cut by a core reset. Whatever the answer, the register must hold
+  // its reset value afterwards, and no write may be served after the reset.
+  task automatic write_under_reset(time delay, output bit answered);
+    core_reset_seen = 1'b0;
+    watch_writes = 1'b1;
+    fork
+      access(1'b1, REG_TREES0, 32'd77);
+      core_reset_after_request(delay, 1250);
+    join
+    answered = !err;
+    if (!completed) begin
+      failures++;
+      $error("write with the reset %0t ps after the request: no answer", delay);
+    end else if (rdata !== 32'd0) begin
+      failures++;
+      $error("write with the reset %0t ps after the request gave read data %h", delay, rdata);
+    end
+    wait_core_released();
+    wait_reset_status_clear();
+    repeat (4) @(posedge ck_reg);
+    watch_writes = 1'b0;
+    access(1'b0, REG_TREES0, 32'd0);
+    if (rdata !== 32'd1 || err !== 1'b0) begin
+      failures++;
+      $error("write with the reset %0t ps after the request (answer err %b): trees0 reads %h err %b after the reset, not its reset value 1",
+             delay, !answered, rdata, err);
+    end
+  endtask
+
+  // Sweep the reset in 100 ps steps, for the read over two ck_reg periods
+  // around the edge where the front end's first flop catches the
+  // acknowledge, and for the write over three from the request's rise, so
+  // that the write's sweep passes the acknowledge too.
+  task automatic directed_reset_cases();
+    time catch_delay;
+    int values;
+    int errors_seen;
+    bit answered;
+
+    // find where the acknowledge is caught, with no reset
+    expect_write("classes for timing", REG_CLASSES, 32'd5, 1'b0);
+    access(1'b0, REG_CLASSES, 32'd0);
+    catch_delay = ack_caught - request_rise;
+    $display("top_reg_crossing: acknowledge caught %0t ps after the request", catch_delay);
+
+    values = 0;
+    errors_seen = 0;
+    for (int offset = -10000; offset <= 10000; offset += 100) begin
+      read_under_reset(time'(longint'(catch_delay) + offset), answered);
+      values += int'(answered);
+      errors_seen += int'(!answered);
+    end
+    $display("top_reg_crossing: cut reads, %0d gave the value read and %0d reg_err", values, errors_seen);
+    if (values == 0 || errors_seen == 0) begin
+      failures++;
+      $error("cut reads did not reach both outcomes");
+    end
+
+    values = 0;
+    errors_seen = 0;
+    for (time delay = 0; delay <= 30000; delay += 100) begin
+      write_under_reset(delay, answered);
+      values += int'(answered);
+      errors_seen += int'(!answered);
+    end
+    $display("top_reg_crossing: cut writes, %0d answered and %0d reg_err", values, errors_seen);
+    if (values == 0 || errors_seen == 0) begin
+      failures++;
+      $error("cut writes did not reach both outcomes");
+    end
+  endtask
+
   initial begin
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
@@ -207,9 +347,29 @@ module top_reg_crossing_tb;
     expect_write("trees while busy", REG_TREES0, 32'd4, 1'b1);
     expect_write("errors while busy", REG_ERRORS, 32'd1, 1'b0);
     expect_read("status while busy", REG_STATUS, 32'h0000_0501, 1'b0);
+    image_incomplete <= 4'b1010;
+    expect_read("status with incomplete images", REG_STATUS, 32'h000A_0501, 1'b0);
+    image_incomplete <= 4'b0000;
     expect_read("mode kept", REG_MODE, 32'd1, 1'b0);
     samples_in_engine <= 8'd0;
     $display("top_reg_crossing: busy checks done");
+
+    // image and walk error flags
+    @(posedge ck_core);
+    error_image <= 1'b1;
+    @(posedge ck_core);
+    error_image <= 1'b0;
+    expect_read("image error", REG_ERRORS, 32'h0000_0008, 1'b0);
+    @(posedge ck_core);
+    error_walk <= 1'b1;
+    @(posedge ck_core);
+    error_walk <= 1'b0;
+    expect_read("walk error", REG_ERRORS, 32'h0000_0018, 1'b0);
+    expect_write("clear the image error", REG_ERRORS, 32'h0000_0008, 1'b0);
+    expect_read("walk error kept", REG_ERRORS, 32'h0000_0010, 1'b0);
+    expect_write("clear the walk error", REG_ERRORS, 32'hFFFF_FFFF, 1'b0);
+    expect_read("errors cleared", REG_ERRORS, 32'h0000_0000, 1'b0);
+    $display("top_reg_crossing: error flags done");
 
     // core reset alone
     @(posedge ck_reg);
@@ -249,6 +409,9 @@ module top_reg_crossing_tb;
     wait_core_released();
     expect_read("classes after a reset pulse", REG_CLASSES, 32'd8, 1'b0);
     $display("top_reg_crossing: core reset pulse done");
+
+    directed_reset_cases();
+    $display("top_reg_crossing: directed core reset cases done");
 
     // register reset alone, under a waiting write that stays raised
     reg_we <= 1'b1;

@@ -1,5 +1,7 @@
 // Stream parser unit test
 
+`timescale 1ps / 1ps
+
 module top_stream_in_tb;
   import tte_pkg::*;
 
@@ -22,9 +24,11 @@ module top_stream_in_tb;
   logic node_write;
   logic [63:0] node_data;
   logic node_open;
+  logic [3:0] image_incomplete;
   logic error_marker;
   logic error_length;
   logic error_range;
+  logic error_image;
   logic packet_dropped;
   logic [3:0] write_valid;
   logic [9:0] write_address;
@@ -33,6 +37,7 @@ module top_stream_in_tb;
   int markers;
   int lengths;
   int ranges;
+  int images;
   int drops;
   int writes;
   int failures;
@@ -44,6 +49,12 @@ module top_stream_in_tb;
   int seed = 1;
 
   always #625 ck_core = ~ck_core;
+
+  initial begin
+    #20_000_000;
+    $error("top_stream_in: FAIL, watchdog at %0t ps", $time);
+    $finish;
+  end
 
   tte_stream_in u_dut (
     .ck_core(ck_core),
@@ -65,9 +76,11 @@ module top_stream_in_tb;
     .node_write(node_write),
     .node_data(node_data),
     .node_open(node_open),
+    .image_incomplete(image_incomplete),
     .error_marker(error_marker),
     .error_length(error_length),
     .error_range(error_range),
+    .error_image(error_image),
     .packet_dropped(packet_dropped)
   );
 
@@ -91,6 +104,10 @@ module top_stream_in_tb;
       end
       if (write_valid != 4'd0) begin
         writes++;
+        if ((write_valid & ~image_incomplete) != 4'd0) begin
+          failures++;
+          $error("node write to %b with the incomplete flags at %b", write_valid, image_incomplete);
+        end
         last_target <= write_valid;
         written_address.push_back(write_address);
         written_data.push_back(node_data);
@@ -98,6 +115,7 @@ module top_stream_in_tb;
       markers += int'(error_marker);
       lengths += int'(error_length);
       ranges += int'(error_range);
+      images += int'(error_image);
       drops += int'(packet_dropped);
     end
   end
@@ -138,24 +156,48 @@ module top_stream_in_tb;
     markers = 0;
     lengths = 0;
     ranges = 0;
+    images = 0;
     drops = 0;
     writes = 0;
     written_address.delete();
     written_data.delete();
   endtask
 
-  task automatic expect_counts(string name, int commit_count, int marker_count, int length_count, int range_count, int write_count);
+  task automatic expect_counts(string name, int commit_count, int marker_count, int length_count, int range_count,
+                               int write_count, int image_count = 0);
     settle();
     if (commits != commit_count || markers != marker_count || lengths != length_count ||
-        ranges != range_count || writes != write_count ||
-        drops != marker_count + length_count + range_count) begin
+        ranges != range_count || writes != write_count || images != image_count ||
+        drops != marker_count + length_count + range_count + image_count) begin
       failures++;
-      $error("%s: commits %0d markers %0d lengths %0d ranges %0d writes %0d drops %0d", name,
-             commits, markers, lengths, ranges, writes, drops);
+      $error("%s: commits %0d markers %0d lengths %0d ranges %0d images %0d writes %0d drops %0d", name,
+             commits, markers, lengths, ranges, images, writes, drops);
     end else begin
       $display("top_stream_in: %s passed", name);
     end
     clear_counts();
+  endtask
+
+  task automatic expect_flags(string name, logic [3:0] flags);
+    settle();
+    if (image_incomplete !== flags) begin
+      failures++;
+      $error("%s: incomplete flags %b, expected %b", name, image_incomplete, flags);
+    end
+  endtask
+
+  task automatic pulse_reset();
+    @(posedge ck_core);
+    rst <= 1'b1;
+    repeat (3) @(posedge ck_core);
+    rst <= 1'b0;
+    repeat (2) @(posedge ck_core);
+  endtask
+
+  task automatic return_result();
+    result_written <= 1'b1;
+    @(posedge ck_core);
+    result_written <= 1'b0;
   endtask
 
   // send a packet up to the beat that carries tlast
@@ -190,6 +232,13 @@ module top_stream_in_tb;
     repeat (2) @(posedge ck_core);
     rst <= 1'b0;
     repeat (2) @(posedge ck_core);
+
+    // The flags are unknown after power-up, so every cluster gets a whole
+    // image first.
+    for (int k = 0; k < CLUSTERS; k++)
+      node(2'(k), 10'(k), 1, 1);
+    expect_counts("first images", 0, 0, 0, 0, 4);
+    expect_flags("first images", 4'b0000);
 
     // good sample
     sample(16'h1234, 4, 4);
@@ -233,20 +282,26 @@ module top_stream_in_tb;
     end
     node(2'd1, 10'd100, 4, 2);
     expect_counts("short node image", 0, 0, 1, 0, 1);
+    expect_flags("short node image", 4'b0010);
     node(2'd0, 10'd200, 2, 4);
     expect_counts("long node image", 0, 0, 1, 0, 2);
+    expect_flags("long node image", 4'b0011);
     node(2'd3, 10'd1020, 5, 5);
     expect_counts("node image out of range", 0, 0, 0, 1, 0);
     node(2'd3, 10'd1020, 5, 3);
-    expect_counts("short node image out of range", 0, 0, 1, 0, 0);
+    expect_counts("short node image out of range", 0, 0, 0, 1, 0);
     node(2'd3, 10'd1020, 5, 6);
-    expect_counts("long node image out of range", 0, 0, 1, 0, 0);
+    expect_counts("long node image out of range", 0, 0, 0, 1, 0);
+    node(2'd3, 10'd1020, 5, 0);
+    expect_counts("node header out of range with tlast", 0, 0, 0, 1, 0);
     node(2'd3, 10'd0, 0, 1);
     expect_counts("node image of length 0", 0, 0, 1, 0, 0);
     node(2'd3, 10'd0, 1025, 2);
     expect_counts("node image of length 1025", 0, 0, 1, 0, 0);
+    expect_flags("node headers that fail a check", 4'b0011);
     node(2'd0, 10'd1023, 1, 1);
     expect_counts("node image at the last pair", 0, 0, 0, 0, 1);
+    expect_flags("whole image for cluster 0", 4'b0010);
 
     // check node addresses
     clear_counts();
@@ -259,25 +314,69 @@ module top_stream_in_tb;
       end
     end
     expect_counts("node addresses", 0, 0, 0, 0, 6);
+    expect_flags("whole image for cluster 1", 4'b0000);
 
-    // A reset cuts a node image. Its remaining beats are checked as a new
-    // packet and dropped, and the sample after them is taken.
+    // A sample behind a short image is dropped with the IMAGE error, after
+    // the marker and length checks.
+    node(2'd2, 10'd40, 3, 2);
+    expect_counts("short image for cluster 2", 0, 0, 1, 0, 1);
+    expect_flags("short image for cluster 2", 4'b0100);
+    sample(16'h0101, 4, 4);
+    expect_counts("sample behind an incomplete image", 0, 0, 0, 0, 0, 1);
+    beat(header(16'h4C5B, TYPE_SAMPLE, 12'd4, 32'd0), 1'b0);
+    beat(64'd1, 1'b1);
+    expect_counts("bad marker behind an incomplete image", 0, 1, 0, 0, 0, 0);
+    sample(16'h0102, 5, 5);
+    expect_counts("sample of length 5 behind an incomplete image", 0, 0, 1, 0, 0, 0);
+    sample(16'h0103, 4, 0);
+    expect_counts("sample header with tlast behind an incomplete image", 0, 0, 1, 0, 0, 0);
+    sample(16'h0104, 4, 2);
+    expect_counts("short sample behind an incomplete image", 0, 0, 0, 0, 0, 1);
+    sample(16'h0105, 4, 6);
+    expect_counts("long sample behind an incomplete image", 0, 0, 0, 0, 0, 1);
+
+    // the parser's reset keeps every flag, set or clear
+    pulse_reset();
+    expect_flags("flags over a reset", 4'b0100);
+    sample(16'h0106, 4, 4);
+    expect_counts("sample after a reset", 0, 0, 0, 0, 0, 1);
+
+    // only a whole image for the same cluster clears its flag
+    node(2'd2, 10'd40, 2, 3);
+    expect_counts("long image for cluster 2", 0, 0, 1, 0, 2);
+    expect_flags("long image for cluster 2", 4'b0100);
+    node(2'd2, 10'd1020, 5, 5);
+    expect_counts("image for cluster 2 out of range", 0, 0, 0, 1, 0);
+    expect_flags("image for cluster 2 out of range", 4'b0100);
+    node(2'd3, 10'd40, 2, 2);
+    expect_counts("whole image for cluster 3", 0, 0, 0, 0, 2);
+    expect_flags("whole image for cluster 3", 4'b0100);
+    node(2'd2, 10'd40, 3, 3);
+    expect_counts("whole image for cluster 2", 0, 0, 0, 0, 3);
+    expect_flags("whole image for cluster 2", 4'b0000);
+    sample(16'h0107, 4, 4);
+    expect_counts("sample after the repair", 1, 0, 0, 0, 0);
+    return_result();
+    $display("top_stream_in: incomplete flags passed");
+
+    // A reset cuts a node image and leaves its flag set. The remaining beats
+    // are checked as a new packet and dropped, and the sample after them is
+    // dropped too until a whole image repairs the cluster.
     beat(header(MARKER, TYPE_NODE, 12'd8, {14'd0, 2'd2, 6'd0, 10'd300}), 1'b0);
     beat(64'd1, 1'b0);
     beat(64'd2, 1'b0);
-    @(posedge ck_core);
-    rst <= 1'b1;
-    repeat (3) @(posedge ck_core);
-    rst <= 1'b0;
-    repeat (2) @(posedge ck_core);
+    pulse_reset();
     clear_counts();
     for (int n = 3; n <= 8; n++)
       beat(64'(n), n == 8);
+    sample(16'hBEE0, 4, 4);
+    expect_counts("reset in a node image", 0, 1, 0, 0, 0, 1);
+    expect_flags("reset in a node image", 4'b0100);
+    node(2'd2, 10'd300, 8, 8);
     sample(16'hBEEF, 4, 4);
-    expect_counts("reset in a node image", 1, 1, 0, 0, 0);
-    result_written <= 1'b1;
-    @(posedge ck_core);
-    result_written <= 1'b0;
+    expect_counts("repair after the cut image", 1, 0, 0, 0, 8);
+    expect_flags("repair after the cut image", 4'b0000);
+    return_result();
     if (last_tag !== 16'hBEEF) begin
       failures++;
       $error("sample after the cut packet has tag %h", last_tag);
