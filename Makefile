@@ -15,10 +15,12 @@ LEVELS := tte_cluster lazulite_tte
 all: synth
 
 # RTL in compile order, package first
-RTL_PACKAGE := rtl/common/tte_pkg.sv
-RTL_COMMON := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/common/*.sv)))
-RTL_CLUSTER := $(sort $(wildcard rtl/cluster/*.sv))
-RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+# A stepping's build names the patched copy as RTL_DIR.
+RTL_DIR := rtl
+RTL_PACKAGE := $(RTL_DIR)/common/tte_pkg.sv
+RTL_COMMON := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard $(RTL_DIR)/common/*.sv)))
+RTL_CLUSTER := $(sort $(wildcard $(RTL_DIR)/cluster/*.sv))
+RTL_TOP := $(sort $(wildcard $(RTL_DIR)/top/*.sv))
 RTL_MODELS := $(sort $(wildcard rtl/models/*.sv)) tb/models/asap7_icg.sv
 
 # Levels
@@ -159,6 +161,7 @@ FORCE:
 # Own checks: scan shift, reset with unknown start, threshold share
 include checks/checks.mk
 include checks/flat.mk
+include eco/eco.mk
 
 # Reference model
 .PHONY: model-check

@@ -51,5 +51,6 @@ foreach lib [$db getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $::env(BUILD_DIR)/3_2_place.equiv.v
+set out [expr {[info exists ::env(EQUIV_OUT)] ? $::env(EQUIV_OUT) : "3_2_place.equiv.v"}]
+write_verilog -remove_cells $physical $::env(BUILD_DIR)/$out
 puts "equiv netlist: $removed scan outputs removed, $tied block scan inputs tied low"

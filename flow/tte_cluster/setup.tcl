@@ -74,8 +74,11 @@ set CTS_MAX_SLEW 50
 set SETUP_MARGIN 20
 set HOLD_MARGIN 5
 
-# C0 setup reserve, in ps, kept from placement on for the B-stepping mask
-set C0_RESERVE_PS 100
+# C0 setup reserve, in ps, kept from placement on for the B-stepping mask,
+# which spends it
+if {![info exists ::env(STEPPING)] || $::env(STEPPING) ne "b"} {
+  set C0_RESERVE_PS 100
+}
 set HOLD_CELLS {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing
