@@ -207,6 +207,7 @@ check-function:
 check-layout:
 	$(MAKE) place-lazulite_tte
 	$(MAKE) test-flow-checks
+	$(MAKE) b-stepping-eco test-eco-frozen
 	$(MAKE) equiv-place
 	$(MAKE) check-floorplan
 	$(MAKE) test-check-floorplan

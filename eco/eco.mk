@@ -86,7 +86,9 @@ $(B_CLUSTER)/6_equiv.pass: $(B_CLUSTER)/6_final.odb $(B_CLUSTER)/1_synth.v
 	@touch $@
 
 # Build the stepping to its hand-off views
-.PHONY: b-stepping b-stepping-checks b-stepping-signoff
+.PHONY: b-stepping-eco b-stepping b-stepping-checks b-stepping-signoff
+b-stepping-eco: $(B_CLUSTER)/6_equiv.pass
+
 b-stepping: $(B_CLUSTER)/6_equiv.pass $(B_TOP)/6_final.odb
 	@$(b_make) --no-print-directory views
 	@echo "eco: B stepping built, views in $(B_ROOT)/handoff"
@@ -114,6 +116,9 @@ b-stepping-signoff: b-stepping
 .PHONY: test-eco-frozen
 test-eco-frozen: $(B_CLUSTER)/6_final.odb
 	@mkdir -p $(B_ROOT)/frozen_cases
+	@$(PYTHON) scripts/eco_frozen.py --start $(BASE_CLUSTER)/6_final.def --eco $(B_CLUSTER)/6_final.def --limit 300 \
+	  > $(B_ROOT)/frozen_cases/eco.log 2>&1 || { cat $(B_ROOT)/frozen_cases/eco.log; exit 1; }
+	@echo "frozen case: the ECO as built, $$(tail -n 1 $(B_ROOT)/frozen_cases/eco.log)"
 	@sed '0,/fakeram7_128x64 + FIXED ( \([0-9]*\) /s//fakeram7_128x64 + FIXED ( 4320 /' $(B_CLUSTER)/6_final.def \
 	  > $(B_ROOT)/frozen_cases/macro_moved.def
 	@awk '/^SPECIALNETS/ { grid = 1 } grid && / NEW M4 / && !dropped { dropped = 1; next } { print }' \
