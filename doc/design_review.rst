@@ -11,10 +11,8 @@ reading it against the requirements after both levels had reached GDS, gave
 DR-18 to DR-22. The test names below are testbench runs selected by their
 ``test=`` plusarg.
 
-At this revision both levels are routed. Every testbench run named below
-passes, the synthesized and placed netlists are proved equal to the RTL, the
-cluster passes its whole sign-off run, and the floorplan check, flat timing
-and the clock check pass. The B-stepping sign-off run is still planned.
+At this revision both levels and the B stepping are routed. Every testbench
+run named below passes, and the README gives the state of each sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +210,7 @@ and the clock check pass. The B-stepping sign-off run is still planned.
        ``walk_error``.
      - ``test=packets`` (short, long and reset-cut images), ``test=loop``,
        the cluster bench's loop run, the stream-input unit bench
-     - see the README
+     - fixed: passes, and fails on the RTL before the fix
    * - DR-19
      - ``rst_core_n`` falls 100 ps before a ``ck_core`` edge while samples
        flow. The synchronizer output falls at once and gated
@@ -225,7 +223,7 @@ and the clock check pass. The B-stepping sign-off run is still planned.
      - a check in every testbench run that no output moves between edges of
        its clock, a ``test=reset_core`` reset 100 ps ahead of an edge, and
        the reset unit bench's sweep of the reset's phase
-     - see the README
+     - fixed: passes, and fails on the RTL before the fix
    * - DR-20
      - The B-stepping mask adds gate levels in C0 ahead of the arbiter, after
        macros, clock tree and pins are frozen, and the C0 row left out the
@@ -237,7 +235,8 @@ and the clock check pass. The B-stepping sign-off run is still planned.
        layout stage from placement and on the routed cluster.
      - the layout's stage check and the C0 reserve check with its two bad
        inputs
-     - see the README
+     - passes: 335.0 ps of grant return in the base, and 235.2 ps after
+       the B-stepping ECO
    * - DR-21
      - A ``ck_core`` reset falls just after the acknowledge of a read has
        reached the front end's first synchronizer flop. If the read data
@@ -250,7 +249,7 @@ and the clock check pass. The B-stepping sign-off run is still planned.
        the request low. Both were in the RTL before this review.
      - the register crossing unit bench's sweep of the reset's start over
        two ``ck_reg`` periods, for a read and for a write
-     - see the README
+     - passes, and fails on copies with the answer registers reset
    * - DR-22
      - Samples 0 to 3 fill the lanes of every cluster. Lane 1 finishes first
        in cluster 0 and lane 2 in cluster 1, and sample 4 goes to both in
@@ -264,4 +263,4 @@ and the clock check pass. The B-stepping sign-off run is still planned.
        before this review.
      - ``test=lanes`` on a case whose walk lengths differ by cluster, and the
        cluster bench's lane-order run
-     - see the README
+     - passes, on the RTL before and after this review

@@ -46,8 +46,12 @@ Streams and register port
 
 Samples and node images arrive on ``s_axis`` and results leave on
 ``m_axis``. Both are 64-bit AXI4-Stream on ``ck_core``, without ``tkeep`` or
-``tuser``. You must load a node image before the first sample, because node
-memory is not cleared by a reset and its contents after power-up are unknown.
+``tuser``. You must load every cluster with a whole node image before the
+first sample, because node memory is not cleared by a reset and its contents
+after power-up are unknown. Until each cluster has taken one, samples are
+dropped with ``ERRORS.IMAGE``, and ``STATUS`` shows which clusters still wait
+for an image. A node image that is cut off or has the wrong length leaves the
+same state, and you must send it again.
 
 The register port is a four-phase request/acknowledge handshake on
 ``ck_reg``, meant for the always-on controller. The controller raises
@@ -96,9 +100,11 @@ the SoC.
 Hand-off views
 --------------
 
-The project's Makefile builds the following views for the base design and
-for the B stepping. Both steppings have the same outline, pins and power
-grid, so the SoC floorplan does not change between them.
+The project's Makefile builds the following views for the base design
+(``make views``, into ``build/handoff``) and for the B stepping (``make
+b-stepping``, into ``build/b_stepping/handoff``). Both steppings have the same
+outline, pins and power grid, so the SoC floorplan does not change between
+them.
 
 .. list-table::
    :header-rows: 1

@@ -779,7 +779,9 @@ the lane, keeps 100 ps of setup slack at the slow corner at every layout stage
 from placement on, and the routed cluster is checked for it with its extracted
 wires. The 100 ps cover the mask's three gate levels (an AND of the request
 with the inverted root bit, an OR over the four lanes and the masking AND, at
-most 25 ps each at the slow corner) and 25 ps of detour to the ECO strip.
+most 25 ps each at the slow corner) and 25 ps of wire to wherever the new
+cells find room. The B stepping, as built, took 95 and 100 ps of it (see B
+stepping).
 
 Boundary timing
 ~~~~~~~~~~~~~~~
@@ -953,3 +955,44 @@ added or moved. The floorplan leaves whitespace beside the arbiters for it.
 The base RTL and scripts stay as they are, and the base database can still be
 rebuilt from them. The ECO is proved equivalent to the changed RTL and signed
 off again at the same limits.
+
+As built
+~~~~~~~~
+
+The changed RTL is the base RTL with the B-stepping patch applied. Each lane
+brings its root register out beside its request, and each arbiter serves
+``request & ~(root & waiting)``, where ``waiting`` is 1 while any lane asks
+the bank for a mid-walk read. An assertion in the arbiter checks in every
+testbench run that no root request is served while a mid-walk request waits.
+
+Synthesis keeps every bank arbiter whole, with the ports of its RTL, so that
+its request inputs stay named nets in the routed database. The ECO script
+reads these names from the base's synthesized netlist and follows each net
+through any repair buffers to the arbiter's own cells. It then adds 60 cells:
+one ``BUFx4`` for each lane's inverted root bit, and for each bank two
+``AOI22`` (a mid-walk request from lanes 0 or 1, and from lanes 2 or 3), an
+``AND2`` that gives ``idle`` (no mid-walk request) and four ``OA21`` that give
+``request & (~root | idle)`` to the arbiter's pins. The placer put the
+arbiters among the lanes rather than in the whitespace strips beside the bank
+pins, so the new cells stand beside the arbiters' cells. With the clock tree
+and its sinks locked, legalization moved 18 logic cells, which makes 78 of
+the 300 cells allowed. Only the changed nets are routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - C0 path, setup slack at SS
+     - base
+     - B stepping
+   * - request register to the bank pins
+     - 547.5 ps
+     - 452.6 ps
+   * - request register through the grant into the lane
+     - 335.0 ps
+     - 235.2 ps
+
+The mask took 95 and 100 ps of the 100 ps reserve. The figures are from the
+routed clusters of commit 9ab3d41 with their extracted wires. The netlist
+after the ECO is proved equal to the changed RTL, and a check of its own
+compares macros, supply wires, pins and outline with the base and counts the
+cells that were added or moved.
