@@ -255,8 +255,10 @@ gate levels to both (see B stepping), so both keep a setup reserve of 100 ps
 at the slow corner from the first placement on, checked at every layout stage
 and on the routed cluster (DR-20).
 
-A lane counts the pair words that it reads for its sample since its last
-leaf. At 16,384 it ends the sample's walks: it issues no further request and
+A lane counts the reads granted to it after the cycle in which it last
+selected a leaf record (its C3), so the leaf's own read and the reads granted
+while that leaf was in flight are not counted. At 16,384 it ends the sample's
+walks: it issues no further request and
 starts no further tree, lets its threads in flight return without issuing
 again, and moves a mark (every class sum at -2^27, a value that no walk can
 sum to) into its holding registers in place of its sums. The result path

@@ -22,6 +22,13 @@ module tte_cluster_tb;
   localparam int GATE_BASE = LEAF_BASE + 8;
   localparam int LOOP_BASE = GATE_BASE + GATE_TREES;
 
+  // Exact limit. Every tree's root leads to a gate pair, as in the limit
+  // image, and the looping sample walks alone in one lane.
+  localparam int COUNT_TREES = THREADS + 1;
+  localparam int COUNT_GATE_BASE = 8;
+  localparam int COUNT_LOOP_BASE = COUNT_GATE_BASE + COUNT_TREES;
+  localparam int PARK_CYCLES = 64;
+
   // out-of-order finishing: a tree is one read or a long chain
   localparam int ORDER_TREES = 16;
   localparam int ORDER_STEPS = 24;
@@ -99,6 +106,9 @@ module tte_cluster_tb;
   int pulses = 0;
   int watchdog_cycles = WATCHDOG_CYCLES;
   int credit_delay = 2;
+  int credit_due [$];
+  int result_credits = 2;
+  bit results_held = 1'b0;
   int beat_index = 0;
   logic in_reset = 1'b1;
   int unsigned random_state = 32'h5EED_0001;
@@ -216,30 +226,39 @@ module tte_cluster_tb;
     end
   end
 
-  // Collect result vectors, and return each result credit two cycles after
-  // its vector.
+  // Collect result vectors, and queue each result credit to return
+  // credit_delay cycles after its vector.
   always @(negedge ck_core) begin
     if (!in_reset && res_valid === 1'b1) begin
-      if (beat_index == 0)
+      if (beat_index == 0) begin
         vector_starts.push_back(cycle);
+        if (result_credits == 0)
+          fail($sformatf("vector %0d started with no result credit", vectors));
+        result_credits--;
+      end
       received[beat_index] = 32'($signed(res_sum));
       beat_index++;
       if (beat_index == CLASSES) begin
         beat_index = 0;
         check_vector(received);
         vectors++;
-        fork
-          begin
-            repeat (credit_delay) step();
-            res_credit = 1'b1;
-            step();
-            res_credit = 1'b0;
-          end
-        join_none
+        credit_due.push_back(cycle + credit_delay);
       end
     end else if (!in_reset && beat_index != 0) begin
       fail($sformatf("result vector broken after %0d beats", beat_index));
       beat_index = 0;
+    end
+  end
+
+  // return result credits one pulse at a time, unless they are held
+  initial forever begin
+    step();
+    if (res_credit) begin
+      res_credit = 1'b0;
+    end else if (!results_held && credit_due.size() != 0 && cycle >= credit_due[0]) begin
+      void'(credit_due.pop_front());
+      result_credits++;
+      res_credit = 1'b1;
     end
   end
 
@@ -571,10 +590,126 @@ module tte_cluster_tb;
     wait_empty();
     check_limit_timing("limit, second looping sample", loop_index, loop_last_beat);
 
+    run_loops_everywhere();
+
     $display("cluster bench: limit, every lane after the loops");
     for (int n = 0; n < 2 * LANES + 1; n++)
       send_sample(limit_sample(1'b0), index, last_beat);
     wait_empty();
+
+    run_count(0);
+    run_count(LANES - 1);
+  endtask
+
+  // A looping sample in every lane at once, and a normal sample waiting in
+  // the staging register for the first lane to end its walks.
+  task automatic run_loops_everywhere();
+    int index;
+    int last_beat;
+    int loop_index [LANES];
+    int loop_last_beat [LANES];
+    watchdog_cycles = cycle + 2 * WALK_LIMIT;
+    $display("cluster bench: limit, %0d looping samples back to back", LANES);
+    for (int n = 0; n <= LANES; n++) begin
+      send_sample(limit_sample(n < LANES), index, last_beat);
+      if (n < LANES) begin
+        loop_index[n] = index;
+        loop_last_beat[n] = last_beat;
+      end
+    end
+    wait_empty();
+    foreach (loop_index[n])
+      check_limit_timing($sformatf("limit, looping sample %0d of %0d", n + 1, LANES), loop_index[n], loop_last_beat[n]);
+  endtask
+
+  // Exact limit image. Each root reads feature 0: a negative value leads
+  // into a loop and any other value to a leaf, two reads from the root.
+  function automatic logic [31:0] count_root(int tree);
+    return node(0, 0, 1'b1, COUNT_GATE_BASE + tree);
+  endfunction
+
+  task automatic load_count_image();
+    $display("cluster bench: loading %0d gate trees for the exact limit", COUNT_TREES);
+    for (int tree = 0; tree < COUNT_TREES; tree++) begin
+      write_pair(COUNT_GATE_BASE + tree, {leaf(tree % CLASSES, int'(next_random() % 2000) - 1000),
+                                          node(3, 0, 1'b0, COUNT_LOOP_BASE + tree)});
+      write_pair(COUNT_LOOP_BASE + tree, {node(4, 0, 1'b1, COUNT_LOOP_BASE + tree),
+                                          node(4, 0, 1'b0, COUNT_LOOP_BASE + tree)});
+    end
+    for (int pair = 0; pair < (COUNT_TREES + 1) / 2; pair++)
+      write_pair(pair, {count_root(2 * pair + 1), count_root(2 * pair)});
+    cfg_trees = TREE_BITS'(COUNT_TREES);
+    step();
+  endtask
+
+  // Fill lanes 0 to lanes - 1 with held work. The first samples use up the
+  // result credits, and then each lane takes two: one whose vector waits in
+  // its holding registers and one that has finished behind it. A parked lane
+  // reads nothing, so the next sample walks alone in lane `lanes`.
+  task automatic park_lanes(int lanes);
+    int index;
+    int last_beat;
+    results_held = 1'b1;
+    repeat (result_credits + 2 * lanes) begin
+      send_sample(limit_sample(1'b0), index, last_beat);
+      repeat (PARK_CYCLES) step();
+    end
+  endtask
+
+  // Time one looping sample alone in a lane, from its last beat to the lane
+  // credit of its release. Three beats of a normal sample wait in the staging
+  // register meanwhile, so the release always sends a pulse.
+  task automatic time_loop(int lane, output int taken);
+    sample_t late;
+    int index;
+    int last_beat;
+    int pulses;
+    int release_pulse;
+    park_lanes(lane);
+    pulses = credit_cycles.size();
+    send_sample(limit_sample(1'b1), index, last_beat);
+    late = limit_sample(1'b0);
+    open_sample(late);
+    send_beats(late, 0, SAMPLE_BEATS - 2);
+
+    // a sample that reaches an empty cluster also returns the staging credit
+    wait_pulses(pulses + 1 + int'(lane == 0), last_beat + WALK_LIMIT + TAIL_CYCLES + READ_CYCLES, release_pulse);
+    taken = release_pulse - last_beat;
+
+    // let everything go
+    send_beats(late, SAMPLE_BEATS - 1, SAMPLE_BEATS - 1);
+    results_held = 1'b0;
+    wait_empty();
+  endtask
+
+  // The lane counts the reads granted after the cycle in which it selects a
+  // leaf record (C3). With the leaf at tree 0's root, the leaf's own read and
+  // the three issued behind it before its C3 go uncounted. Alone, the lane
+  // issues one read a cycle, so the leaf delays the mark by exactly
+  // READ_CYCLES cycles against the same sample with tree 0 looping.
+  task automatic run_count(int lane);
+    int loop_taken;
+    int leaf_taken;
+    watchdog_cycles = cycle + 3 * WALK_LIMIT;
+    load_count_image();
+
+    $display("cluster bench: limit, exact count in lane %0d, every tree looping", lane);
+    time_loop(lane, loop_taken);
+    $display("cluster bench: limit, lane %0d released %0d cycles after the last beat (bounds %0d to %0d)",
+             lane, loop_taken, WALK_LIMIT, WALK_LIMIT + TAIL_CYCLES);
+    if (loop_taken < WALK_LIMIT || loop_taken > WALK_LIMIT + TAIL_CYCLES)
+      fail($sformatf("lane %0d released %0d cycles after the last beat, outside %0d to %0d",
+                     lane, loop_taken, WALK_LIMIT, WALK_LIMIT + TAIL_CYCLES));
+
+    $display("cluster bench: limit, exact count in lane %0d, leaf at tree 0's root", lane);
+    write_pair(0, {count_root(1), leaf(0, 77)});
+    step();
+    time_loop(lane, leaf_taken);
+    $display("cluster bench: limit, lane %0d released %0d cycles after the last beat, %0d after the looping root (expected %0d)",
+             lane, leaf_taken, leaf_taken - loop_taken, READ_CYCLES);
+    if (leaf_taken - loop_taken != READ_CYCLES)
+      fail($sformatf("lane %0d: a leaf before the loop moved the mark by %0d cycles, expected %0d",
+                     lane, leaf_taken - loop_taken, READ_CYCLES));
   endtask
 
   // Image for out-of-order finishing. Tree t reads feature t mod 4 at its
