@@ -97,59 +97,3 @@ diff -ru a/rtl/cluster/tte_lane.sv b/rtl/cluster/tte_lane.sv
  
    always_ff @(posedge lane_clk) begin
      if (rst || walk_stop) begin
-diff -ru a/rtl/top/tte_stream_in.sv b/rtl/top/tte_stream_in.sv
---- a/rtl/top/tte_stream_in.sv
-+++ b/rtl/top/tte_stream_in.sv
-@@ -42,9 +42,10 @@
-     DROP
-   } state_t;
- 
--  typedef enum logic {
-+  typedef enum logic [1:0] {
-     MODE_SAMPLE,
--    MODE_NODE
-+    MODE_NODE,
-+    MODE_RANGE
-   } mode_t;
- 
-   localparam logic [11:0] SAMPLE_LENGTH = 12'(SAMPLE_BEATS);
-@@ -212,25 +213,19 @@
-             error_marker <= 1'b1;
-             packet_dropped <= 1'b1;
-             state <= header_last ? HEADER : DROP;
--          end else if (length_bad) begin
-+          end else if (length_bad || header_last) begin
-             error_length <= 1'b1;
-             packet_dropped <= 1'b1;
-             sample_open <= 1'b0;
-             state <= header_last ? HEADER : DROP;
--          end else if (header_is_node && range_bad) begin
--            error_range <= 1'b1;
--            packet_dropped <= 1'b1;
--            state <= header_last ? HEADER : DROP;
--          end else if (header_last) begin
--            error_length <= 1'b1;
--            packet_dropped <= 1'b1;
--            sample_open <= 1'b0;
--            state <= HEADER;
-           end else if (header_is_sample && (image_pending != '0)) begin
-             error_image <= 1'b1;
-             packet_dropped <= 1'b1;
-             sample_open <= 1'b0;
-             state <= DROP;
-+          end else if (header_is_node && range_bad) begin
-+            mode <= MODE_RANGE;
-+            state <= PAYLOAD;
-           end else begin
-             mode <= header_is_sample ? MODE_SAMPLE : MODE_NODE;
-             node_start <= header_is_node;
-@@ -246,6 +241,9 @@
-               error_length <= 1'b1;
-               packet_dropped <= 1'b1;
-               sample_open <= 1'b0;
-+            end else if (last_expected && mode == MODE_RANGE) begin
-+              error_range <= 1'b1;
-+              packet_dropped <= 1'b1;
-             end
-             if (main_last || long_packet)
-               node_open <= 1'b0;

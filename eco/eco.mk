@@ -28,6 +28,8 @@ $(B_ROOT)/rtl.done: $(B_ROOT)/rtl.sha
 	@rm -rf $(B_ROOT)/rtl $(B_ROOT)/designs
 	@cp -r rtl $(B_ROOT)/rtl
 	@patch -d $(B_ROOT) -p1 --no-backup-if-mismatch --quiet < $(B_PATCH)
+	@outside=$$(diff -rq rtl $(B_ROOT)/rtl | grep -v '^Files rtl/cluster/' || true); \
+	if [ -n "$$outside" ]; then echo "eco: the patch changes more than the cluster:"; echo "$$outside"; exit 1; fi
 	@mkdir -p $(B_ROOT)/designs
 	@$(PYTHON) scripts/design_copy.py design.json $(B_ROOT)/rtl $(B_ROOT)/design.json
 	@$(PYTHON) scripts/design_copy.py designs/tte_cluster.json $(B_ROOT)/rtl $(B_ROOT)/designs/tte_cluster.json
