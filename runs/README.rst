@@ -91,12 +91,34 @@ and DRC before routing.
      - 58
      - 0
      - 3,997
+   * - r07
+     - 64b41dc
+     - tte_cluster
+     - sign-off, SIGNOFF PASS
+     - +83.5
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 3,218
+   * - r07
+     - 64b41dc
+     - lazulite_tte
+     - sign-off, SIGNOFF PASS
+     - +351.5
+     - 0
+     - +6.6
+     - 31
+     - 0
+     - 3,992
 
 The records are r01 (trial synthesis and the lane count), r02 (sustained
 throughput of the workload), r03 (first placement of both levels), r04
 (the cluster routed and signed off), r05 (the top routed, and its first
-whole sign-off run) and r06 (the top's second whole sign-off run). ``signoff.csv`` holds the figures of the
-last whole sign-off run of each level, written by the command's ``--record``.
+whole sign-off run), r06 (the top's second whole sign-off run), r07 (the
+second review's cases, and both levels signed off again) and r08 (the B
+stepping). ``signoff.csv`` holds the figures of the last whole sign-off run of
+each level and stepping, written by the command's ``--record``.
 
 The layout pictures in this folder are made by ``make picture-LEVEL`` (placed)
 and ``make picture-final-LEVEL`` (routed) and scaled down for the records.

@@ -90,8 +90,9 @@ scheme = "qualified"
 from = ["u_reg_core.core_rdata", "u_reg_core.core_err"]
 reason = "held by the core domain from before its acknowledge rises until the request falls; the front end captures them only on the synchronized acknowledge"
 
-# The B stepping leaves the top's own layout as it is
+# The B stepping leaves the top's own netlist as it is. Its layout is a copy
+# of the base's, which the command does not take as a start of its own.
 [frozen]
-start = "build/lazulite_tte/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the B stepping changes only the clusters, so the top's cells, wires and pins are the base's"
+start = "build/lazulite_tte/6_final.v"
+keep = ["ports", "netlist"]
+reason = "the B stepping changes only the clusters, so the top's cells and connections are the base's"
