@@ -101,7 +101,16 @@ test-own-checks:
 	  sed -f $$case $$file > $$copy || exit 1; \
 	  if cmp -s $$file $$copy; then echo "own checks: $$case changed nothing"; exit 1; fi; \
 	  sources=$$(echo " $(lazulite_tte_RTL) " | sed "s| $$file | $$copy |"); \
-	  $(call expect_failure,$$case,$(OWN_CASE_DIR)/$$name.log,$(MAKE) --no-print-directory reset-x-lazulite_tte-rtl lazulite_tte_RTL="$$sources" OWN_BUILD=$(OWN_CASE_DIR)/$$name); \
+	  case $$(sed -n 's/^# check: //p' $$case) in \
+	    netlist) \
+	      echo "own checks: synthesizing the bad copy for the netlist run"; \
+	      $(MAKE) --no-print-directory BUILD=$(OWN_CASE_DIR)/$$name lazulite_tte_RTL="$$sources" \
+	        $(OWN_CASE_DIR)/$$name/lazulite_tte/1_synth.v > $(OWN_CASE_DIR)/$$name.synth.log 2>&1 \
+	        || { tail -n 20 $(OWN_CASE_DIR)/$$name.synth.log; exit 1; }; \
+	      $(call expect_failure,$$case,$(OWN_CASE_DIR)/$$name.log,$(MAKE) --no-print-directory reset-x-lazulite_tte-netlist OWN_NETLIST_lazulite_tte=$(OWN_CASE_DIR)/$$name/lazulite_tte/1_synth.v OWN_BUILD=$(OWN_CASE_DIR)/$$name) ;; \
+	    *) \
+	      $(call expect_failure,$$case,$(OWN_CASE_DIR)/$$name.log,$(MAKE) --no-print-directory reset-x-lazulite_tte-rtl lazulite_tte_RTL="$$sources" OWN_BUILD=$(OWN_CASE_DIR)/$$name) ;; \
+	  esac; \
 	done
 	@for case in $(sort $(wildcard tests/cases/vt/*.v)); do \
 	  name=$$(basename $$case .v); \
