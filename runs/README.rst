@@ -111,13 +111,44 @@ and DRC before routing.
      - 31
      - 0
      - 3,992
+   * - r08
+     - 650b731
+     - tte_cluster_b
+     - sign-off, SIGNOFF PASS
+     - +81.8
+     - 0
+     - +5.8
+     - --
+     - 0
+     - 3,225
+   * - r08
+     - 650b731
+     - lazulite_tte_b
+     - sign-off, every check but frozen
+     - +351.5
+     - 0
+     - +6.6
+     - 31
+     - 0
+     - 3,992
+   * - r09
+     - dd5e739
+     - both levels, both steppings
+     - ``make signoff`` and ``make b-stepping-signoff`` from a clean
+       checkout, SIGNOFF PASS
+     - as r07, r08
+     - 0
+     - as r07, r08
+     - 31
+     - 0
+     - as r07, r08
 
 The records are r01 (trial synthesis and the lane count), r02 (sustained
 throughput of the workload), r03 (first placement of both levels), r04
 (the cluster routed and signed off), r05 (the top routed, and its first
 whole sign-off run), r06 (the top's second whole sign-off run), r07 (the
-second review's cases, and both levels signed off again) and r08 (the B
-stepping). ``signoff.csv`` holds the figures of the last whole sign-off run of
+second review's cases, and both levels signed off again), r08 (the B
+stepping) and r09 (both steppings signed off from a clean checkout). ``signoff.csv`` holds the figures of the last whole sign-off run of
 each level and stepping, written by the command's ``--record``.
 
 The layout pictures in this folder are made by ``make picture-LEVEL`` (placed)

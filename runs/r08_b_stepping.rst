@@ -24,7 +24,11 @@ On one build of commit 650b731 the sign-off command's whole runs gave::
 
 with the frozen check passing (pins, pin order, outline, ports and the clock
 tree unchanged; 60 cells added, 18 moved, 167 nets routed again) and the
-goal of at most 300 cells added or moved met at 78. The own checks passed on
+goal of at most 300 cells added or moved met at 78. The top's whole run passed
+every check but frozen, which refused a start that is the final layout
+itself, since the top's layout is a copy of the base's. Its frozen table now
+compares the top's netlist with the base's, which passed alone, and r09 ran
+the top whole again. The own checks passed on
 the stepping's final netlists: the frozen-parts check (8 macros and all
 18,965 supply shapes unchanged), scan shift, the reset check, SLVT share,
 flat timing and the clock check.
