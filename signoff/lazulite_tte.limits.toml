@@ -70,3 +70,7 @@ load_ff = 10
 figure = "sustained_cycles_per_sample_at_4_lanes"
 value = "bench_cycles_per_sample * bench_lanes / 4.0"
 max = 80.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 64650
