@@ -505,11 +505,17 @@ compares every lane count with the target of 80.
 At 5 lanes, the synthesis layout estimate leaves 0 ps of slack where ideal
 clocks leave 36.7 ps. Five lanes come nearest the estimate of 25,000 cells per
 cluster, but DR-8 allowed them only with a margin measured on the design, and
-the measured margin of 0.75% is under 1%. ``LANES`` is therefore 4.
+the measured margin of 0.75% is under 1%. The B stepping's mask also costs
+about 0.7% of the rate (74.88 against 74.37 cycles per sample at 4 lanes), so
+5 lanes would keep under 0.1% of margin in the B stepping. ``LANES`` is
+therefore 4.
 
 Every lane count synthesizes far below the estimate of 25,000 cells per
 cluster on which the floorplan was sized, and the top, at about 21,000 cells
 (21,354 in the same trial synthesis), lies well above its estimate of 15,000.
+As built at 4 lanes, the design has about 101,000 placed cells (4 x 18,949 in
+the clusters and 25,338 at the top, in the final netlists of run r07), against the
+original estimate of about 115,000.
 
 Clocks and modes
 ----------------
