@@ -156,6 +156,9 @@ module tte_tb;
   int results_total = 0;
   longint last_accept_cycle = 0;
   longint result_cycle [0:MAX_SAMPLES];
+  bit latency_on = 1'b0;
+  int accept_edge [logic [15:0]][$];
+  int latencies [$];
   int next_sample = 0;
   bit reg_active = 1'b0;
   bit bench_ready = 1'b0;
@@ -330,6 +333,18 @@ module tte_tb;
     results_total++;
     if (results_total <= MAX_SAMPLES)
       result_cycle[results_total] = core_cycle;
+    if (latency_on)
+      note_latency(data[63:48]);
+  endfunction
+
+  // time each sample by its tag
+  function automatic void note_accept(logic [15:0] tag);
+    accept_edge[tag].push_back(last_taken_edge);
+  endfunction
+
+  function automatic void note_latency(logic [15:0] tag);
+    if (accept_edge.exists(tag) && accept_edge[tag].size() > 0)
+      latencies.push_back(core_edges - accept_edge[tag].pop_front());
   endfunction
 
   // check the stream ports at every ck_core edge
@@ -534,6 +549,8 @@ module tte_tb;
       end else begin
         expect_result(expected_beat(entry), entry);
         samples_sent++;
+        if (latency_on)
+          note_accept(packet[0][15:0]);
       end
       next_sample++;
     end
@@ -1031,6 +1048,7 @@ module tte_tb;
     results_total = 0;
     ready_mode = READY_ALWAYS;
     gap_percent = 0;
+    latency_on = 1'b1;
     run_samples(sample_count, 1'b0, "workload");
     to = (sample_count < 160) ? sample_count : 160;
     from = (to > 64) ? 32 : 1;
@@ -1052,9 +1070,42 @@ module tte_tb;
       if (rate > (256.0 / 0.9 + 20.0) / EXPECTED_LANES)
         fail($sformatf("%0.2f cycles per sample, over the budget of %0.2f", rate, (256.0 / 0.9 + 20.0) / EXPECTED_LANES));
     end
+    report_latency();
     check_counters("after the workload");
     reg_expect(ADDR_ERRORS, 32'h0, "after the workload");
     expect_status(16'h0, "after the workload");
+  endtask
+
+  // Report the sample latency
+  // A sample's latency is the number of ck_core cycles from the edge at which
+  // the last beat of its packet is taken on s_axis (tvalid, tready and tlast
+  // high) to the edge at which its result beat is taken on m_axis, matched by
+  // the tag in bits 63:48 of the result. Every sample of the run counts, the
+  // first ones after start-up too, and the 99th percentile is the nearest-rank
+  // value. The figures set no limit, but a sample left without a latency is a
+  // testbench fault and fails the run.
+  task automatic report_latency();
+    int sorted [$];
+    longint total = 0;
+    int rank;
+    if (samples_sent == 0) begin
+      fail("no sample was timed");
+      return;
+    end
+    if (latencies.size() != samples_sent) begin
+      fail($sformatf("%0d of %0d accepted samples have no latency recorded", samples_sent - latencies.size(),
+                     samples_sent));
+      return;
+    end
+    sorted = latencies;
+    sorted.sort();
+    foreach (sorted[index])
+      total += sorted[index];
+    rank = (99 * sorted.size() + 99) / 100;
+    $display("latency of %0d samples: shortest %0d cycles", sorted.size(), sorted[0]);
+    $display("FIGURE latency_mean_cycles %0.2f", real'(total) / sorted.size());
+    $display("FIGURE latency_p99_cycles %0d", sorted[rank - 1]);
+    $display("FIGURE latency_max_cycles %0d", sorted[sorted.size() - 1]);
   endtask
 
   // run long back-pressure
