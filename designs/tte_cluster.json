@@ -65,7 +65,8 @@
       "+test=packets",
       "+test=classes",
       "+test=fullcluster",
-      "+test=forest +reg_period_ns=9.95 +seed=4"
+      "+test=forest +reg_period_ns=9.95 +seed=4",
+      "+test=loop"
     ]
   },
   "spec": "doc/specification.rst",
