@@ -564,5 +564,7 @@ Throughput
 
 With 128 trees of 8 records on average and four lanes in each cluster, the
 engine sustains at least one sample every 80 ``ck_core`` cycles while
-``m_axis_tready`` is 1. At that load, a result beat leaves about 360 cycles after its
-sample's last beat.
+``m_axis_tready`` is 1. With one sample offered every 80 cycles, a result
+beat leaves about 360 cycles after its sample's last beat. Samples offered
+faster than that wait in the sample buffer, which holds 128, and their latency
+grows with the queue ahead of them.

@@ -361,6 +361,18 @@ that loses its share of grants, through its picker or an arbiter, is seen
 before the target is missed. One lane a cluster that ignores bank ownership
 gives 77.4 cycles, for example.
 
+The same run measures each sample's latency, in ``ck_core`` cycles from the
+edge at which the last beat of its packet is taken on ``s_axis`` to the edge
+at which its result beat is taken on ``m_axis``. Samples and results are
+matched by the tag. Every sample of the run counts, and the run prints the
+mean, the 99th percentile (nearest rank) and the maximum as ``FIGURE
+latency_mean_cycles``, ``latency_p99_cycles`` and ``latency_max_cycles``. The
+run offers its 160 samples faster than the engine serves them, so the sample
+buffer fills and a late sample waits behind up to 127 others. Its latency is
+therefore mostly time in the sample buffer, about 127 x 74 cycles at the tail,
+and not the walk. The run fails if an accepted sample has no latency at its
+end.
+
 The holding and staging registers were added after the first workload runs.
 Before them, a lane kept its sums until its own vector had been sent, and it
 took its sample beat by beat from the command bus only after its credit had
