@@ -147,11 +147,12 @@ test-flat-timing: $(foreach level,$(FLAT_LEVELS),$(call flat_netlists,$(level)) 
 	@echo "flat cases: every bad input was caught"
 
 # Hand-off views of each level
-# Each level's folder gets its layout, abstract, timing views at SS, TT and
-# FF, final netlist, parasitics by corner and the constraints of each mode.
-# The cluster's abstract and timing views are the flow's own, which the top
-# reads. The top's come from the same script, in a session for each corner,
-# from the constraints without port drivers.
+# Each level's folder gets its layout, routed database and DEF, abstract,
+# timing views at SS, TT and FF, final netlist, parasitics by corner and the
+# resolved constraints of each mode. The cluster's abstract and timing views
+# are the flow's own, which the top reads. The top's come from the same
+# script, in a session for each corner, from the constraints without port
+# drivers.
 HANDOFF := $(BUILD_ROOT)/handoff
 HANDOFF_MODES := func shift
 VIEW_CORNERS := SS TT FF
@@ -174,37 +175,118 @@ $(handoff_views_lazulite_tte) &: $(VIEW_WORK)/lazulite_tte.sha
 	  || { tail -n 30 $(VIEW_WORK)/lazulite_tte.views_$$corner.log; rm -f $(handoff_views_lazulite_tte); exit 1; }; \
 	done
 
+# Resolved constraints of each level and mode
+# The committed constraints source the sign-off's port-budget helper, which
+# an integrator does not have. They are read here as sign-off reads them, on
+# the final netlist with its slow parasitics, behind the built tree and with
+# the port drivers, and written back with every budget as a number against
+# its reference pin. The environment loses SDC_FOR_VIEWS, which would drop
+# the drivers.
+HANDOFF_SDC_SCRIPT := flow/lib/handoff_sdc.tcl
+SDC_HELPER := /opt/signoff/sdc.tcl
+handoff_sdc_blocks = $(filter %.lef %_ss.lib,$(BLOCK_VIEWS_$(1)))
+
+define handoff_sdc
+$(VIEW_WORK)/$(1).$(2).sdc.sha: FORCE $(BUILD_ROOT)/$(1)/6_final.v $(BUILD_ROOT)/$(1)/6_final_SS.spef $(call handoff_sdc_blocks,$(1))
+	@scripts/stamp.sh $$@ $(BUILD_ROOT)/$(1)/6_final.v $(BUILD_ROOT)/$(1)/6_final_SS.spef constraints/$(1).$(2).sdc \
+	  $(SDC_HELPER) $(HANDOFF_SDC_SCRIPT) flow/lib/checks.tcl flow/$(1)/setup.tcl $(call handoff_sdc_blocks,$(1)) \
+	  --vars $$(PNR_RUN) $(FLOW_HOME)
+
+$(VIEW_WORK)/$(1).$(2).sdc: $(VIEW_WORK)/$(1).$(2).sdc.sha
+	@echo "layout: $(1) $(2) constraints resolved at SS"
+	@cd $(VIEW_WORK) && env -u SDC_FOR_VIEWS DESIGN=$(1) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
+	  BUILD_ROOT=$(abspath $(BUILD_ROOT)) NETLIST=$(abspath $(BUILD_ROOT)/$(1)/6_final.v) \
+	  SPEF=$(abspath $(BUILD_ROOT)/$(1)/6_final_SS.spef) SDC=$(abspath constraints/$(1).$(2).sdc) \
+	  HANDOFF_SDC=$(abspath $$@) $$(PNR_RUN) $(CURDIR)/$(HANDOFF_SDC_SCRIPT) > $(1).$(2).sdc.log 2>&1 \
+	  || { tail -n 20 $(VIEW_WORK)/$(1).$(2).sdc.log; rm -f $$@; exit 1; }
+endef
+$(foreach level,$(FLAT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# Load check of the hand-off constraints
+# Each SDC is read in a fresh session of OpenSTA, a timer other than the one
+# that wrote it, with only the kit's slow views and the hand-off folders. Any
+# warning in the reading fails, and so does a reference pin of the port
+# budgets that sees no rising edge of its clock, since OpenSTA then drops the
+# port paths without a word.
+STA_RUN ?= sta -no_init -no_splash -exit
+handoff_sdc_check = $(PYTHON) scripts/handoff_sdc_check.py --level $(1) --setup flow/$(1)/setup.tcl \
+  --kit $(FLOW_HOME)/platforms/asap7 --handoff $(HANDOFF) --sta "$(STA_RUN)" --out $(3) --sdc $(2)
+
 # Collect one level
+# The load check runs before the checksums are written, so that a folder
+# whose constraints do not load has no checksum list.
 define handoff_level
 .PHONY: views-handoff-$(1)
-views-handoff-$(1): $(BUILD_ROOT)/$(1)/6_final.gds $(BUILD_ROOT)/$(1)/6_final.v $$(handoff_views_$(1)) \
-  $(foreach corner,$(SPEF_CORNERS),$(BUILD_ROOT)/$(1)/6_final_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc)
+views-handoff-$(1): $(BUILD_ROOT)/$(1)/6_final.odb $(BUILD_ROOT)/$(1)/6_final.gds $(BUILD_ROOT)/$(1)/6_final.v \
+  $$(handoff_views_$(1)) $(foreach corner,$(SPEF_CORNERS),$(BUILD_ROOT)/$(1)/6_final_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(VIEW_WORK)/$(1).$(mode).sdc) $(foreach block,$(FLAT_BLOCKS_$(1)),views-handoff-$(block))
 	@rm -rf $(HANDOFF)/$(1)
 	@mkdir -p $(HANDOFF)/$(1)
 	@echo "views: $(1) into $(HANDOFF)/$(1)"
 	@cp $(BUILD_ROOT)/$(1)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	@cp $(BUILD_ROOT)/$(1)/6_final.odb $(HANDOFF)/$(1)/$(1).odb
+	@cp $(BUILD_ROOT)/$(1)/6_final.def $(HANDOFF)/$(1)/$(1).def
 	@cp $(BUILD_ROOT)/$(1)/6_final.v $(HANDOFF)/$(1)/$(1).v
 	@cp $$(handoff_views_$(1)) $(HANDOFF)/$(1)/
 	@$(foreach corner,$(SPEF_CORNERS),cp $(BUILD_ROOT)/$(1)/6_final_$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
-	@$(foreach mode,$(HANDOFF_MODES),cp constraints/$(1).$(mode).sdc $(HANDOFF)/$(1)/;)
-	@cd $(HANDOFF)/$(1) && for file in $(1).gds $(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib $(1).v \
+	@$(foreach mode,$(HANDOFF_MODES),cp $(VIEW_WORK)/$(1).$(mode).sdc $(HANDOFF)/$(1)/;)
+	@cd $(HANDOFF)/$(1) && for file in $(1).gds $(1).odb $(1).def $(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib $(1).v \
 	    $(foreach corner,$(SPEF_CORNERS),$(1)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc); do \
 	  if [ ! -s $$$$file ]; then echo "views: $(1) has no $$$$file"; exit 1; fi; \
 	done; \
 	grep -q '^MACRO $(1)$$$$' $(1).lef || { echo "views: $(1).lef has no macro $(1)"; exit 1; }; \
+	grep -q '^DESIGN $(1) ;' $(1).def || { echo "views: $(1).def has no design $(1)"; exit 1; }; \
 	for lib in $(1)_*.lib; do \
 	  grep -q 'cell *( *"\?$(1)"\? *)' $$$$lib || { echo "views: $$$$lib has no cell $(1)"; exit 1; }; \
-	done; \
-	sha256sum $(1).gds $(1).lef $(1)_*.lib $(1).v $(1)_*.spef $(1).*.sdc > SHA256SUMS; \
+	done
+	@$$(call handoff_sdc_check,$(1),$(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF)/$(1)/$(1).$(mode).sdc),$(VIEW_WORK)/check_$(1))
+	@cd $(HANDOFF)/$(1) && sha256sum $(1).gds $(1).odb $(1).def $(1).lef $(1)_*.lib $(1).v $(1)_*.spef $(1).*.sdc > SHA256SUMS; \
 	echo "views: $(1), $$$$(wc -l < SHA256SUMS) files, checksums in $(HANDOFF)/$(1)/SHA256SUMS"
 endef
 $(foreach level,$(FLAT_LEVELS),$(eval $(call handoff_level,$(level))))
 
-.NOTPARALLEL: flat-timing test-flat-timing views
+# Bad inputs for the load check
+# Each case changes a copy of one hand-off SDC by a sed script, and the check
+# must then fail on it with the fault that the case expects. The views target
+# runs them after collecting the folders, so that every hand-off, the B
+# stepping's too, shows its check failing once.
+HANDOFF_CASES := $(sort $(wildcard tests/cases/handoff_sdc/*.sed))
+HANDOFF_CASE_DIR := $(VIEW_WORK)/cases
+
+.PHONY: test-handoff-sdc
+test-handoff-sdc: $(foreach level,$(FLAT_LEVELS),views-handoff-$(level))
+	@mkdir -p $(HANDOFF_CASE_DIR)
+	@if [ -z "$(HANDOFF_CASES)" ]; then echo "handoff cases: none in tests/cases/handoff_sdc"; exit 1; fi; \
+	for case_file in $(HANDOFF_CASES); do \
+	  name=$$(basename $$case_file .sed); \
+	  level=$$(sed -n 's/^# level: //p' $$case_file); \
+	  mode=$$(sed -n 's/^# mode: //p' $$case_file); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case_file); \
+	  if [ -z "$$level" ] || [ -z "$$mode" ] || [ -z "$$expect" ]; then \
+	    echo "handoff cases: $$case_file names no level, mode or expectation"; exit 1; \
+	  fi; \
+	  case " $(FLAT_LEVELS) " in *" $$level "*) ;; *) echo "handoff cases: $$case_file names an unknown level $$level"; exit 1 ;; esac; \
+	  case " $(HANDOFF_MODES) " in *" $$mode "*) ;; *) echo "handoff cases: $$case_file names an unknown mode $$mode"; exit 1 ;; esac; \
+	  original=$(HANDOFF)/$$level/$$level.$$mode.sdc; \
+	  changed=$(HANDOFF_CASE_DIR)/$$name.sdc; \
+	  sed -f $$case_file $$original > $$changed || exit 1; \
+	  if cmp -s $$original $$changed; then echo "handoff cases: $$case_file changed nothing"; exit 1; fi; \
+	  log=$(HANDOFF_CASE_DIR)/$$name.log; \
+	  echo "handoff cases: $$case_file on $$level $$mode, expecting '$$expect'"; \
+	  if $(call handoff_sdc_check,$$level,$$name=$$changed,$(HANDOFF_CASE_DIR)) > $$log 2>&1; then \
+	    cat $$log; echo "handoff cases: $$case_file passed, but it must fail"; exit 1; \
+	  fi; \
+	  if ! grep -q -- "^handoff sdc: fault, $$level $$name, .*$$expect" $$log || ! grep -q "^FAIL handoff_sdc $$level $$name" $$log; then \
+	    cat $$log; echo "handoff cases: $$case_file failed, but not with '$$expect'"; exit 1; \
+	  fi; \
+	  grep -- "^handoff sdc: fault, $$level $$name, .*$$expect" $$log | head -n 3; \
+	done
+	@echo "handoff cases: every bad input was caught"
+
+.NOTPARALLEL: flat-timing test-flat-timing views test-handoff-sdc
 
 .PHONY: views
-views: $(foreach level,$(FLAT_LEVELS),views-handoff-$(level))
+views: $(foreach level,$(FLAT_LEVELS),views-handoff-$(level)) test-handoff-sdc
 
 clean::
 	rm -rf $(FLAT_BUILD) $(HANDOFF) $(foreach level,$(FLAT_LEVELS),$(BUILD_ROOT)/$(level)/6_final_*.spef $(BUILD_ROOT)/$(level)/6_final.spef.log)
