@@ -19,7 +19,7 @@ from tte_model import (ERROR_IMAGE, ERROR_LENGTH, ERROR_MARKER, ERROR_RANGE, ERR
                        unpack_pair, unpack_record, unpack_result)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
-LOOP_SAMPLES = [3, 7, 8]
+WALK_ERROR_SAMPLES = {"loop": [3, 7, 8], "limit": [16, 17]}
 
 results = {"passed": 0, "failed": 0}
 
@@ -280,7 +280,7 @@ def check_walk_limit(lanes=True):
             config, image, _, samples, expected = load_case(folder, suffix)
             errors = [index for index, (_, features) in enumerate(samples) if evaluate(image, config, features)[2]]
             marked = [index for index, beat in enumerate(expected) if unpack_result(beat)[3]]
-            wanted = LOOP_SAMPLES if folder.name == "loop" else []
+            wanted = WALK_ERROR_SAMPLES.get(folder.name, [])
             expect(f"case {folder.name}{suffix} walk errors", (errors, marked), (wanted, wanted))
 
 
@@ -316,7 +316,7 @@ def inject_loop(rng, words, features, forest):
 
 
 def check_lane_rule():
-    for name in ("loop", "short", "workload"):
+    for name in ("loop", "limit", "short", "workload"):
         config, image, _, samples, _ = load_case(CASES / name)
         disagreements = 0
         for _, features in samples:

@@ -12,11 +12,11 @@ import tempfile
 from dataclasses import dataclass
 from pathlib import Path
 
-from cycle_model import lane_choices, walk_banks
-from image_builder import Leaf, Split, Tree, build_image, left_probability, place_image
-from tte_model import (CLASS_SLOTS, CLUSTERS, ERROR_WALK, FEATURES, MISSING, Config, Engine, LeafRecord, ModelError,
-                       NodeRecord, evaluate, final_scores, goes_right, node_packets, pack_pair, pack_record,
-                       sample_packet, unpack_pair, unpack_record, unpack_result, walk)
+from cycle_model import THREADS, lane_choices, walk_banks
+from image_builder import Image, Leaf, Split, Tree, build_image, left_probability, place_image
+from tte_model import (BANKS, CLASS_SLOTS, CLUSTERS, ERROR_WALK, FEATURES, MISSING, PAIR_WORDS, Config, Engine,
+                       LeafRecord, ModelError, NodeRecord, evaluate, final_scores, goes_right, node_packets, pack_pair,
+                       pack_record, sample_packet, unpack_pair, unpack_record, unpack_result, walk)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -413,8 +413,124 @@ def case_lanes():
     return Case("lanes", config, image, samples)
 
 
+def hand_image(words, trees):
+    """Return an image of the pair words given for each cluster, with the same tree count in all four."""
+    used = [max(address for address, word in enumerate(held) if word) + 1 for held in words]
+    return Image(words=[list(held) for held in words], trees=[trees] * CLUSTERS, used=used,
+                 placement=[(cluster, local) for cluster in range(CLUSTERS) for local in range(trees)])
+
+
+def case_limit():
+    rng = random.Random(8011)
+
+    # Cluster c's roots read feature c. A value below 0 leads into a pair
+    # whose records both point back at it, and any other value to a leaf,
+    # two reads from the root. One tree more than a lane has threads keeps
+    # eight threads looping when tree 0 ends early.
+    trees = THREADS + 1
+    gate_base = 8
+    loop_base = gate_base + trees
+    words = []
+    roots = []
+    for cluster in range(CLUSTERS):
+        held = [0] * PAIR_WORDS
+        roots.append([pack_record(NodeRecord(cluster, 0, 1, gate_base + tree)) for tree in range(trees)] + [0])
+        for pair in range(len(roots[cluster]) // 2):
+            held[pair] = pack_pair(roots[cluster][2 * pair], roots[cluster][2 * pair + 1])
+        for tree in range(trees):
+            leaf = LeafRecord(cls=(tree + cluster) % CLASS_SLOTS, score=rng.randint(-1000, 1000))
+            held[gate_base + tree] = pack_pair(pack_record(NodeRecord(4, 0, 0, loop_base + tree)), pack_record(leaf))
+            held[loop_base + tree] = pack_pair(pack_record(NodeRecord(5, 0, 0, loop_base + tree)),
+                                               pack_record(NodeRecord(5, 0, 1, loop_base + tree)))
+        words.append(held)
+    image = hand_image(words, trees)
+
+    # image b: tree 0's root is a leaf
+    image_b = hand_image(words, trees)
+    for cluster in range(CLUSTERS):
+        image_b.words[cluster][0] = pack_pair(pack_record(LeafRecord(cls=cluster, score=77)), roots[cluster][1])
+
+    # Sixteen samples reach leaves. Sample 16 loops in clusters 0 to 2, and
+    # sample 17 in cluster 3 alone.
+    loops = {16: [0, 1, 2], 17: [3]}
+    features = []
+    for index in range(18):
+        sample = random_features(rng, 0.05)
+        for cluster in range(CLUSTERS):
+            sample[cluster] = rng.randint(-127, -1) if cluster in loops.get(index, []) else rng.randint(0, 127)
+        features.append(sample)
+    samples = tagged(rng, features)
+    config = config_of(image, 0, 8)
+    for suffix, built in (("a", image), ("b", image_b)):
+        errors = [index for index, (_, sample) in enumerate(samples) if evaluate(built.words, config, sample)[2]]
+        if errors != sorted(loops):
+            raise ModelError(f"limit image {suffix} gives walk errors on samples {errors}")
+    return Case("limit", config, image, samples, config_of(image_b, 0, 8), image_b)
+
+
+def case_share():
+    rng = random.Random(8012)
+
+    # Shared rounds of four lanes, as in the cluster testbench: 48 trees, of
+    # which three take 31 reads and the others 2, which makes 183 reads a
+    # lane. Each step of a walk moves three banks on from its root's bank,
+    # so a lane owns a thread's next bank one cycle after the thread is ready
+    # again. Every chain's last pair holds two leaves, and the sample picks
+    # one. Image a has the long walks in trees 0 to 2, image b in trees 1 to
+    # 3, over the same chains.
+    trees = 48
+    long_steps = 30
+    bank_step = 3
+    next_word = [(trees // 2 + BANKS - 1) // BANKS] * BANKS
+    words = [0] * PAIR_WORDS
+
+    def chain(tree, steps):
+        pairs = []
+        for level in range(1, steps + 1):
+            bank = ((tree >> 1) + bank_step * level) % BANKS
+            pairs.append(next_word[bank] * BANKS + bank)
+            next_word[bank] += 1
+        for level, address in enumerate(pairs):
+            if level == len(pairs) - 1:
+                left = LeafRecord(cls=tree % CLASS_SLOTS, score=rng.randint(-1000, 1000))
+                right = LeafRecord(cls=(tree + 3) % CLASS_SLOTS, score=rng.randint(-1000, 1000))
+                words[address] = pack_pair(pack_record(left), pack_record(right))
+            else:
+                words[address] = pack_pair(pack_record(random_node(rng, pairs[level + 1])),
+                                           pack_record(random_node(rng, pairs[level + 1])))
+        return pairs[0]
+
+    long_entry = [chain(tree, long_steps) for tree in range(THREADS)]
+    short_entry = [chain(tree, 1) for tree in range(trees)]
+
+    def with_roots(long_trees):
+        image = hand_image([words] * CLUSTERS, trees)
+        for pair in range(trees // 2):
+            entries = [long_entry[tree] if tree in long_trees else short_entry[tree]
+                       for tree in (2 * pair, 2 * pair + 1)]
+            word = pack_pair(pack_record(random_node(rng, entries[0])), pack_record(random_node(rng, entries[1])))
+            for cluster in range(CLUSTERS):
+                image.words[cluster][pair] = word
+        return image
+
+    image = with_roots({0, 1, 2})
+    image_b = with_roots({1, 2, 3})
+
+    # four samples, each once for every lane
+    lanes = 4
+    features = [random_features(rng, 0.05) for _ in range(4)]
+    samples = [(tag, sample) for tag, sample in tagged(rng, features) for _ in range(lanes)]
+    for suffix, built in (("a", image), ("b", image_b)):
+        for _, sample in samples:
+            walks = [len(walk_banks(built.words[0], tree, sample, False)) for tree in range(trees)]
+            if (sum(walks), max(walks)) != (183, 31):
+                raise ModelError(f"share image {suffix} gives {sum(walks)} reads a lane, the longest walk {max(walks)}")
+    print("  183 reads a lane in both images, the longest walk 31 reads")
+    return Case("share", config_of(image, 0, 8), image, samples, config_of(image_b, 0, 8), image_b)
+
+
 GENERATORS = (case_workload, case_reload, case_classes3, case_classes1, case_fullcluster, case_smalltrees,
-              case_forest, case_short, case_loop, case_lanes)
+              case_forest, case_short, case_loop, case_lanes, case_limit, case_share)
 
 
 # Expected results
