@@ -66,7 +66,8 @@
       "+test=classes",
       "+test=fullcluster",
       "+test=forest +reg_period_ns=9.95 +seed=4",
-      "+test=loop"
+      "+test=loop",
+      "+test=timing"
     ]
   },
   "spec": "doc/specification.rst",

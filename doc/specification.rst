@@ -266,7 +266,9 @@ turns a vector that holds the mark into a result with ``walk_error`` set. The
 limit lies at twice the count that a well-formed image can reach (see
 Lazulite-TTE interface, Ensemble evaluation). The counter lies outside the
 loop, and its top bit, a register output, gates the request and the start of
-trees (DR-18).
+trees (DR-18). A lane that walks alone is granted one read a cycle, so a leaf
+at tree 0's root of an otherwise looping image delays the end of its walks by
+exactly 4 cycles, which the testbench's timing run checks in every lane.
 
 Each lane runs eight threads, which cover the 4-cycle loop twice. A lane
 therefore still finds a ready thread after a lost grant. Trees start one a
@@ -477,6 +479,17 @@ last of four releases          183  31    236  218 to 223
 held sample alone              183  31    327  195 to 200
 one bank alone                 128   8    180  145 to 155
 =============================  ===  ==  =====  ==========
+
+The top-level testbench's timing run checks the first two bounds at the
+block's ports, with these trees in every cluster. There the copies reach
+their lanes as fast as ``s_axis`` takes them, 18 cycles from the first to the
+fourth, and that spread takes the place of the 12 cycles in both bounds. The
+top adds its delays from ``s_axis`` to a cluster and from a release to
+``m_axis``, and its result path keeps a spacing between results. Neither is
+fixed here, so the run measures them where no bound can bind: the delays on a
+looping sample alone in an idle engine (at most 47 cycles), and the spacing
+on results held up behind a sample that loops in one cluster (at most 16
+cycles).
 
 Lane count
 ~~~~~~~~~~

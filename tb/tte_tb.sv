@@ -43,6 +43,13 @@ module tte_tb;
   localparam int NODE_LOOP_CYCLES = 4;
   localparam int LATE_IMAGE_EDGES = 8;
 
+  // arbitration bounds and the top's result path
+  localparam int SAMPLE_BEATS = 4;
+  localparam int SUM_FIFO_VECTORS = 2;
+  localparam int TAIL_CYCLES = 20;
+  localparam int GRANT_PERCENT = 90;
+  localparam int PARK_CYCLES = 64;
+
   // reset timing, in edges of the domain's clock after the pin moves
   localparam int CORE_GATE_EDGES = 2;
   localparam int REG_ACT_EDGES = 3;
@@ -160,6 +167,9 @@ module tte_tb;
   int accept_edge [logic [15:0]][$];
   int latencies [$];
   int next_sample = 0;
+  bit timing_on = 1'b0;
+  int taken_edges [$];
+  int result_edges [$];
   bit reg_active = 1'b0;
   bit bench_ready = 1'b0;
   logic [31:0] config_now [0:5];
@@ -330,6 +340,8 @@ module tte_tb;
     else if (data !== want)
       fail($sformatf("sample %0d (image %s): result %016h, expected %016h", entry >> 1, entry[0] ? "b" : "a", data, want));
     results_seen++;
+    if (timing_on)
+      result_edges.push_back(core_edges);
     results_total++;
     if (results_total <= MAX_SAMPLES)
       result_cycle[results_total] = core_cycle;
@@ -551,6 +563,8 @@ module tte_tb;
         samples_sent++;
         if (latency_on)
           note_accept(packet[0][15:0]);
+        if (timing_on)
+          taken_edges.push_back(last_taken_edge);
       end
       next_sample++;
     end
@@ -2198,6 +2212,286 @@ module tte_tb;
     check_counters("after normal traffic");
   endtask
 
+  // send one sample of the case
+  task automatic send_sample_at(int index, bit use_b);
+    bit complete;
+    next_sample = index;
+    send_samples(1, use_b, complete);
+    if (!complete)
+      fail($sformatf("sample %0d cut off", index));
+  endtask
+
+  // note the edges of last beats and results
+  task automatic start_timing();
+    taken_edges.delete();
+    result_edges.delete();
+    timing_on = 1'b1;
+  endtask
+
+  // Walk every tree of each cluster for one sample of the case. Return the
+  // most pair words that one cluster reads, and the clusters with a walk
+  // longer than any walk that ends.
+  task automatic walk_sample(bit use_b, int index, output int most, output logic [3:0] looping);
+    int base = (index % sample_count) * 5;
+    bit forest = use_b ? config_b[0][0] : config_a[0][0];
+    int trees;
+    int reads;
+    int address;
+    int steps;
+    bit side;
+    logic [63:0] word;
+    logic [31:0] record;
+    logic [7:0] value;
+    most = 0;
+    looping = 4'h0;
+    for (int cluster = 0; cluster < 4; cluster++) begin
+      trees = use_b ? config_b[2 + cluster] : config_a[2 + cluster];
+      reads = 0;
+      for (int tree = 0; tree < trees; tree++) begin
+        address = tree >> 1;
+        side = tree[0];
+        steps = 0;
+        forever begin
+          word = use_b ? image_b[cluster * PAIR_WORDS + address] : image_a[cluster * PAIR_WORDS + address];
+          record = side ? word[63:32] : word[31:0];
+          reads++;
+          steps++;
+          if (record[31])
+            break;
+          if (steps > 2 * PAIR_WORDS) begin
+            looping[cluster] = 1'b1;
+            break;
+          end
+          value = sample_words[base + 1 + record[30:29]][8 * record[28:26] +: 8];
+          if (value == 8'h80)
+            side = record[17];
+          else if (forest)
+            side = !($signed(value) <= $signed(record[25:18]));
+          else
+            side = !($signed(value) < $signed(record[25:18]));
+          address = record[16:7];
+        end
+      end
+      if (reads > most)
+        most = reads;
+    end
+  endtask
+
+  // Park lanes 0 to lanes - 1 of the timed clusters. The blocking sample
+  // loops in the fourth cluster alone and holds up the result path until
+  // the walk limit ends it. Its vector and the next sample's fill the
+  // result path's two vectors from each timed cluster, which is then left
+  // without a result credit. Each lane takes two more samples, one whose
+  // sums wait in its holding registers and one finished behind them, and a
+  // parked lane reads nothing. The gaps let each sample finish before the
+  // next arrives, so that it takes the lowest free lane.
+  task automatic park_lanes(int lanes, int normal, int blocker, bit use_b);
+    send_sample_at(blocker, use_b);
+    core_wait(PARK_CYCLES);
+    for (int sent = 0; sent < SUM_FIFO_VECTORS - 1 + 2 * lanes; sent++) begin
+      send_sample_at(sent % normal, use_b);
+      core_wait(PARK_CYCLES);
+    end
+
+    // let the results behind the blocking sample drain well before the timed one
+    core_wait(8 * PARK_CYCLES);
+  endtask
+
+  // Time the looping sample alone in lane `lane` of the timed clusters, from
+  // the edge that takes its last beat to the edge that takes its result.
+  // The results held up behind the blocking sample leave at the top's own
+  // pace, which the specification leaves open, so their largest gap is
+  // returned as the result path's spacing.
+  task automatic time_walk_limit(int lane, int timed, int blocker, bit use_b, output int taken, output int spacing);
+    int bound = walk_bound_cycles(2, 2 * EXPECTED_LANES);
+    int due;
+    extend_watchdog(bound);
+    ready_mode = READY_ALWAYS;
+    if (lane > 0)
+      park_lanes(lane, timed, blocker, use_b);
+    start_timing();
+    send_sample_at(timed, use_b);
+    due = expected.size();
+    wait_results(bound);
+    timing_on = 1'b0;
+    taken = (taken_edges.size() == 1 && result_edges.size() == due) ? result_edges[$] - taken_edges[0] : -1;
+    spacing = 0;
+    for (int index = 1; index + 1 < result_edges.size(); index++)
+      if (result_edges[index] - result_edges[index - 1] > spacing)
+        spacing = result_edges[index] - result_edges[index - 1];
+    $display("timing: looping sample in lane %0d, image %s: result %0d cycles after its last beat", lane,
+             use_b ? "b" : "a", taken);
+    if (lane > 0)
+      $display("timing: %0d results held up behind the blocking sample, at most %0d cycles apart",
+               result_edges.size() - 1, spacing);
+  endtask
+
+  // four copies of one sample into an idle engine, from one cycle of the rotation
+  task automatic run_share_round(bit use_b, int first, int phase, int delay, int spacing);
+    bit complete;
+    int reads;
+    logic [3:0] looping;
+    int start_spread;
+    int spread_limit;
+    int finish_limit;
+    int spread_bound;
+    int finish_bound;
+    int first_beat;
+    int first_result;
+    walk_sample(use_b, first, reads, looping);
+    ready_mode = READY_ALWAYS;
+    while (core_edges % EXPECTED_LANES != phase)
+      core_wait(1);
+    start_timing();
+    next_sample = first;
+    send_samples(EXPECTED_LANES, use_b, complete);
+    if (!complete)
+      fail("timing: shared round cut off");
+    wait_results(20000);
+    timing_on = 1'b0;
+    if (taken_edges.size() != EXPECTED_LANES || result_edges.size() != EXPECTED_LANES) begin
+      fail($sformatf("timing: shared round timed %0d samples and %0d results", taken_edges.size(),
+                     result_edges.size()));
+      return;
+    end
+
+    // Arbitration bounds at the block's ports
+    // The copies reach their lanes as fast as s_axis takes them, so the
+    // spread P of their last beats there takes the place of the 12 cycles
+    // that the specification gives the command bus. The lanes are then
+    // released within P + 20 cycles of one another, and the last at most
+    // R / 0.9 + 20 + P cycles after the first copy's beat 0 reaches its
+    // cluster. A result leaves a fixed time after its lane's release, or the
+    // result path's spacing after the result ahead of it, whichever is
+    // later, and the first result finds the path empty. No result may
+    // therefore leave after both the first result plus P + 20 and the result
+    // ahead of it plus the spacing, nor after both the first copy's last
+    // beat plus the top's delays and the finish bound and the result ahead
+    // of it plus the spacing.
+    first_beat = taken_edges[0];
+    first_result = result_edges[0];
+    start_spread = taken_edges[EXPECTED_LANES - 1] - first_beat;
+    spread_limit = start_spread + TAIL_CYCLES;
+    finish_limit = (reads * 100 + GRANT_PERCENT - 1) / GRANT_PERCENT + TAIL_CYCLES + start_spread;
+    $display("timing: shared round, image %s, phase %0d, %0d reads a lane, copies taken over %0d cycles",
+             use_b ? "b" : "a", phase, reads, start_spread);
+    $display("timing: results %0d %0d %0d %0d cycles after the first copy's last beat", result_edges[0] - first_beat,
+             result_edges[1] - first_beat, result_edges[2] - first_beat, result_edges[3] - first_beat);
+    for (int index = 0; index < EXPECTED_LANES; index++) begin
+      spread_bound = spread_limit;
+      finish_bound = delay + finish_limit;
+      if (index > 0 && result_edges[index - 1] - first_result + spacing > spread_bound)
+        spread_bound = result_edges[index - 1] - first_result + spacing;
+      if (index > 0 && result_edges[index - 1] - first_beat + spacing > finish_bound)
+        finish_bound = result_edges[index - 1] - first_beat + spacing;
+      if (result_edges[index] - first_result > spread_bound)
+        fail($sformatf("timing: result %0d of a shared round %0d cycles after the first, limit %0d", index,
+                       result_edges[index] - first_result, spread_bound));
+      if (result_edges[index] - first_beat > finish_bound)
+        fail($sformatf("timing: result %0d of a shared round %0d cycles after the first copy's last beat, limit %0d",
+                       index, result_edges[index] - first_beat, finish_bound));
+    end
+    $display("timing: last result %0d cycles after the first (limit %0d), %0d after the first copy (limit %0d)",
+             result_edges[EXPECTED_LANES - 1] - first_result, spread_bound,
+             result_edges[EXPECTED_LANES - 1] - first_beat, finish_bound);
+  endtask
+
+  // check which clusters the limit case's samples loop in
+  task automatic check_limit_samples(bit use_b, int timed, int blocker);
+    int reads;
+    logic [3:0] looping;
+    logic [3:0] blocked;
+    walk_sample(use_b, blocker, reads, blocked);
+    walk_sample(use_b, timed, reads, looping);
+    if ($countones(blocked) != 1 || (looping | blocked) !== 4'hF || (looping & blocked) !== 4'h0)
+      fail($sformatf("timing: case %s, image %s: the last two samples loop in clusters %b and %b", loaded_case,
+                     use_b ? "b" : "a", looping, blocked));
+    for (int index = 0; index < timed; index++) begin
+      walk_sample(use_b, index, reads, looping);
+      if (looping !== 4'h0)
+        fail($sformatf("timing: case %s, image %s: sample %0d loops", loaded_case, use_b ? "b" : "a", index));
+    end
+  endtask
+
+  // Walk limit in every lane, then the arbitration bounds
+  task automatic test_timing();
+    int timed;
+    int blocker;
+    int spacing = 0;
+    int drained;
+    int delay;
+    int loop_taken [EXPECTED_LANES];
+    int leaf_taken [EXPECTED_LANES];
+    gap_percent = 0;
+    start_case(case_name == "" ? "limit" : case_name, 1'b0);
+
+    // The last sample loops in one cluster, which blocks the result path,
+    // and the one before it in the other three, which are timed.
+    timed = sample_count - 2;
+    blocker = sample_count - 1;
+    if (timed < 1)
+      fail($sformatf("timing: case %s has no sample that reaches leaves", loaded_case));
+    check_limit_samples(1'b0, timed, blocker);
+
+    // Every tree looping, then a leaf at tree 0's root
+    // A lane counts the reads granted after the cycle in which it last
+    // selected a leaf record (C3). With the leaf at tree 0's root, the leaf's
+    // own read and the three granted behind it before its C3 go uncounted,
+    // so the lane ends its walks NODE_LOOP_CYCLES reads later than with every
+    // tree looping. A lane walking alone is granted one read a cycle, and
+    // nothing else differs between the two runs, so the result leaves
+    // exactly NODE_LOOP_CYCLES cycles later. Lanes are alike, so each run
+    // takes the same time in every lane.
+    for (int lane = 0; lane < EXPECTED_LANES; lane++) begin
+      time_walk_limit(lane, timed, blocker, 1'b0, loop_taken[lane], drained);
+      spacing = (drained > spacing) ? drained : spacing;
+    end
+    start_case(loaded_case, 1'b1);
+    check_limit_samples(1'b1, timed, blocker);
+    for (int lane = 0; lane < EXPECTED_LANES; lane++) begin
+      time_walk_limit(lane, timed, blocker, 1'b1, leaf_taken[lane], drained);
+      spacing = (drained > spacing) ? drained : spacing;
+    end
+    for (int lane = 0; lane < EXPECTED_LANES; lane++) begin
+      $display("timing: lane %0d, a leaf at tree 0's root moved the result by %0d cycles (expected %0d)", lane,
+               leaf_taken[lane] - loop_taken[lane], NODE_LOOP_CYCLES);
+      if (leaf_taken[lane] - loop_taken[lane] != NODE_LOOP_CYCLES)
+        fail($sformatf("timing: lane %0d, a leaf at tree 0's root moved the result by %0d cycles, expected %0d", lane,
+                       leaf_taken[lane] - loop_taken[lane], NODE_LOOP_CYCLES));
+      if (loop_taken[lane] != loop_taken[0])
+        fail($sformatf("timing: the looping sample took %0d cycles in lane %0d and %0d in lane 0", loop_taken[lane],
+                       lane, loop_taken[0]));
+      if (loop_taken[lane] < WALK_LIMIT + SAMPLE_BEATS - 1 || leaf_taken[lane] < WALK_LIMIT + SAMPLE_BEATS - 1)
+        fail($sformatf("timing: lane %0d ended looping samples after %0d and %0d cycles, under %0d reads", lane,
+                       loop_taken[lane], leaf_taken[lane], WALK_LIMIT));
+    end
+    reg_expect(ADDR_ERRORS, ERR_WALK, "after the looping samples");
+    reg_write(ADDR_ERRORS, ERR_WALK);
+    check_counters("after the looping samples");
+
+    // The top's delays from s_axis to a cluster and from a lane's release to
+    // m_axis are not fixed by the specification. Alone in lane 0, where no
+    // arbitration bound can bind, the looping sample's clusters need three
+    // more beats after beat 0 and then WALK_LIMIT reads at one a cycle, so
+    // the two delays together take at most the rest of its time.
+    delay = loop_taken[0] - (WALK_LIMIT + SAMPLE_BEATS - 1);
+    $display("timing: the top's delays take at most %0d cycles, and its results follow one another by at most %0d",
+             delay, spacing);
+    if (spacing == 0)
+      fail("timing: no results were held up behind the blocking sample");
+
+    // four shared rounds on each image, one in each cycle of the rotation
+    start_case("share", 1'b0);
+    for (int phase = 0; phase < EXPECTED_LANES; phase++)
+      run_share_round(1'b0, EXPECTED_LANES * phase, phase, delay, spacing);
+    start_case("share", 1'b1);
+    for (int phase = 0; phase < EXPECTED_LANES; phase++)
+      run_share_round(1'b1, EXPECTED_LANES * phase, phase, delay, spacing);
+    reg_expect(ADDR_ERRORS, 32'h0, "after the shared rounds");
+    check_counters("after the shared rounds");
+    expect_status(16'h0, "after the shared rounds");
+  endtask
+
   // read the settings and start the clocks
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2257,7 +2551,7 @@ module tte_tb;
 
     bench_ready = 1'b1;
     if (!(test_name inside {"workload", "backpressure", "reload", "registers", "reset_core", "reset_reg", "packets",
-                            "classes", "fullcluster", "forest", "loop"})) begin
+                            "classes", "fullcluster", "forest", "loop", "timing"})) begin
       fail({"unknown test ", test_name});
       finish_run();
     end
@@ -2348,6 +2642,14 @@ module tte_tb;
     wait (bench_ready);
     if (test_name == "loop") begin
       test_loop();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "timing") begin
+      test_timing();
       finish_run();
     end
   end
