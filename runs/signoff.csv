@@ -1,6 +1,9 @@
 name,figure,value
 lazulite_tte,bench_cycles_per_sample,74.37
 lazulite_tte,bench_lanes,4
+lazulite_tte,bench_latency_max_cycles,9692
+lazulite_tte,bench_latency_mean_cycles,5642.52
+lazulite_tte,bench_latency_p99_cycles,9683
 lazulite_tte,cell_area_um2,3991.61
 lazulite_tte,core_area_um2,61882.7
 lazulite_tte,die_area_um2,64634
@@ -17,6 +20,9 @@ lazulite_tte,timed_endpoints,27331
 lazulite_tte,wire_length_um,241477
 lazulite_tte_b,bench_cycles_per_sample,74.88
 lazulite_tte_b,bench_lanes,4
+lazulite_tte_b,bench_latency_max_cycles,9697
+lazulite_tte_b,bench_latency_mean_cycles,5649.7
+lazulite_tte_b,bench_latency_p99_cycles,9696
 lazulite_tte_b,cell_area_um2,3991.61
 lazulite_tte_b,core_area_um2,61882.7
 lazulite_tte_b,die_area_um2,64634
@@ -33,6 +39,9 @@ lazulite_tte_b,timed_endpoints,27331
 lazulite_tte_b,wire_length_um,241477
 tte_cluster,bench_cycles_per_sample,74.37
 tte_cluster,bench_lanes,4
+tte_cluster,bench_latency_max_cycles,9692
+tte_cluster,bench_latency_mean_cycles,5642.52
+tte_cluster,bench_latency_p99_cycles,9683
 tte_cluster,cell_area_um2,3218.1
 tte_cluster,core_area_um2,9271.48
 tte_cluster,die_area_um2,10124.4
@@ -47,6 +56,9 @@ tte_cluster,timed_endpoints,21666
 tte_cluster,wire_length_um,139947
 tte_cluster_b,bench_cycles_per_sample,74.88
 tte_cluster_b,bench_lanes,4
+tte_cluster_b,bench_latency_max_cycles,9697
+tte_cluster_b,bench_latency_mean_cycles,5649.7
+tte_cluster_b,bench_latency_p99_cycles,9696
 tte_cluster_b,cell_area_um2,3224.8
 tte_cluster_b,core_area_um2,9271.48
 tte_cluster_b,die_area_um2,10124.4
