@@ -227,8 +227,8 @@ FINAL_NETLISTS := OWN_NETLIST_tte_cluster=$(BUILD)/tte_cluster/6_final.v OWN_NET
 signoff:
 	$(MAKE) final-tte_cluster final-lazulite_tte
 	$(MAKE) views
-	$(SIGNOFF) run signoff/tte_cluster.toml --out $(BUILD)/signoff/tte_cluster -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/lazulite_tte.toml --out $(BUILD)/signoff/lazulite_tte -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/tte_cluster.toml $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/tte_cluster -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/lazulite_tte.toml $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/lazulite_tte -j $(SIGNOFF_CORES)
 	$(MAKE) own-checks $(FINAL_NETLISTS)
 	$(MAKE) flat-timing
 	$(MAKE) clock-check

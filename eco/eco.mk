@@ -107,8 +107,8 @@ b-stepping-checks: b-stepping
 
 # Sign the stepping off, the cluster first
 b-stepping-signoff: b-stepping
-	$(SIGNOFF) run signoff/tte_cluster_b.toml --out $(B_ROOT)/signoff/tte_cluster -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/lazulite_tte_b.toml --out $(B_ROOT)/signoff/lazulite_tte -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/tte_cluster_b.toml $(SIGNOFF_RELEASE) --out $(B_ROOT)/signoff/tte_cluster -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/lazulite_tte_b.toml $(SIGNOFF_RELEASE) --out $(B_ROOT)/signoff/lazulite_tte -j $(SIGNOFF_CORES)
 	$(MAKE) b-stepping-checks
 	@echo "eco: B stepping signed off"
 

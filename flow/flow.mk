@@ -236,6 +236,10 @@ test-flow-checks: $(foreach level,$(LAYOUT_LEVELS),$(BUILD_ROOT)/$(level)/3_2_pl
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
+# Whole runs are judged at the release bars, where nothing may stay open and
+# only the design's own testbench counts for coverage and mutants
+SIGNOFF_RELEASE ?= --release
+
 define early_level
 .PHONY: early-$(1)
 early-$(1): $(BUILD_ROOT)/$(1)/3_2_place.odb
