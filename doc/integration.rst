@@ -1,15 +1,92 @@
 Lazulite-TTE integration notes
 ==============================
 
-Lazulite-TTE is a hard block of about 515 x 124 um in ASAP7. It is placed as a
-strip between the audio DSP to the north and the application cores to the
-south, with its long edges facing them. Every signal pin, clock and scan port
-is on the west edge, and the north, south and east edges carry no signal pins.
-The block uses every metal layer up to M9, so you cannot route over it.
+Lazulite-TTE is a hard block of 515.916 x 125.28 um in ASAP7. It is placed as
+a strip between the audio DSP to the north and the application cores to the
+south, with its long edges facing them. Every signal, clock and scan pin is on
+the west edge, and the block obstructs every metal layer up to M9, so you
+cannot route over it. The figures in these notes are read from the hand-off
+views of release 1.0 (run r10), and both steppings give the same ones unless
+a section says otherwise.
 
 The ports, packets, registers and reset behaviour are given in Lazulite-TTE
 interface. The design, its targets and the derivation of its sizes are in
 Lazulite-TTE specification.
+
+Placing the block
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - outline
+     - 515.916 x 125.28 um (64,634 um2), LEF class ``BLOCK``, origin at the
+       south-west corner
+   * - signal pins
+     - 224, all on the west edge on M4, 0.024 um wide and 0.084 um deep, at
+       a step of 0.384 um from y = 31.548 to 120.636 um
+   * - pin order, south to north
+     - ``m_axis_*``, ``scan_out``, ``scan_in``, ``scan_mode``, ``scan_en``,
+       ``rst_core_n``, ``ck_core``, ``ck_reg``, ``rst_reg_n``, ``reg_*``,
+       ``s_axis_*``
+   * - routing layers used
+     - signals on M2 to M7, and the power grid from the M1 and M2 rails up
+       to straps on M9
+   * - obstructions
+     - the whole outline on M1 to M9
+   * - layers free above the block
+     - none of the routing layers. Only the pad layer above M9 is free.
+   * - halo
+     - none in the LEF. Keep your standard cells 3.0 um from the block's
+       west edge and 1.08 um (one row) from its north and south edges, which
+       is the halo that the block keeps around its own macros.
+
+The clock pins sit between gaps of about 2 um, with ``ck_core`` at
+y = 62.652 um and ``ck_reg`` at y = 64.572 um. The results leave from the
+south part of the edge (y = 31.5 to 56 um) and the samples arrive at its
+north part (y = 96.4 to 120.6 um).
+
+Power
+-----
+
+The block has one supply, ``VDD``, with ground ``VSS``. Its power pins are
+the top straps of its grid, on M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - width
+     - pitch
+     - first centre
+   * - ``VDD``
+     - M9, vertical
+     - 24
+     - 1.6 um
+     - 21.6 um
+     - x = 8.96 um
+   * - ``VSS``
+     - M9, vertical
+     - 24
+     - 1.6 um
+     - 21.6 um
+     - x = 6.16 um
+
+Each ``VSS`` strap lies 2.8 um west of its ``VDD`` strap, and all straps run
+from y = 2.151 to 123.129 um. Connect your bumps or your top grid to every
+strap from the pad layer. The block's static IR drop (0.45% in each cluster
+and 1.82% in the top's grid, run r10) was measured with every M9 strap as a
+source, so the drop in your grid up to the straps comes on top and must be
+budgeted by the SoC within the 3% of each rail.
+
+Power on the testbench's workload is 165.5 mW at TT (run r10). Most of it is
+the SRAM macros' power, taken from their views and the specification's fixed
+figures (1.5 mW for each 128x64 and 3 mW for each 64x256 macro), which are
+not characterized.
 
 Clocks and resets
 -----------------
@@ -30,16 +107,75 @@ You supply two clocks and two resets.
    * - ``rst_reg_n``
      - asynchronous, active low, any length
 
+The block's clock trees start at the clock pins. The Liberty views give their
+insertion delay as the clock-tree-path groups of each clock pin, so your clock
+tree can balance to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion delay, rise (min to max)
+     - clock to output
+     - largest hold at an input
+   * - ``ck_core``
+     - SS
+     - 275.0 to 353.5 ps
+     - 409.4 to 536.8 ps
+     - 242.0 ps (``m_axis_tready``)
+   * - ``ck_core``
+     - TT
+     - 221.2 to 283.7 ps
+     - 316.5 to 405.4 ps
+     - 203.9 ps (``s_axis_tdata``)
+   * - ``ck_core``
+     - FF
+     - 192.4 to 249.2 ps
+     - 264.6 to 331.8 ps
+     - 183.7 ps (``s_axis_tdata``)
+   * - ``ck_reg``
+     - SS
+     - 51.5 to 62.5 ps
+     - 190.2 to 291.2 ps
+     - 25.0 ps (``reg_wdata``)
+
+Clock to output and hold are the Liberty figures at the smallest slew and
+load. The hold needs at the stream inputs are large because the block's
+``ck_core`` tree is long and its input paths are short. Balance your
+``ck_core`` to the block's insertion delay, or give those inputs the hold
+delay yourself.
+
 The two resets are independent, and you can assert and release them in any
 order. Keep ``ck_core`` running through a ``ck_core`` reset and after it,
 until ``s_axis_tready`` rises. Only the reset synchronizers reset without a
 clock, and every other flop, the clusters included, resets on ``ck_core``
 edges. In the same way ``ck_reg`` must run for the register port to leave its
-reset.
+reset. ``rst_core_n`` and ``rst_reg_n`` are timed only by a maximum delay of
+one ``ck_core`` period to their synchronizers, with no hold check.
 
-The block's constraints assume the port delays listed in Lazulite-TTE
-specification, Targets. Your timing to and from the west-edge pins must meet
-them.
+Timing constraints
+------------------
+
+The hand-off constraints of each mode are the block's own, with every port
+delay resolved to a number. Each port delay is given against a reference pin,
+a register clock pin inside the block whose arrival is the mean arrival of
+the clock's registers. The stream ports take 500 ps of input delay and 550 ps
+of output delay on ``ck_core``, and the register port 4 ns each way on
+``ck_reg``. The port drivers (``BUFx2_ASAP7_75t_L``) and a load of 10 fF on
+each output are those of the block's sign-off.
+
+The constraints load in a fresh OpenSTA session with the kit's slow views, the
+SRAM views and the block's netlist, with no error or warning. Note that the
+kit's sequential Liberty files put a ``when`` condition on the falling arc of
+each ``ICG`` clock gate. With it, OpenSTA passes no rising edge through a
+clock gate that is held open, so in scan shift every register behind a gate
+goes untimed without a warning. Remove that condition in your run-time copy
+of the view, as the block's own checks do.
+
+``scan_en`` has a setup arc longer than the ``ck_core`` period (1,398.8 ps at
+SS). It is static: hold it at 0 in functional timing, as the ``func``
+constraints do.
 
 Streams and register port
 -------------------------
@@ -66,86 +202,113 @@ Scan
 ----
 
 Tie ``scan_en`` and ``scan_mode`` to 0 in functional mode. In scan shift both
-are 1 and both clocks run at 100 MHz. ``scan_in[0]`` and ``scan_in[1]`` feed
-chains on ``ck_core`` that run through all four clusters, and ``scan_in[2]``
-feeds the ``ck_reg`` chain. Every stage of a chain inverts the data that it
-shifts (see Lazulite-TTE specification, Scan). The chain lengths are set when
-the chains are stitched after the first placement.
-
-Power
------
-
-The block has one supply, ``VDD``, with ground ``VSS``. Its grid runs from M1
-and M2 rails up through straps on M5 to M9, and M8 and M9 carry power only.
-You connect the SoC grid to the block's M9 straps.
-
-The block holds its own static IR drop within 3% per rail, measured from its
-M9 straps (1% inside each cluster and 2% in the top's grid). The drop in the
-SoC grid up to those straps is outside that figure and must be budgeted by
-the SoC.
+are 1 and both clocks run at 100 MHz. Every stage of a chain inverts the data
+that it shifts (see Lazulite-TTE specification, Scan).
 
 .. list-table::
    :header-rows: 1
 
-   * - load
-     - figure
-     - basis
-   * - 35 SRAM macros
-     - 55.5 mW
-     - 1.5 mW for each 128x64 and 3 mW for each 64x256 macro
-   * - standard cells
-     - not estimated yet
-     - activity of the testbench workload run on the routed netlist
+   * - chain
+     - clock
+     - flops
+     - from input to output
+   * - ``scan_in[0]`` to ``scan_out[0]``
+     - ``ck_core``
+     - 13,308 (3,104 in the top, then 2,551 in each cluster)
+     - not inverted
+   * - ``scan_in[1]`` to ``scan_out[1]``
+     - ``ck_core``
+     - 13,309 (3,105 in the top, then 2,551 in each cluster)
+     - inverted
+   * - ``scan_in[2]`` to ``scan_out[2]``
+     - ``ck_reg``
+     - 89
+     - inverted
 
-Hand-off views
---------------
+The four reset synchronizer flops have asynchronous resets, which no ASAP7
+scan flop has, so they are on no chain.
 
-The project's Makefile builds the following views for the base design
-(``make views``, into ``build/handoff``) and for the B stepping (``make
-b-stepping``, into ``build/b_stepping/handoff``). Both steppings have the same
-outline, pins and power grid, so the SoC floorplan does not change between
-them.
+Steppings
+---------
+
+Release 1.0 delivers two steppings of the same block. The B stepping changes
+the bank arbitration inside each cluster (see Lazulite-TTE specification,
+B stepping) and nothing at the top.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - contents
-   * - GDS
-     - the merged layout of the block
-   * - LEF
-     - abstract with outline, pins, blockages and supply straps
+     - B stepping against the base
+   * - LEF: outline, pins, obstructions, power straps
+     - identical
    * - Liberty
+     - within 0.11 ps in the cluster's arcs and 0.07 ps in the top's
+   * - top netlist, DEF and parasitics
+     - identical, with the B stepping's clusters inside
+   * - cluster netlist, DEF and parasitics
+     - 60 cells added and 18 moved in each cluster
+   * - GDS
+     - differs in the clusters
+   * - constraints
+     - the cluster's reference pin differs; the top's are identical
+
+The SoC floorplan and grid therefore do not change between the steppings.
+Software cannot tell them apart: ``ID`` reads the same value in both, and no
+register holds the stepping. If your SoC must report it, record it in the
+SoC's own revision or chip ID register, set for the GDS that you integrate.
+Both steppings run the same software.
+
+Hand-off views
+--------------
+
+``make views`` writes the base's views into ``build/handoff/``, and ``make
+b-stepping`` writes the B stepping's into ``build/b_stepping/handoff/``. Each
+level's folder (``lazulite_tte`` and ``tte_cluster``) holds the same files,
+with their checksums in ``SHA256SUMS``. You integrate the top, and the
+cluster's folder is there for flat timing and debug.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - the merged layout. The SRAM macros are abstracts with no layout inside
+       (see Estimates).
+   * - ``LEVEL.def``
+     - the routed layout in DEF
+   * - ``LEVEL.odb``
+     - the routed database, in the layout tool's own format, which only the
+       same tool reads (see the tools' README). The DEF is its portable copy.
+   * - ``LEVEL.lef``
+     - abstract with outline, pins, obstructions and power straps
+   * - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
-       0 C)
-   * - netlist
-     - routed gate-level Verilog
-   * - SPEF
-     - parasitics of the routed top and clusters
-   * - SDC
-     - the block's constraints for ``func`` and ``shift``
+       0 C), each written in a session with its corner alone
+   * - ``LEVEL.v``
+     - routed gate-level Verilog, with fill and tap cells
+   * - ``LEVEL_SS.spef``, ``_TT``, ``_FF``
+     - parasitics of the routed layout. ASAP7 has one set of RC rules, so the
+       three are the same.
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the resolved constraints of each mode
 
 Estimates
 ---------
 
-The following figures are estimates, and each is replaced by a measured one
-when the step that measures it has run.
+The following figures are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - why it is an estimate
-   * - outline, about 515 x 124 um
-     - sized from estimated cell counts, fixed at RTL freeze from the
-       synthesized areas
    * - SRAM timing in every Liberty corner
-     - the SRAM models are typical-only (0.7 V, 25 C)
-   * - macro power and the IR drop that rests on it
+     - the SRAM models are typical only (0.7 V, 25 C), and the block's
+       constraints derate them by 10% instead of 5%
+   * - SRAM power and the IR drop that rests on it
      - fixed figures for each macro, not characterized
-   * - standard-cell power
-     - not yet measured
-   * - latency (see Lazulite-TTE interface, Throughput)
-     - from the cycle-level model, because the testbench workload run
-       measures only the rate (see Lazulite-TTE specification, Measured
-       throughput)
+   * - SRAM layout
+     - the kit's SRAM macros are abstracts, so the GDS has no layout inside
+       them
