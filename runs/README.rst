@@ -142,14 +142,27 @@ and DRC before routing.
      - 31
      - 0
      - as r07, r08
+   * - r10
+     - 5535a90
+     - both levels, both steppings
+     - release 1.0: ``make signoff`` and ``make b-stepping-signoff`` at the
+       release bars from a clean checkout, SIGNOFF PASS
+     - as r07, r08
+     - 0
+     - as r07, r08
+     - 31
+     - 0
+     - as r07, r08
 
 The records are r01 (trial synthesis and the lane count), r02 (sustained
 throughput of the workload), r03 (first placement of both levels), r04
 (the cluster routed and signed off), r05 (the top routed, and its first
 whole sign-off run), r06 (the top's second whole sign-off run), r07 (the
 second review's cases, and both levels signed off again), r08 (the B
-stepping) and r09 (both steppings signed off from a clean checkout). ``signoff.csv`` holds the figures of the last whole sign-off run of
-each level and stepping, written by the command's ``--record``.
+stepping), r09 (both steppings signed off from a clean checkout) and r10
+(release 1.0 at the release bars). ``signoff.csv`` holds the figures of the
+last whole sign-off run of each level and stepping, written by the command's
+``--record``, with the workload's latency figures added before r10.
 
 The layout pictures in this folder are made by ``make picture-LEVEL`` (placed)
 and ``make picture-final-LEVEL`` (routed) and scaled down for the records.

@@ -64,8 +64,41 @@ flat timing and the clock check.
 The mask took 95 ps of the request-to-bank reserve and 100 ps of the grant
 return's, against the 100 ps kept for it. The sustained rate of the workload
 is 0.7% slower with the mask, since root requests now wait behind mid-walk
-ones; it stays within the budget of 76.1 cycles. The tail of each sample,
-which the change aims at, is not measured by the testbench.
+ones; it stays within the budget of 76.1 cycles.
+
+The tail of each sample, which the change aims at, was measured afterwards,
+once the workload run timed each sample from its last beat on ``s_axis`` to
+its result on ``m_axis`` (release run r10, same testbench and seed on each
+stepping's RTL):
+
+.. list-table::
+   :header-rows: 1
+
+   * - latency in ``ck_core`` cycles
+     - base
+     - B stepping
+   * - mean
+     - 5642.52
+     - 5649.70
+   * - 99th percentile
+     - 9683
+     - 9696
+   * - maximum
+     - 9692
+     - 9697
+
+The tail is not shorter on this workload. The run offers its 160 samples
+back to back, far faster than the engine's 74 cycles a sample, so the
+128-sample buffer fills and the last samples wait behind 127 others, about
+127 x 74 = 9,400 cycles. The walk itself is about 300 cycles of a sample's
+latency, and the stepping's 0.7% lower rate adds more to the wait than the
+mask saves in the walk. A probe copy of the testbench (not kept, since it
+reads signals inside the design) counted what the mask has to win: under the
+workload, a root request was served ahead of a waiting mid-walk request in
+1.2% of grants, about three times a lane and sample, and each cost the
+mid-walk thread about one cycle. With one sample in the engine at a time the
+two steppings gave identical latencies, since a lane alone never meets the
+mask. The change stays as specified.
 
 The first whole run of the cluster failed its bench: the patch had been cut
 against a copy of the RTL from before the range-check fix of r07, and undid
