@@ -41,11 +41,11 @@ layout_hook = $(wildcard $(PNR_HOOK_DIR)/$(1).tcl)
 define layout_level
 $(call layout_stage,$(1),2_1_floorplan,$$(NETLIST_$(1)) flow/$(1)/floorplan.tcl flow/lib/tracks.tcl flow/lib/scan_swap.tcl $(call layout_hook,$(1)),$(if $(call layout_hook,$(1)),LAYOUT_HOOK=$(abspath $(call layout_hook,$(1)))))
 $(call layout_stage,$(1),2_2_pdn,$(BUILD_ROOT)/$(1)/2_1_floorplan.odb flow/$(1)/pdn.tcl,STAGE_IN=2_1_floorplan.odb)
-$(call layout_stage,$(1),3_1_scan,$(BUILD_ROOT)/$(1)/2_2_pdn.odb flow/lib/scan_stitch.tcl,STAGE_IN=2_2_pdn.odb)
+$(call layout_stage,$(1),3_1_scan,$(BUILD_ROOT)/$(1)/2_2_pdn.odb flow/lib/scan_stitch.tcl flow/lib/scan_nets.tcl,STAGE_IN=2_2_pdn.odb)
 $(call layout_stage,$(1),3_2_place,$(BUILD_ROOT)/$(1)/3_1_scan.odb,STAGE_IN=3_1_scan.odb)
 
 # Stages behind the tree repair at the slow and the fast corner together
-$(call layout_stage,$(1),4_1_cts,$(BUILD_ROOT)/$(1)/3_2_place.odb flow/$(1)/clock.tcl,STAGE_IN=3_2_place.odb CORNERS="SS FF")
+$(call layout_stage,$(1),4_1_cts,$(BUILD_ROOT)/$(1)/3_2_place.odb flow/$(1)/clock.tcl flow/lib/scan_restitch.tcl flow/lib/scan_nets.tcl,STAGE_IN=3_2_place.odb CORNERS="SS FF")
 $(call layout_stage,$(1),5_1_grt,$(BUILD_ROOT)/$(1)/4_1_cts.odb,STAGE_IN=4_1_cts.odb CORNERS="SS FF")
 $(call layout_stage,$(1),5_2_route,$(BUILD_ROOT)/$(1)/5_1_grt.odb,STAGE_IN=5_1_grt.odb CORNERS="SS FF")
 $(call layout_stage,$(1),5_3_fill,$(BUILD_ROOT)/$(1)/5_2_route.odb,STAGE_IN=5_2_route.odb CORNERS="SS FF")
@@ -185,11 +185,11 @@ test-check-floorplan:
 FORCE:
 
 # Stage checks on bad inputs
-# Each case in tests/cases/flow changes the placed database of its level, by a
-# Tcl script, or its constraints, by a sed script, and the stage checks must
-# then fail with the message that the case expects. The unchanged database is
+# Each case in tests/cases/flow and tests/flow_cases changes the placed
+# database of its level, by a Tcl script, or its constraints, by a sed script,
+# and the stage checks must then fail with the message that the case expects. The unchanged database is
 # checked first and must pass.
-CHECK_CASES := $(sort $(wildcard tests/cases/flow/*.tcl tests/cases/flow/*.sed))
+CHECK_CASES := $(sort $(wildcard tests/cases/flow/*.tcl tests/cases/flow/*.sed tests/flow_cases/*.tcl))
 CHECK_CASE_DIR := $(BUILD_ROOT)/flow_checks
 
 check_case_run = cd $(BUILD_ROOT)/$(1) && env DESIGN=$(1) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
@@ -254,3 +254,28 @@ early-$(1): $(BUILD_ROOT)/$(1)/3_2_place.odb
 	  fi
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call early_level,$(level))))
+
+# Hold cells by end point
+# Each report times one stage of a level in one mode at one corner, on the
+# extracted wires of the final stage and on estimated wires before it. The
+# target reads the stage as it stands and never rebuilds it, so that it can
+# report on another checkout's build.
+HOLD_REPORT_STAGE ?= 6_final
+HOLD_REPORT_MODES := func shift
+HOLD_REPORT_CORNERS := SS FF
+
+define hold_report_level
+.PHONY: scan-hold-report-$(1)
+scan-hold-report-$(1):
+	@test -f $(BUILD_ROOT)/$(1)/$(HOLD_REPORT_STAGE).odb || { echo "hold report: no $(BUILD_ROOT)/$(1)/$(HOLD_REPORT_STAGE).odb"; exit 1; }
+	@$(foreach mode,$(HOLD_REPORT_MODES),$(foreach corner,$(HOLD_REPORT_CORNERS),\
+	  cd $(BUILD_ROOT)/$(1) && env DESIGN=$(1) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
+	    BUILD_ROOT=$(abspath $(BUILD_ROOT)) BUILD_DIR=$(abspath $(BUILD_ROOT)/$(1)) STAGE_IN=$(HOLD_REPORT_STAGE).odb \
+	    CORNER=$(corner) SDC=$(CURDIR)/constraints/$(1).$(mode).sdc \
+	    $(if $(filter 6_final,$(HOLD_REPORT_STAGE)),SPEF=6_final.spef) \
+	    REPORT=$(abspath $(BUILD_ROOT)/$(1))/$(HOLD_REPORT_STAGE).hold_$(mode)_$(corner).rpt \
+	    $(PNR_RUN) $(CURDIR)/flow/lib/scan_hold_report.tcl > $(HOLD_REPORT_STAGE).hold_$(mode)_$(corner).log 2>&1 \
+	  || { tail -n 20 $(HOLD_REPORT_STAGE).hold_$(mode)_$(corner).log; exit 1; }; \
+	  grep '^hold report' $(HOLD_REPORT_STAGE).hold_$(mode)_$(corner).log; cd $(CURDIR);))
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call hold_report_level,$(level))))

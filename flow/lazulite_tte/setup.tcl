@@ -63,6 +63,7 @@ set SCAN_CHAINS {
   {scan_in[2] scan_out[2] ck_reg}
 }
 set SCAN_STRIP_WIDTH 6.0
+set SCAN_LEAF_WINDOW 3.0
 set SCAN_NOT_LAST_PATTERN {\.meta\M}
 set SCAN_ENABLE_MAX_LOADS 100
 set SCAN_BUFFER_CELL BUFx2_ASAP7_75t_L

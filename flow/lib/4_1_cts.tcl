@@ -15,6 +15,11 @@ read_sdc_checked $::env(SDC)
 estimate_parasitics -placement
 report_stage 4_1_tree
 
+# Stitch the chains again by leaf before any hold repair
+source $flow_dir/lib/scan_restitch.tcl
+estimate_parasitics -placement
+report_stage 4_1_restitch
+
 # Repair at both corners, then legalize
 unset_dont_use $HOLD_CELLS
 repair_design

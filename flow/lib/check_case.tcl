@@ -15,4 +15,5 @@ check_constraints_cover $ASYNC_RESET_PORTS
 if {[info exists ::C0_RESERVE_PS]} {
   check_c0_reserve 3_2_place
 }
+check_unloaded_cells 3_2_place
 puts "check case: every check passed"

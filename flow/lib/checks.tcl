@@ -275,3 +275,46 @@ proc check_c0_reserve {stage} {
     error "C0 keeps less than its B-stepping reserve of $C0_RESERVE_PS ps"
   }
 }
+
+# Stop on a cell whose outputs drive nothing
+# A stitch or an ECO that moves loads away from a buffer or a hold delay cell
+# leaves it in the netlist, where it costs area and leakage and switches for
+# nothing. Physical-only cells have no signal outputs and are passed over.
+proc check_unloaded_cells {stage} {
+  set unloaded {}
+  set checked 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {![llength $outputs]} {
+      continue
+    }
+    incr checked
+    set loaded 0
+    foreach iterm $outputs {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal]} {
+          set loaded 1
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {OUTPUT INOUT}} {
+          set loaded 1
+        }
+      }
+    }
+    if {!$loaded} {
+      lappend unloaded "[$inst getName] ([[$inst getMaster] getName])"
+    }
+  }
+  foreach cell [lrange $unloaded 0 19] {
+    puts "check: $stage cell without a load, $cell"
+  }
+  if {[llength $unloaded]} {
+    error "[llength $unloaded] of $checked cells drive no load after $stage"
+  }
+  puts "check: $stage every one of $checked cells drives a load"
+}

@@ -4,6 +4,7 @@ proc save_stage {name} {
   if {[info exists ::C0_RESERVE_PS] && [string compare $name 3_2] >= 0} {
     check_c0_reserve $name
   }
+  check_unloaded_cells $name
   set out $::env(BUILD_DIR)/$name
   write_db $out.odb
   write_def $out.def

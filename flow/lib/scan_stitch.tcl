@@ -1,27 +1,9 @@
 # Scan chain stitch
 
+source $::env(FLOW_DIR)/lib/scan_nets.tcl
+
 set block [ord::get_db_block]
 set db [ord::get_db]
-
-# Return an output's net, making one for a pin that drives nothing
-proc output_net {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set inst [$iterm getInst]
-    set name "scan_[$inst getName]_[[$iterm getMTerm] getName]"
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $iterm connect $net
-  }
-  return $net
-}
-
-# Move an input pin onto a net
-proc drive_input {iterm net} {
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
-  }
-  $iterm connect $net
-}
 
 # Order flops in strips, north in one strip and south in the next
 proc snake_order {insts strip_width} {
@@ -36,16 +18,6 @@ proc snake_order {insts strip_width} {
   set keyed [lsort -real -index 2 $keyed]
   set keyed [lsort -integer -index 1 $keyed]
   return [lmap entry $keyed {lindex $entry 0}]
-}
-
-# Centre of a box in um
-proc box_centre {box} {
-  return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-# Manhattan distance in um between two points
-proc distance {from to} {
-  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
 }
 
 # Group the chains by clock
@@ -136,14 +108,8 @@ dict for {clock chain_indexes} $chains_of_clock {
     set port [$block findBTerm $scan_out]
     set old_net [$port getNet]
     $port disconnect
-    if {$old_net ne "NULL" && [$old_net getBTermCount] == 0} {
-      set iterms [$old_net getITerms]
-      if {[llength $iterms] == 1} {
-        odb::dbInst_destroy [[lindex $iterms 0] getInst]
-      }
-      if {[llength [$old_net getITerms]] == 0} {
-        odb::dbNet_destroy $old_net
-      }
+    if {$old_net ne "NULL"} {
+      remove_dead_drivers $old_net
     }
     set port_net [odb::dbNet_create $block ${name}_port]
     $port connect $port_net

@@ -49,6 +49,7 @@ set SCAN_CHAINS {
   {scan_in[1] scan_out[1] ck_core}
 }
 set SCAN_STRIP_WIDTH 6.0
+set SCAN_LEAF_WINDOW 3.0
 set SCAN_NOT_LAST_PATTERN {\.meta\M}
 set SCAN_ENABLE_MAX_LOADS 100
 set SCAN_BUFFER_CELL BUFx2_ASAP7_75t_L
