@@ -11,6 +11,10 @@ OWN_NETLIST_tte_cluster ?= build/tte_cluster/3_2_place.v
 OWN_NETLIST_lazulite_tte ?= build/lazulite_tte/3_2_place.v
 OWN_BLOCK_lazulite_tte := tte_cluster
 
+# Write a scan chain description: level, netlist, blocks as NAME=NETLIST, file
+scan_chains_run = $(PYTHON) scripts/scan_chains.py --level $(1) --netlist $(2) \
+  $(foreach block,$(3),--block $(block)) --out $(4)
+
 # Simulator commands
 # The thread limit and the gate-level options are the simulator's own, so
 # they are set beside SIM_RUN in the tool layer. A run without them stops here.
@@ -21,12 +25,23 @@ own_gate_sim = $(if $(SIM_GATE),$(own_sim) $(SIM_GATE),$(error SIM_GATE must be 
 
 # Checks of one level
 define own_level
-.PHONY: scan-shift-$(1) vt-share-$(1) reset-x-$(1)-rtl reset-x-$(1)-netlist
+.PHONY: scan-chains-$(1) scan-shift-$(1) vt-share-$(1) reset-x-$(1)-rtl reset-x-$(1)-netlist
 
-scan-shift-$(1):
-	@$(PYTHON) scripts/scan_shift.py --level $(1) --netlist $$(OWN_NETLIST_$(1)) \
-	  --report build/$(1)/scan_chains.rpt \
-	  $$(foreach block,$$(OWN_BLOCK_$(1)),--block $$(block)=$$(OWN_NETLIST_$$(block)),build/$$(block)/scan_chains.rpt) \
+# The description sits beside the netlist that it was traced from
+OWN_SCAN_REPORT_$(1) ?= build/$(1)/scan_chains.rpt
+OWN_CHAINS_$(1) ?= $$(basename $$(OWN_NETLIST_$(1))).scan
+
+$$(OWN_CHAINS_$(1)): $$(OWN_NETLIST_$(1)) $$(foreach block,$$(OWN_BLOCK_$(1)),$$(OWN_NETLIST_$$(block))) \
+  scripts/scan_chains.py scripts/scan_netlist.py
+	@$$(call scan_chains_run,$(1),$$(OWN_NETLIST_$(1)),$$(foreach block,$$(OWN_BLOCK_$(1)),$$(block)=$$(OWN_NETLIST_$$(block))),$$@)
+
+scan-chains-$(1): $$(OWN_CHAINS_$(1))
+	@echo "scan_chains: $(1) description in $$<"
+
+scan-shift-$(1): $$(OWN_CHAINS_$(1))
+	@$(PYTHON) scripts/scan_shift.py --level $(1) --netlist $$(OWN_NETLIST_$(1)) --chains $$(OWN_CHAINS_$(1)) \
+	  --report $$(OWN_SCAN_REPORT_$(1)) \
+	  $$(foreach block,$$(OWN_BLOCK_$(1)),--block $$(block)=$$(OWN_NETLIST_$$(block)),$$(OWN_SCAN_REPORT_$$(block))) \
 	  --models $$(OWN_MEMORY_MODELS) --cells $$(CELL_MODEL_DIR) \
 	  --bench tests/scan/scan_shift_$(1)_tb.sv --sim "$$(own_gate_sim)" --out $$(OWN_BUILD)/scan_$(1)
 
@@ -85,10 +100,41 @@ test-own-checks:
 	  if [ -z "$$level" ] || [ -z "$$expect" ]; then echo "own checks: $$case names no level or expectation"; exit 1; fi; \
 	  echo "own checks: scan shift on $$case, $$level, expecting '$$expect'"; \
 	  netlist=$$($(MAKE) --no-print-directory -s own-netlist-$$level); \
+	  chains=$$($(MAKE) --no-print-directory -s own-chains-$$level); \
+	  $(MAKE) --no-print-directory scan-chains-$$level || exit 1; \
 	  $(PYTHON) $$case < $$netlist > $(OWN_CASE_DIR)/$$name.v || exit 1; \
 	  if cmp -s $$netlist $(OWN_CASE_DIR)/$$name.v; then echo "own checks: $$case changed nothing"; exit 1; fi; \
-	  run="$(MAKE) --no-print-directory scan-shift-$$level OWN_NETLIST_$$level=$(OWN_CASE_DIR)/$$name.v OWN_BUILD=$(OWN_CASE_DIR)/$$name"; \
+	  run="$(MAKE) --no-print-directory scan-shift-$$level OWN_NETLIST_$$level=$(OWN_CASE_DIR)/$$name.v -o $$chains OWN_CHAINS_$$level=$$chains OWN_BUILD=$(OWN_CASE_DIR)/$$name"; \
 	  $(call expect_failure,$$case,$(OWN_CASE_DIR)/$$name.log,$$run); \
+	done
+	@for case in $(sort $(wildcard tests/scan_chains/*.py)); do \
+	  name=$$(basename $$case .py); \
+	  level=$$(sed -n 's/^# level: //p' $$case); \
+	  input=$$(sed -n 's/^# input: //p' $$case); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  if [ -z "$$level" ] || [ -z "$$input" ] || [ -z "$$expect" ]; then \
+	    echo "own checks: $$case names no level, input or expectation"; exit 1; \
+	  fi; \
+	  copy=$(OWN_CASE_DIR)/chains_$$name.scan; \
+	  rm -f $$copy; \
+	  case $$input in \
+	    description) \
+	      echo "own checks: scan shift with $$case, $$level, expecting '$$expect'"; \
+	      original=$$($(MAKE) --no-print-directory -s own-chains-$$level); \
+	      $(MAKE) --no-print-directory scan-chains-$$level || exit 1; \
+	      $(PYTHON) $$case < $$original > $$copy || exit 1; \
+	      if cmp -s $$original $$copy; then echo "own checks: $$case changed nothing"; exit 1; fi; \
+	      run="$(MAKE) --no-print-directory scan-shift-$$level -o $$copy OWN_CHAINS_$$level=$$copy OWN_BUILD=$(OWN_CASE_DIR)/chains_$$name" ;; \
+	    netlist) \
+	      echo "own checks: scan chains of $$case, $$level, expecting '$$expect'"; \
+	      original=$$($(MAKE) --no-print-directory -s own-netlist-$$level); \
+	      $(PYTHON) $$case < $$original > $(OWN_CASE_DIR)/chains_$$name.v || exit 1; \
+	      if cmp -s $$original $(OWN_CASE_DIR)/chains_$$name.v; then echo "own checks: $$case changed nothing"; exit 1; fi; \
+	      run="$(MAKE) --no-print-directory scan-chains-$$level OWN_NETLIST_$$level=$(OWN_CASE_DIR)/chains_$$name.v OWN_CHAINS_$$level=$$copy" ;; \
+	    *) echo "own checks: $$case names an unknown input '$$input'"; exit 1 ;; \
+	  esac; \
+	  $(call expect_failure,$$case,$(OWN_CASE_DIR)/chains_$$name.log,$$run); \
+	  if [ $$input = netlist ] && [ -e $$copy ]; then echo "own checks: $$case left a description behind"; exit 1; fi; \
 	done
 	@for case in $(sort $(wildcard tests/cases/reset/*.sed)); do \
 	  name=$$(basename $$case .sed); \
@@ -121,6 +167,9 @@ test-own-checks:
 	done
 	@echo "own checks: every bad input was caught"
 
-# Print a level's netlist under check, for the cases
+# Print a level's netlist and chain description under check, for the cases
 own-netlist-%:
 	@echo $(OWN_NETLIST_$*)
+
+own-chains-%:
+	@echo $(OWN_CHAINS_$*)

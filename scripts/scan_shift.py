@@ -9,12 +9,9 @@ import sys
 import time
 from pathlib import Path
 
+from scan_netlist import SCAN_IN, Cell, Tracer, chain_clock, file_digest, read_description, read_netlist
+
 REPORT_LINE = re.compile(r"(scan_in\[\d+\]) (scan_out\[\d+\]) (\w+) flops (\d+) blocks (\d+)")
-DECLARATION = re.compile(r"(input|output|inout|wire)\b\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(.*)", re.S)
-INSTANCE = re.compile(r"(\w+)\s+(@\d+|\w+)\s*\((.*)\)", re.S)
-PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
-NET = re.compile(r"(@\d+|[A-Za-z_][\w$]*)\s*(\[\s*\d+\s*\])?$")
-CONSTANT = re.compile(r"\d+'[bh][0-9a-fA-FxXzZ]+$")
 MARGIN = 32
 
 failures = []
@@ -23,167 +20,6 @@ failures = []
 def fail(message):
     print(f"FAIL {message}", flush=True)
     failures.append(message)
-
-
-class Module:
-    def __init__(self, name):
-        self.name = name
-        self.widths = {}
-        self.instances = []
-        self.alias = {}
-        self.loads = {}
-
-    def canonical(self, net):
-        while net in self.alias:
-            net = self.alias[net]
-        return net
-
-    def bits(self, expression, names):
-        """Return the bit nets of a pin expression, most significant first."""
-        if not expression:
-            return []
-        if expression.startswith("{") and expression.endswith("}"):
-            return [bit for part in expression[1:-1].split(",") for bit in self.bits(part.strip(), names)]
-        if CONSTANT.match(expression):
-            return ["'" + expression]
-        match = NET.match(expression)
-        if not match:
-            raise ValueError(f"pin expression '{expression}'")
-        base = names[int(match.group(1)[1:])] if match.group(1).startswith("@") else match.group(1)
-        if match.group(2):
-            return [base + match.group(2).replace(" ", "")]
-        if base in self.widths:
-            msb, lsb = self.widths[base]
-            step = -1 if msb >= lsb else 1
-            return [f"{base}[{index}]" for index in range(msb, lsb + step, step)]
-        return [base]
-
-
-def read_netlist(path):
-    """Read the modules of a structural netlist."""
-    text = Path(path).read_text()
-    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
-
-    # Hide escaped names, which may hold any character
-    names = []
-
-    def hide(match):
-        names.append(match.group(0)[1:])
-        return f" @{len(names) - 1} "
-
-    text = re.sub(r"\\\S+", hide, text)
-
-    modules = {}
-    module = None
-    for statement in text.split(";"):
-        statement = statement.strip()
-        if statement.startswith("endmodule"):
-            module = None
-            statement = statement[len("endmodule"):].strip()
-        if not statement:
-            continue
-        if statement.startswith("module"):
-            name = statement.split()[1].split("(")[0]
-            module = modules[name] = Module(name)
-            continue
-        if module is None:
-            raise ValueError(f"statement outside a module: {statement[:60]}")
-        declaration = DECLARATION.match(statement)
-        if declaration:
-            _, msb, lsb, listing = declaration.groups()
-            for net in listing.split(","):
-                net = net.strip()
-                net = names[int(net[1:])] if net.startswith("@") else net
-                if msb is not None:
-                    module.widths[net] = (int(msb), int(lsb))
-            continue
-        if statement.startswith("assign"):
-            left, right = (side.strip() for side in statement[len("assign"):].split("="))
-            for target, source in zip(module.bits(left, names), module.bits(right, names)):
-                if target != source and not source.startswith("'"):
-                    module.alias[module.canonical(source)] = module.canonical(target)
-            continue
-        instance = INSTANCE.fullmatch(statement)
-        if not instance:
-            raise ValueError(f"unparsed statement in {module.name}: {statement[:80]}")
-        cell, name, body = instance.groups()
-        name = names[int(name[1:])] if name.startswith("@") else name
-        if PIN.sub("", body).replace(",", "").strip():
-            raise ValueError(f"unparsed connection of {name} in {module.name}: {body[:80]}")
-        pins = {pin: module.bits(expression, names) for pin, expression in PIN.findall(body)}
-        module.instances.append((cell, name, pins))
-
-    # Index the loads of each net
-    for module in modules.values():
-        for index, (cell, name, pins) in enumerate(module.instances):
-            for pin, nets in pins.items():
-                width = len(nets)
-                for position, net in enumerate(nets):
-                    key = pin if width == 1 else f"{pin}[{width - 1 - position}]"
-                    module.loads.setdefault(module.canonical(net), []).append((index, key))
-    return modules
-
-
-def output_net(module, index, pin):
-    """Return the net on an output pin or on one bit of an output bus."""
-    name, _, bit = pin.rstrip("]").partition("[")
-    nets = module.instances[index][2].get(name, [])
-    position = len(nets) - 1 - int(bit) if bit else 0
-    if not nets or not 0 <= position < len(nets) or (not bit and len(nets) != 1):
-        return None
-    return module.canonical(nets[position])
-
-
-def trace(modules, module, start_port, end_ports, chain_of_block):
-    """Follow a chain from an input port through buffers, inverters, flops and blocks."""
-    outputs = {module.canonical(port): port for port in end_ports}
-    net = module.canonical(start_port)
-    flops, blocks, inversions = 0, [], 0
-    seen = set()
-    while True:
-        # Find the next scan element behind buffers and inverters
-        ends, queue, visited = [], [(net, 0)], set()
-        while queue:
-            current, inverted = queue.pop()
-            if current in visited:
-                continue
-            visited.add(current)
-            if current in outputs:
-                ends.append(("port", outputs[current], inverted))
-            for index, pin in module.loads.get(current, []):
-                cell = module.instances[index][0]
-                if pin == "SI" and cell.startswith("SDFH"):
-                    ends.append(("flop", index, inverted))
-                elif pin == "A" and re.match(r"(BUF|HB)", cell):
-                    queue.append((output_net(module, index, "Y"), inverted))
-                elif pin == "A" and cell.startswith("INV"):
-                    queue.append((output_net(module, index, "Y"), inverted ^ 1))
-                elif cell in modules and pin.startswith("scan_in["):
-                    ends.append(("block", (index, pin), inverted))
-        if len(ends) != 1:
-            found = " and ".join(str(end[1]) for end in ends) or "no scan element"
-            return flops, blocks, inversions, f"net {net}, which reaches {found}"
-
-        kind, element, inverted = ends[0]
-        inversions += inverted
-        if kind == "port":
-            return flops, blocks, inversions, element
-        if element in seen:
-            return flops, blocks, inversions, f"a loop at net {net}"
-        seen.add(element)
-        if kind == "flop":
-            flops += 1
-            inversions += 1
-            net = output_net(module, element, "QN")
-        else:
-            index, pin = element
-            cell = module.instances[index][0]
-            length, block_inversions = chain_of_block(cell, pin)
-            blocks.append((module.instances[index][1], pin, length))
-            inversions += block_inversions
-            net = output_net(module, index, pin.replace("scan_in", "scan_out"))
-        if net is None:
-            return flops, blocks, inversions, f"an element behind net {net} without its output pin"
 
 
 def read_report(path):
@@ -200,6 +36,68 @@ def read_report(path):
     return chains
 
 
+def own_counts(chain):
+    """Return the scan cells of a chain outside its blocks, and the blocks it crosses."""
+    depth, flops, blocks = 0, 0, 0
+    for entry in chain.entries:
+        if isinstance(entry, Cell):
+            flops += depth == 0
+        elif entry.kind == "enter":
+            blocks += depth == 0
+            depth += 1
+        else:
+            depth -= 1
+    return flops, blocks
+
+
+def crossings(chain):
+    """Return each block crossing with the number of scan cells before it."""
+    listing, cells = [], 0
+    for entry in chain.entries:
+        if isinstance(entry, Cell):
+            cells += 1
+        else:
+            listing.append((cells, entry.kind, entry.instance, entry.pin, entry.inverted))
+    return listing
+
+
+def compare(name, traced, described):
+    """Hold a chain traced in the netlist against its description."""
+    if traced.scan_out != described.scan_out:
+        fail(f"{name} ends at {traced.scan_out} in the netlist, at {described.scan_out} in the description")
+    clock = chain_clock(traced)
+    if clock != described.clock:
+        fail(f"{name} clock: {clock.lstrip('?')} in the netlist, {described.clock} in the description")
+
+    ours, theirs = traced.cells, described.cells
+    if len(ours) != len(theirs):
+        fail(f"{name} length: {len(ours)} scan cells in the netlist, {len(theirs)} in the description")
+    moved = [position for position, (mine, other) in enumerate(zip(ours, theirs), 1) if mine.path != other.path]
+    if moved:
+        first = moved[0]
+        fail(f"{name} order: {len(moved)} positions differ, first cell {first} is "
+             f"{ours[first - 1].path} in the netlist, {theirs[first - 1].path} in the description")
+    retyped = [position for position, (mine, other) in enumerate(zip(ours, theirs), 1)
+               if mine.path == other.path and mine.cell_type != other.cell_type]
+    if retyped:
+        first = retyped[0]
+        fail(f"{name} cell {first} is a {ours[first - 1].cell_type} in the netlist, "
+             f"a {theirs[first - 1].cell_type} in the description")
+
+    if traced.inverted != described.inverted:
+        fail(f"{name} inversion: {'inverting' if traced.inverted else 'not inverting'} in the netlist, "
+             f"{'inverting' if described.inverted else 'not inverting'} in the description")
+    flipped = [position for position, (mine, other) in enumerate(zip(ours, theirs), 1)
+               if mine.path == other.path and mine.inverted != other.inverted]
+    if flipped:
+        fail(f"{name} inversion: {len(flipped)} cells differ from the description, first cell {flipped[0]}")
+
+    ours, theirs = crossings(traced), crossings(described)
+    if ours != theirs:
+        first = next((mine, other) for mine, other in zip(ours + [None], theirs + [None]) if mine != other)
+        fail(f"{name} block crossings differ, {first[0]} in the netlist, {first[1]} in the description")
+
+
 def make_pattern(chain, length):
     """Return a marker that names the chain, then 0011 repeated."""
     marker = "11111" + format(chain, "03b") + "0"
@@ -211,8 +109,9 @@ def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist.")
     parser.add_argument("--level", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--report", required=True, help="scan chain report of the stitch")
-    parser.add_argument("--block", help="hardened block on the chains, as NAME=NETLIST,REPORT")
+    parser.add_argument("--chains", required=True, help="scan chain description of the level")
+    parser.add_argument("--report", help="scan chain report of the stitch")
+    parser.add_argument("--block", help="hardened block on the chains, as NAME=NETLIST[,REPORT]")
     parser.add_argument("--models", nargs="*", default=[], help="memory models")
     parser.add_argument("--cells", required=True, help="folder of the kit's RVT cell models")
     parser.add_argument("--bench", required=True)
@@ -223,19 +122,23 @@ def main():
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     level = arguments.level
-    print(f"scan_shift: {level}, netlist {arguments.netlist}", flush=True)
+    print(f"scan_shift: {level}, netlist {arguments.netlist}, chains {arguments.chains}", flush=True)
 
-    # Read the stitch reports and the netlists
+    # Read the description, the stitch reports and the netlists
     try:
-        chains = read_report(arguments.report)
+        described_level, sources, described = read_description(arguments.chains)
+        if described_level != level:
+            raise ValueError(f"{arguments.chains} describes {described_level}, not {level}")
+        chains = read_report(arguments.report) if arguments.report else {}
         start = time.time()
         modules = read_netlist(arguments.netlist)
         netlists = [arguments.netlist]
         block_chains = {}
         if arguments.block:
             block, files = arguments.block.split("=")
-            block_netlist, block_report = files.split(",")
-            block_chains = read_report(block_report)
+            block_netlist, _, block_report = files.partition(",")
+            if block_report:
+                block_chains = read_report(block_report)
             block_modules = read_netlist(block_netlist)
             if block not in block_modules:
                 raise ValueError(f"{block_netlist} has no module {block}")
@@ -248,48 +151,58 @@ def main():
         fail(f"{level} inputs: {error}")
         return 1
 
-    # Trace each block chain once
-    block_traces = {}
+    # Note a description written from another netlist, which the trace then judges
+    digests = {file_digest(netlist) for netlist in netlists}
+    for module, netlist, digest in sources:
+        state = "the same file" if digest in digests else "another file"
+        print(f"scan_shift: description of {module} written from {netlist}, {state}", flush=True)
 
-    def chain_of_block(cell, pin):
-        if (cell, pin) not in block_traces:
-            if pin not in block_chains:
-                fail(f"{level} block {cell}: no chain from {pin} in its report")
-                block_traces[cell, pin] = (0, 0)
-                return block_traces[cell, pin]
-            scan_out, _, reported, _ = block_chains[pin]
-            flops, _, inversions, end = trace(modules, modules[cell], pin, [scan_out], chain_of_block)
-            if end != scan_out:
-                fail(f"{level} block {cell} trace from {pin} stops at {end} instead of {scan_out}")
-            elif flops != reported:
-                fail(f"{level} block {cell} chain {pin} has {flops} flops, the report {reported}")
-            print(f"scan_shift: block {cell} {pin} to {scan_out}: {flops} flops, "
-                  f"{inversions} inversions", flush=True)
-            block_traces[cell, pin] = (flops, inversions)
-        return block_traces[cell, pin]
-
-    # Trace each chain and hold it against the report
+    # Trace each described chain and hold it against the description and the report
     top = modules[level]
+    tracer = Tracer(modules)
     expected = {}
-    for scan_in, (scan_out, clock, reported_flops, reported_blocks) in sorted(chains.items()):
-        chain = int(scan_in[8:-1])
-        flops, blocks, inversions, end = trace(modules, top, scan_in, [scan_out], chain_of_block)
-        block_flops = sum(length for _, _, length in blocks)
-        traced = flops + block_flops
-        if end != scan_out:
-            fail(f"{level} chain {chain} trace from {scan_in} stops at {end} instead of {scan_out}")
-        elif flops != reported_flops or len(blocks) != reported_blocks:
-            fail(f"{level} chain {chain} trace: {flops} flops and {len(blocks)} blocks, "
-                 f"the report {reported_flops} and {reported_blocks}")
-        if reported_blocks and scan_in not in block_chains:
-            fail(f"{level} chain {chain}: the block report has no chain from {scan_in}")
-            return 1
-        length = reported_flops + reported_blocks * (block_chains[scan_in][2] if reported_blocks else 0)
-        inverting = (inversions if end == scan_out else length) % 2
-        expected[chain] = (length, inverting)
-        print(f"scan_shift: {level} chain {chain} {scan_in} to {scan_out} on {clock}: report {length} "
-              f"({reported_flops} own, {reported_blocks} blocks), traced {traced}, "
-              f"{'inverting' if inverting else 'not inverting'}", flush=True)
+    traced_chains = {}
+    for chain in described:
+        name = f"{level} chain {chain.number}"
+        traced = tracer.trace(top, chain.scan_in)
+        traced_chains[chain.scan_in] = traced
+        if traced.stop:
+            fail(f"{name} trace from {chain.scan_in} stops at {traced.stop}")
+        else:
+            compare(name, traced, chain)
+        flops, blocks = own_counts(traced)
+        if chains:
+            if chain.scan_in not in chains:
+                fail(f"{name}: the stitch report has no chain from {chain.scan_in}")
+            elif not traced.stop:
+                scan_out, clock, reported_flops, reported_blocks = chains[chain.scan_in]
+                if (scan_out, clock) != (chain.scan_out, chain.clock):
+                    fail(f"{name} runs to {scan_out} on {clock} in the report, to {chain.scan_out} "
+                         f"on {chain.clock} in the description")
+                if (flops, blocks) != (reported_flops, reported_blocks):
+                    fail(f"{name} trace: {flops} flops and {blocks} blocks, "
+                         f"the report {reported_flops} and {reported_blocks}")
+        expected[chain.number] = (len(chain.cells), chain.inverted)
+        print(f"scan_shift: {name} {chain.scan_in} to {chain.scan_out} on {chain.clock}: "
+              f"description {len(chain.cells)}, traced {len(traced.cells)} ({flops} own, {blocks} blocks), "
+              f"{'inverting' if chain.inverted else 'not inverting'}", flush=True)
+    ports = {port for port in top.inputs.values() if port.startswith(SCAN_IN + "[")}
+    for scan_in in sorted(ports - set(traced_chains)):
+        fail(f"{level} chain from {scan_in} is in the netlist, not in the description")
+    for scan_in in sorted(set(chains) - set(traced_chains)):
+        fail(f"{level} chain from {scan_in} is in the stitch report, not in the description")
+
+    # Hold each block chain against the block's report
+    for (cell, pin), traced in sorted(tracer.block_chains.items()):
+        print(f"scan_shift: block {cell} {pin} to {traced.scan_out or 'nowhere'}: {len(traced.cells)} flops, "
+              f"{'inverting' if traced.inverted else 'not inverting'}", flush=True)
+        if not block_chains:
+            continue
+        if pin not in block_chains:
+            fail(f"{level} block {cell}: no chain from {pin} in its report")
+        elif not traced.stop and (traced.scan_out, len(traced.cells)) != (block_chains[pin][0], block_chains[pin][2]):
+            fail(f"{level} block {cell} chain {pin} runs to {traced.scan_out} with {len(traced.cells)} flops, "
+                 f"the report to {block_chains[pin][0]} with {block_chains[pin][2]}")
 
     # Write the patterns, one line a shift with the last chain first
     count = max(expected) + 1
