@@ -116,7 +116,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 
-# Equivalence of the placed netlists
+# Equivalence of the placed netlists, and of the tree stage's
 # The RTL ties the scan outputs low, so the reference is written without them,
 # and the layout writes a copy of its netlist without them too.
 define place_equiv_level
@@ -132,6 +132,14 @@ $(BUILD)/$(1)/3_equiv.pass: $(BUILD)/$(1)/3_2_place.equiv.v $(BUILD)/$(1)/3_equi
 
 equiv-place-$(1): $(BUILD)/$(1)/3_equiv.pass
 .PHONY: equiv-place-$(1)
+
+$(BUILD)/$(1)/4_equiv.pass: $(BUILD)/$(1)/4_1_cts.equiv.v $(BUILD)/$(1)/3_equiv.ref.v
+	@rm -f $$@
+	@$$(call equiv_run,$(1),$(BUILD)/$(1)/4_1_cts.equiv.v,$(BUILD)/$(1)/3_equiv.ref.v,$(BUILD)/$(1)/1_synth.stages,$$(call level_libs,$(1)),$$($(1)_CLOCKS),$$($(1)_HELD),$(BUILD)/$(1)/4_equiv)
+	@touch $$@
+
+equiv-cts-$(1): $(BUILD)/$(1)/4_equiv.pass
+.PHONY: equiv-cts-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call place_equiv_level,$(level))))
 
@@ -208,7 +216,7 @@ check-layout:
 	$(MAKE) place-lazulite_tte
 	$(MAKE) test-flow-checks
 	$(MAKE) b-stepping-eco test-eco-frozen
-	$(MAKE) equiv-place
+	$(MAKE) equiv-place equiv-cts-tte_cluster
 	$(MAKE) check-floorplan
 	$(MAKE) test-check-floorplan
 	$(MAKE) own-checks

@@ -63,6 +63,17 @@ $(BUILD_ROOT)/$(1)/3_2_place.equiv.v: $$(NETLIST_$(1)) $(BUILD_ROOT)/$(1)/3_2_pl
 	  || { tail -n 20 3_2_place.equiv.log; rm -f 3_2_place.equiv.v; exit 1; }
 	@grep '^equiv netlist' $(BUILD_ROOT)/$(1)/3_2_place.equiv.log
 
+# The tree stage stitches the chains again, so its netlist is checked too
+$(BUILD_ROOT)/$(1)/4_1_cts.equiv.v: $(BUILD_ROOT)/$(1)/4_1_cts.odb \
+  flow/lib/equiv_netlist.tcl flow/$(1)/setup.tcl $(FLOW_COMMON)
+	@echo "layout: $(1) tree-stage netlist for the equivalence check"
+	@cd $(BUILD_ROOT)/$(1) && env DESIGN=$(1) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
+	  BUILD_ROOT=$(abspath $(BUILD_ROOT)) BUILD_DIR=$(abspath $(BUILD_ROOT)/$(1)) \
+	  SDC=$$(abspath $$(SDC_$(1))) STAGE_IN=4_1_cts.odb EQUIV_OUT=4_1_cts.equiv.v \
+	  $$(PNR_RUN) $(CURDIR)/flow/lib/equiv_netlist.tcl > 4_1_cts.equiv.log 2>&1 \
+	  || { tail -n 20 4_1_cts.equiv.log; rm -f 4_1_cts.equiv.v; exit 1; }
+	@grep '^equiv netlist' $(BUILD_ROOT)/$(1)/4_1_cts.equiv.log
+
 .PHONY: floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) picture-$(1)
 floorplan-$(1): $(BUILD_ROOT)/$(1)/2_2_pdn.odb
 place-$(1): $(BUILD_ROOT)/$(1)/3_2_place.odb

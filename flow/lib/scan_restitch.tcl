@@ -10,6 +10,7 @@
 source $::env(FLOW_DIR)/lib/scan_nets.tcl
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # Return the net, behind repeaters from start, that feeds a scan input
 proc scan_entry_net {start flops} {
@@ -34,27 +35,6 @@ proc scan_entry_net {start flops} {
     }
   }
   error "scan restitch: no scan input behind [$start getName]"
-}
-
-# Return the repeater input, back from an output port, that a scan flop drives
-proc scan_exit_pin {port} {
-  set net [$port getNet]
-  set pin NULL
-  while {1} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      error "scan restitch: [$port getName] has no scan flop behind it"
-    }
-    if {![is_repeater $driver]} {
-      break
-    }
-    set pin [$driver findITerm A]
-    set net [$pin getNet]
-  }
-  if {$pin eq "NULL" || ![string match SDF* [[$driver getMaster] getName]]} {
-    error "scan restitch: [$port getName] is not driven through a repeater from a scan flop"
-  }
-  return $pin
 }
 
 # Return an instance's centre in um
@@ -117,7 +97,6 @@ dict for {clock chain_indexes} $chains_of_clock {
 
   # Find where each chain enters its flops and where it leaves them
   set entries {}
-  set exits {}
   foreach chain_index $chain_indexes {
     lassign [lindex $SCAN_CHAINS $chain_index] scan_in scan_out clock block_in block_out
     if {$block_in ne ""} {
@@ -126,7 +105,6 @@ dict for {clock chain_indexes} $chains_of_clock {
       set start [[$block findBTerm $scan_in] getNet]
     }
     lappend entries [scan_entry_net $start $flop_names]
-    lappend exits [scan_exit_pin [$block findBTerm $scan_out]]
   }
 
   # Take the scan inputs off the old chains
@@ -138,9 +116,14 @@ dict for {clock chain_indexes} $chains_of_clock {
       $iterm disconnect
     }
   }
-  foreach pin $exits {
-    lappend old_nets [$pin getNet]
-    $pin disconnect
+  # Take the output ports off the old chains' last flops
+  # Repair may have moved functional loads onto any net that carries the old
+  # last flop's value, the port's own net included, so the old drivers stay
+  # wherever a load remains and each port gets a new buffer.
+  foreach chain_index $chain_indexes {
+    set port [$block findBTerm [lindex [lindex $SCAN_CHAINS $chain_index] 1]]
+    lappend old_nets [$port getNet]
+    $port disconnect
   }
   foreach net [lsort -unique $old_nets] {
     if {$net ni $entries} {
@@ -249,7 +232,7 @@ dict for {clock chain_indexes} $chains_of_clock {
     }
     lappend members $moved
 
-    # Link the flops from the entry net to the exit repeater
+    # Link the flops from the entry net to a new port buffer
     set net [lindex $entries $group]
     set crossings 0
     set wire 0.0
@@ -272,13 +255,14 @@ dict for {clock chain_indexes} $chains_of_clock {
       set previous_leaf $leaf
       set previous_point $centre
     }
-    set exit_pin [lindex $exits $group]
-    $exit_pin connect $net
-    set exit_inst [$exit_pin getInst]
-    if {[$exit_inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
-      $exit_inst setLocation {*}[$moved getLocation]
-      $exit_inst setPlacementStatus PLACED
-    }
+    set name [string map {[ _ ] {}} $scan_out]
+    set port_net [odb::dbNet_create $block ${name}_leaf_port]
+    [$block findBTerm $scan_out] connect $port_net
+    set buffer [odb::dbInst_create $block [$db findMaster $SCAN_BUFFER_CELL] ${name}_leaf_buf]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation {*}[$moved getLocation]
+    $buffer setPlacementStatus PLACED
 
     set block_count [expr {$block_in ne "" ? [llength $blocks] : 0}]
     puts [format "scan restitch: %s to %s on %s, %d flops, %d blocks, %d leaf crossings, %.0f um between flops, longest step %.1f um" \
