@@ -12,7 +12,8 @@ source $::env(FLOW_DIR)/lib/scan_nets.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Return the net, behind repeaters from start, that feeds a scan input
+# Return the net, behind buffers and inverters from start, that feeds a scan
+# input
 proc scan_entry_net {start flops} {
   set queue [list $start]
   while {[llength $queue]} {
@@ -25,7 +26,7 @@ proc scan_entry_net {start flops} {
       if {[[$iterm getMTerm] getName] eq "SI" && [dict exists $flops [$inst getName]]} {
         return $net
       }
-      if {[is_repeater $inst]} {
+      if {[regexp {^(BUFx|HB\d|INVx)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [$output getNet]
