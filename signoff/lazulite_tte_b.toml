@@ -54,7 +54,7 @@ report = "build/b_stepping/signoff/tte_cluster/report.json"
 hold = { scan_en = 0, scan_mode = 0, "u_cluster*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement; the stitch drives the clusters' scan inputs, which the RTL ties low and which each cluster's own check proves unread while scan_en is 0"
+reason = "scan flops are swapped in after the floorplan, stitched after placement and stitched again by clock leaf once the tree is built; the stitch drives the clusters' scan inputs, which the RTL ties low and which each cluster's own check proves unread while scan_en is 0"
 
 # Every result is a packet of one beat, so tlast marks every beat
 [[allow]]

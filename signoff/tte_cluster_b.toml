@@ -58,7 +58,7 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement"
+reason = "scan flops are swapped in after the floorplan, stitched after placement and stitched again by clock leaf once the tree is built"
 
 # The top's sample buffer, which the testbench around the cluster needs
 [[macro]]
