@@ -90,6 +90,9 @@ set CTS_MAX_SLEW 50
 set SETUP_MARGIN 20
 set HOLD_MARGIN 5
 set HOLD_CELLS {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set PORT_HOLD_MARGIN 10
+set PORT_HOLD_CLOCK ck_core
+set PORT_HOLD_PORTS {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}
 
 # Routing
 set ROUTING_ADJUSTMENT 0.25
