@@ -8,8 +8,10 @@ failing case, and each is fixed in Lazulite-TTE specification. The change of
 the top floorplan after its first global routing (DR-13) was reviewed in the
 same way, which gave DR-14 to DR-17. A second review of the plan, made by
 reading it against the requirements after both levels had reached GDS, gave
-DR-18 to DR-22. The test names below are testbench runs selected by their
-``test=`` plusarg.
+DR-18 to DR-22. The plan for release 1.1, which stitches the scan chains
+again by clock-tree leaf, was read against release 1.0 as built (run r10)
+and gave DR-23 to DR-26. The test names below are testbench runs selected by
+their ``test=`` plusarg.
 
 At this revision both levels and the B stepping are routed. Every testbench
 run named below passes, and the README gives the state of each sign-off run.
@@ -264,3 +266,51 @@ run named below passes, and the README gives the state of each sign-off run.
      - ``test=lanes`` on a case whose walk lengths differ by cluster, and the
        cluster bench's lane-order run
      - passes, on the RTL before and after this review
+   * - DR-23
+     - The B stepping's frozen-parts check compares it with the base's routed
+       cluster as now built. After a restitch of the base, a B stepping
+       rebuilt on it would pass while differing from the released 1.0 base
+       by about 2,000 removed cells and every rerouted scan net.
+     - serious
+     - Release 1.1 is a new base freeze that replaces the views of both 1.0
+       steppings, and the B stepping 1.1 is the same ECO on the 1.1 base.
+       Release 1.0 stays buildable from its commit.
+     - the frozen-parts check against the 1.1 base, and the release note of
+       1.1, which names both commits
+     - passes: 60 cells added and 20 moved of the 300 allowed (run r11)
+   * - DR-24
+     - The clock-tree stage repairs hold right after the tree is built, and
+       routing repairs it again. A stitch after them moves only the scan
+       inputs, so the delay cells placed for the old pairs stay behind with
+       unloaded outputs, and cells, area and leakage do not fall.
+     - serious
+     - The chains are stitched again after the tree is built and before any
+       hold repair, and every stage fails on a cell whose outputs drive
+       nothing.
+     - the stage check on a placed cluster with an unloaded hold delay cell
+       (a case in ``tests/flow_cases``), and the hold cells by end point in
+       run r11
+     - passes, and the check fails on its bad input
+   * - DR-25
+     - Each ``ck_core`` chain runs from its port through clusters 0 to 3 and
+       then through the top's own flops, but the 1.0 specification and
+       integration notes gave the top's flops first. A chain description
+       written from the netlist would contradict both.
+     - serious
+     - The order is kept as built and both documents are corrected. Each
+       hand-off folder holds a chain description written from the final
+       netlist.
+     - the chain description's generator, and the scan shift check, which
+       holds the netlist's order against the description cell by cell, with
+       five bad inputs
+     - fixed in release 1.1
+   * - DR-26
+     - Hold is repaired to a 5 ps margin and every figure moves with a new
+       route, so removing about 2,000 delay cells can leave the worst hold
+       anywhere above that margin and cost a few ps of setup. A rule of
+       "unchanged or better" would fail the job with every limit met.
+     - serious
+     - Each figure is judged against the specification's limit and stated
+       reserves, and reported before and after.
+     - the before-and-after table of run r11
+     - passes at every limit (run r11)

@@ -6,7 +6,7 @@ a strip between the audio DSP to the north and the application cores to the
 south, with its long edges facing them. Every signal, clock and scan pin is on
 the west edge, and the block obstructs every metal layer up to M9, so you
 cannot route over it. The figures in these notes are read from the hand-off
-views of release 1.0 (run r10), and both steppings give the same ones unless
+views of release 1.1 (run r11), and both steppings give the same ones unless
 a section says otherwise.
 
 The ports, packets, registers and reset behaviour are given in Lazulite-TTE
@@ -78,12 +78,12 @@ the top straps of its grid, on M9.
 
 Each ``VSS`` strap lies 2.8 um west of its ``VDD`` strap, and all straps run
 from y = 2.151 to 123.129 um. Connect your bumps or your top grid to every
-strap from the pad layer. The block's static IR drop (0.45% in each cluster
-and 1.82% in the top's grid, run r10) was measured with every M9 strap as a
-source, so the drop in your grid up to the straps comes on top and must be
-budgeted by the SoC within the 3% of each rail.
+strap from the pad layer. The block's static IR drop (0.45% in each
+cluster and 1.82% in the top's grid, run r11) was measured with every M9
+strap as a source, so the drop in your grid up to the straps comes on top and
+must be budgeted by the SoC within the 3% of each rail.
 
-Power on the testbench's workload is 165.5 mW at TT (run r10). Most of it is
+Power on the testbench's workload is 165.3 mW at TT (run r11). Most of it is
 the SRAM macros' power, taken from their views and the specification's fixed
 figures (1.5 mW for each 128x64 and 3 mW for each 64x256 macro), which are
 not characterized.
@@ -118,33 +118,34 @@ tree can balance to it.
      - corner
      - insertion delay, rise (min to max)
      - clock to output
-     - largest hold at an input
+     - largest hold at a functional input
    * - ``ck_core``
      - SS
-     - 275.0 to 353.5 ps
-     - 409.4 to 536.8 ps
-     - 242.0 ps (``m_axis_tready``)
+     - 250.0 to 345.6 ps
+     - 394.0 to 520.8 ps
+     - 244.6 ps (``s_axis_tdata``)
    * - ``ck_core``
      - TT
-     - 221.2 to 283.7 ps
-     - 316.5 to 405.4 ps
-     - 203.9 ps (``s_axis_tdata``)
+     - 204.9 to 279.8 ps
+     - 304.8 to 391.7 ps
+     - 204.9 ps (``s_axis_tdata``)
    * - ``ck_core``
      - FF
-     - 192.4 to 249.2 ps
-     - 264.6 to 331.8 ps
-     - 183.7 ps (``s_axis_tdata``)
+     - 181.7 to 245.7 ps
+     - 255.9 to 319.6 ps
+     - 184.8 ps (``s_axis_tdata``)
    * - ``ck_reg``
      - SS
-     - 51.5 to 62.5 ps
-     - 190.2 to 291.2 ps
-     - 25.0 ps (``reg_wdata``)
+     - 77.1 to 84.2 ps
+     - 187.8 to 310.6 ps
+     - 52.6 ps (``reg_wdata``)
 
 Clock to output and hold are the Liberty figures at the smallest slew and
-load. The hold needs at the stream inputs are large because the block's
-``ck_core`` tree is long and its input paths are short. Balance your
-``ck_core`` to the block's insertion delay, or give those inputs the hold
-delay yourself.
+load. The last column leaves out the scan inputs, of which only ``scan_en``
+can need more hold (see Timing constraints). The hold needs at the stream
+inputs are large because the block's ``ck_core`` tree is long and its input
+paths are short. Balance your ``ck_core`` to the block's insertion delay, or
+give those inputs the hold delay yourself.
 
 The two resets are independent, and you can assert and release them in any
 order. Keep ``ck_core`` running through a ``ck_core`` reset and after it,
@@ -173,9 +174,12 @@ clock gate that is held open, so in scan shift every register behind a gate
 goes untimed without a warning. Remove that condition in your run-time copy
 of the view, as the block's own checks do.
 
-``scan_en`` has a setup arc longer than the ``ck_core`` period (1,398.8 ps at
-SS). It is static: hold it at 0 in functional timing, as the ``func``
-constraints do.
+``scan_en`` has a setup arc longer than the ``ck_core`` period (1,320.8 ps at
+SS), and at SS it also needs the most hold of any input (269.5 ps on
+``ck_core`` and 90.2 ps on ``ck_reg``). Both modes' constraints hold it
+constant, at 0 in ``func`` and at 1 in ``shift``. Hold it at 0 in functional
+timing, and meet its arcs in your own scan timing where it changes between
+shift and capture.
 
 Streams and register port
 -------------------------
@@ -205,6 +209,11 @@ Tie ``scan_en`` and ``scan_mode`` to 0 in functional mode. In scan shift both
 are 1 and both clocks run at 100 MHz. Every stage of a chain inverts the data
 that it shifts (see Lazulite-TTE specification, Scan).
 
+Each ``ck_core`` chain of the top runs from its ``scan_in`` pin through the
+same chain of clusters 0, 1, 2 and 3 in turn, and then through the top's own
+flops to ``scan_out``. The integration notes of release 1.0 gave the top's
+flops first, which was wrong.
+
 .. list-table::
    :header-rows: 1
 
@@ -214,26 +223,40 @@ that it shifts (see Lazulite-TTE specification, Scan).
      - from input to output
    * - ``scan_in[0]`` to ``scan_out[0]``
      - ``ck_core``
-     - 13,308 (3,104 in the top, then 2,551 in each cluster)
+     - 13,308 (2,551 in each cluster's chain 0, then 3,104 in the top)
      - not inverted
    * - ``scan_in[1]`` to ``scan_out[1]``
      - ``ck_core``
-     - 13,309 (3,105 in the top, then 2,551 in each cluster)
+     - 13,309 (2,551 in each cluster's chain 1, then 3,105 in the top)
      - inverted
    * - ``scan_in[2]`` to ``scan_out[2]``
      - ``ck_reg``
-     - 89
+     - 89, all in the top
      - inverted
 
 The four reset synchronizer flops have asynchronous resets, which no ASAP7
 scan flop has, so they are on no chain.
 
+``LEVEL.scan`` in each hand-off folder lists every chain cell by cell in shift
+order, so that you can map test patterns to cells. For each cell it gives the
+instance, its cell type and whether the cell holds the complement of the bit
+shifted in. At the top, lines mark where a chain enters and leaves each
+cluster instance. The header of the file explains its fields.
+
 Steppings
 ---------
 
-Release 1.0 delivers two steppings of the same block. The B stepping changes
-the bank arbitration inside each cluster (see Lazulite-TTE specification,
-B stepping) and nothing at the top.
+Release 1.1 delivers two steppings of the same block, and its views replace
+those of both steppings of release 1.0. The RTL is that of release 1.0, but
+the layout is new, because the scan chains are now stitched a second time by
+clock-tree leaf before hold repair. That removed most hold delay cells. The
+abstract is the same as in release 1.0, but the netlists, layouts and timing
+views are not, so do not mix views of the two releases.
+
+The B stepping changes the bank arbitration inside each cluster (see
+Lazulite-TTE specification, B stepping) and nothing at the top. Its release
+1.1 is the same change as in release 1.0, applied to the routed cluster of the
+release 1.1 base.
 
 .. list-table::
    :header-rows: 1
@@ -243,15 +266,18 @@ B stepping) and nothing at the top.
    * - LEF: outline, pins, obstructions, power straps
      - identical
    * - Liberty
-     - within 0.11 ps in the cluster's arcs and 0.07 ps in the top's
+     - within 0.11 ps in the cluster's arcs and 0.10 ps in the top's
    * - top netlist, DEF and parasitics
      - identical, with the B stepping's clusters inside
    * - cluster netlist, DEF and parasitics
-     - 60 cells added and 18 moved in each cluster
+     - 60 cells added and 20 moved in each cluster
    * - GDS
      - differs in the clusters
    * - constraints
-     - the cluster's reference pin differs; the top's are identical
+     - the cluster's reference pin differs. The top's are identical.
+   * - scan chain description
+     - the same chains, cell by cell, at both levels. Only the cluster
+       netlist's checksum in the header differs.
 
 The SoC floorplan and grid therefore do not change between the steppings.
 Software cannot tell them apart: ``ID`` reads the same value in both, and no
@@ -293,6 +319,9 @@ cluster's folder is there for flat timing and debug.
        three are the same.
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - the resolved constraints of each mode
+   * - ``LEVEL.scan``
+     - the scan chains in shift order, cell by cell, generated from
+       ``LEVEL.v`` (see Scan)
 
 Estimates
 ---------

@@ -637,10 +637,22 @@ Scan
 ----
 
 Scan flops (ASAP7 ``SDFH``, with a ``QN`` output only) are swapped in after
-the floorplan and stitched by location after a first placement. The plain
-ASAP7 flops that they replace (``DFFHQN``) also have only ``QN``. The swap
-therefore keeps every functional connection, and every chain stage inverts the
-data it shifts. The scan shift simulation must allow for that inversion.
+the floorplan. The plain ASAP7 flops that they replace (``DFFHQN``) also have
+only ``QN``. The swap therefore keeps every functional connection, and every
+chain stage inverts the data it shifts. The scan shift simulation must allow
+for that inversion.
+
+The chains are stitched twice. The first stitch runs by location after a
+first placement, so that placement sees the scan nets. Once the clock tree is
+built, and before any hold repair, the chains are stitched again by clock-tree
+leaf. Each clock's flops are taken leaf by leaf, latest leaf first, and leaves
+whose arrivals lie within 3 ps of each other are ordered by location.
+Neighbours in a chain then mostly share a leaf, and a step between leaves goes
+to an earlier or equally late clock, so few shift paths need hold delay cells.
+Each chain starts at the flop nearest its entry. It ends on the flop nearest
+its ``scan_out`` port among the flops that have a synchronous reset and are
+not a synchronizer's first stage. The chains of a clock differ in length by
+one flop at most, and every chain keeps its clock.
 
 .. list-table::
    :header-rows: 1
@@ -650,10 +662,10 @@ data it shifts. The scan shift simulation must allow for that inversion.
      - contents
    * - 0
      - ``ck_core``
-     - top flops, then chain 0 of each cluster
+     - chain 0 of clusters 0 to 3, then top flops
    * - 1
      - ``ck_core``
-     - top flops, then chain 1 of each cluster
+     - chain 1 of clusters 0 to 3, then top flops
    * - 2
      - ``ck_reg``
      - register port front end
@@ -661,6 +673,11 @@ data it shifts. The scan shift simulation must allow for that inversion.
 Every cluster has two chains, and the top's two ``ck_core`` chains run through
 them. The ``ck_reg`` flops stay on a chain of their own, and no chain mixes
 clocks. All scan ports enter and leave on the west edge.
+
+The hand-off of each level holds a description of its chains, written from
+the final netlist. It gives each chain's ports, clock, length and inversion,
+and lists its cells in shift order (see Lazulite-TTE integration notes,
+Scan).
 
 Floorplan
 ---------
@@ -989,6 +1006,12 @@ The base RTL and scripts stay as they are, and the base database can still be
 rebuilt from them. The ECO is proved equivalent to the changed RTL and signed
 off again at the same limits.
 
+Release 1.1 is a new freeze of the base, whose layout stitches the scan
+chains again by clock-tree leaf (see Scan). The B stepping 1.1 is the same
+ECO applied to the routed 1.1 base, and its frozen-parts check compares it
+with that base. Release 1.1 replaces the views of both 1.0 steppings, and
+release 1.0 can still be built from its own commit.
+
 As built
 ~~~~~~~~
 
@@ -1008,8 +1031,9 @@ one ``BUFx4`` for each lane's inverted root bit, and for each bank two
 ``request & (~root | idle)`` to the arbiter's pins. The placer put the
 arbiters among the lanes rather than in the whitespace strips beside the bank
 pins, so the new cells stand beside the arbiters' cells. With the clock tree
-and its sinks locked, legalization moved 18 logic cells, which makes 78 of
-the 300 cells allowed. Only the changed nets are routed again.
+and its sinks locked, legalization moved 20 logic cells on the 1.1 base,
+which makes 80 of the 300 cells allowed. Only the changed nets are routed
+again.
 
 .. list-table::
    :header-rows: 1
@@ -1018,14 +1042,18 @@ the 300 cells allowed. Only the changed nets are routed again.
      - base
      - B stepping
    * - request register to the bank pins
-     - 547.5 ps
-     - 452.6 ps
+     - 561.6 ps
+     - 453.0 ps
    * - request register through the grant into the lane
-     - 335.0 ps
-     - 235.2 ps
+     - 345.5 ps
+     - 233.5 ps
 
-The mask took 95 and 100 ps of the 100 ps reserve. The figures are from the
-routed clusters of commit 9ab3d41 with their extracted wires. The netlist
+The mask took 108.6 and 112.0 ps, a little more than the 100 ps reserve,
+because the worst paths moved to other lanes with the new layout. The base
+keeps far more than its reserve, so the B stepping still has 233.5 ps of C0
+setup slack. The figures are from the routed clusters of release 1.1
+(run r11) with their extracted wires. On release 1.0 the mask took 95 and
+100 ps. The netlist
 after the ECO is proved equal to the changed RTL, and a check of its own
 compares macros, supply wires, pins and outline with the base and counts the
 cells that were added or moved.
