@@ -153,16 +153,31 @@ and DRC before routing.
      - 31
      - 0
      - as r07, r08
+   * - r11
+     - ec708ed
+     - both levels, both steppings
+     - release 1.1, chains stitched again by clock leaf: ``make signoff`` and
+       ``make b-stepping-signoff`` at the release bars from a clean
+       checkout, SIGNOFF PASS
+     - +86.4 (cluster), +390.8 (top)
+     - 0
+     - +8.8 (cluster), +7.8 (top)
+     - 40
+     - 0
+     - 3,090.0 (cluster), 3,914.9 (top)
 
 The records are r01 (trial synthesis and the lane count), r02 (sustained
 throughput of the workload), r03 (first placement of both levels), r04
 (the cluster routed and signed off), r05 (the top routed, and its first
 whole sign-off run), r06 (the top's second whole sign-off run), r07 (the
 second review's cases, and both levels signed off again), r08 (the B
-stepping), r09 (both steppings signed off from a clean checkout) and r10
-(release 1.0 at the release bars). ``signoff.csv`` holds the figures of the
+stepping), r09 (both steppings signed off from a clean checkout), r10
+(release 1.0 at the release bars) and r11 (release 1.1, with the scan chains
+stitched again by clock leaf). ``signoff.csv`` holds the figures of the
 last whole sign-off run of each level and stepping, written by the command's
-``--record``, with the workload's latency figures added before r10.
+``--record``, with the workload's latency figures added before r10. For
+r11, whole runs of both base levels and runs of the B stepping's changed
+checks renewed it before the release run.
 
 The layout pictures in this folder are made by ``make picture-LEVEL`` (placed)
 and ``make picture-final-LEVEL`` (routed) and scaled down for the records.
