@@ -31,7 +31,7 @@ lazulite_tte_b,exceptions,16
 lazulite_tte_b,hold_slack_ns,0.007794
 lazulite_tte_b,max_delays_ns,1.25
 lazulite_tte_b,period_ns,1.25
-lazulite_tte_b,power_mw,165.512
+lazulite_tte_b,power_mw,165.311
 lazulite_tte_b,setup_slack_ns,0.390835
 lazulite_tte_b,sustained_cycles_per_sample_at_4_lanes,74.88
 lazulite_tte_b,synth_cells,21467
