@@ -86,13 +86,13 @@ set CTS_WIRE_LAYER M5
 set CTS_MAX_SLEW 50
 
 # Repair margins from the tree on, in ps
-# The hold delay cells are freed as in the cluster.
+# The hold delay cells are freed as in the cluster. The hold margin also
+# covers the sign-off timer's extraction, which times the inputs up to 4 ps
+# worse than the flow's.
 set SETUP_MARGIN 20
 set HOLD_MARGIN 5
 set HOLD_CELLS {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set PORT_HOLD_MARGIN 10
-set PORT_HOLD_CLOCK ck_core
-set PORT_HOLD_PORTS {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}
+
 
 # Routing
 set ROUTING_ADJUSTMENT 0.25

@@ -11,8 +11,8 @@ report_cts -out_file $::env(BUILD_DIR)/4_1_cts.tree.rpt
 # The constraints set port delays from the registers' mean clock arrival,
 # which exists only now.
 set ::clock_tree_built 1
-read_sdc_checked $::env(SDC)
 estimate_parasitics -placement
+read_port_budgets
 report_stage 4_1_tree
 
 # Stitch the chains again by leaf before any hold repair

@@ -8,6 +8,7 @@ unset_dont_use $HOLD_CELLS
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_ADJUSTMENT
 global_route -congestion_report_file $::env(BUILD_DIR)/5_1_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_port_budgets
 report_stage 5_1_routed
 
 # Repair on the routes, then legalize and route the moved nets again

@@ -8,8 +8,11 @@ unset_dont_use $HOLD_CELLS
 read_guides $::env(BUILD_DIR)/5_1_grt.guide
 detailed_route -output_drc $::env(BUILD_DIR)/5_2_route.drc.rpt -droute_end_iter 64 -verbose 1
 
+# Time the port budgets on the extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_port_budgets
+
 # Repair hold on the extracted wires, routing the changed nets again
-tighten_port_hold
 repair_routed_timing -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN \
   -extract_args "-ext_model_file $platform/rcx_patterns.rules"
 set antennas [check_antennas -report_file $::env(BUILD_DIR)/5_2_route.antenna.rpt]

@@ -23,6 +23,7 @@ write_verilog $::env(BUILD_DIR)/6_final.v
 # Time the extracted layout
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/6_final.spef
+read_port_budgets
 report_stage 6_final
 
 # Estimate the static drop, fed on the supply pins

@@ -68,19 +68,13 @@ read_sdc_checked $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $DONT_USE_CELLS
 
-# Give the stream inputs more hold margin while hold is repaired
-# At FF the layout tool's clock arrivals come out up to about 9 ps below the
-# sign-off timer's, and an input's hold is timed against a reference pin on
-# another branch of the tree, so the gap does not cancel as it does between
-# registers. The last repair, on the routed wires, therefore asks
-# PORT_HOLD_MARGIN ps more of the listed inputs, and the constraints files
-# stay as the specification sets them.
-proc tighten_port_hold {} {
-  global PORT_HOLD_MARGIN PORT_HOLD_PORTS PORT_HOLD_CLOCK
-  if {![info exists PORT_HOLD_MARGIN]} {
-    return
-  }
-  set ports [get_ports $PORT_HOLD_PORTS]
-  set_input_delay {*}[at_mean_arrival $PORT_HOLD_CLOCK] -min [expr {-$PORT_HOLD_MARGIN}] $ports
-  puts "hold: [llength $ports] inputs on $PORT_HOLD_CLOCK repaired with $PORT_HOLD_MARGIN ps more hold margin"
+# Read the constraints again once the wires are timed
+# The port budgets take the register nearest the mean clock arrival as their
+# reference pin, and that register is chosen as the constraints are read.
+# Chosen before any parasitics, it follows the cell delays alone and can sit
+# far from the mean once the wires count, which shifts every input and output
+# of its clock by as much. Each stage that times a built tree calls this after
+# its parasitics are estimated, extracted or read.
+proc read_port_budgets {} {
+  read_sdc_checked $::env(SDC)
 }

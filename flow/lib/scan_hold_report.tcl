@@ -7,6 +7,7 @@ if {[info exists ::env(SPEF)]} {
 } else {
   estimate_parasitics -placement
 }
+read_port_budgets
 set block [ord::get_db_block]
 set out [open $::env(REPORT) w]
 puts $out "# Hold cells of $::env(DESIGN) in $::env(STAGE_IN), [file tail $::env(SDC)] at $corner"
