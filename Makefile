@@ -170,6 +170,7 @@ FORCE:
 include checks/checks.mk
 include checks/flat.mk
 include eco/eco.mk
+include checks/handoff_eco.mk
 
 # Reference model
 .PHONY: model-check
@@ -215,8 +216,9 @@ check-function:
 check-layout:
 	$(MAKE) place-lazulite_tte
 	$(MAKE) test-flow-checks
-	$(MAKE) b-stepping-eco test-eco-frozen
-	$(MAKE) equiv-place equiv-cts-tte_cluster
+	$(MAKE) b-stepping-eco test-eco-frozen test-b-stepping-arrivals
+	$(MAKE) test-mask-list test-spare-list
+	$(MAKE) equiv-place equiv-cts-tte_cluster equiv-cts-lazulite_tte
 	$(MAKE) check-floorplan
 	$(MAKE) test-check-floorplan
 	$(MAKE) own-checks

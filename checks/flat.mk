@@ -228,10 +228,11 @@ views-handoff-$(1): $(BUILD_ROOT)/$(1)/6_final.odb $(BUILD_ROOT)/$(1)/6_final.gd
 	@cp $(BUILD_ROOT)/$(1)/6_final.def $(HANDOFF)/$(1)/$(1).def
 	@cp $(BUILD_ROOT)/$(1)/6_final.v $(HANDOFF)/$(1)/$(1).v
 	@$$(call scan_chains_run,$(1),$(HANDOFF)/$(1)/$(1).v,$(foreach block,$(FLAT_BLOCKS_$(1)),$(block)=$(HANDOFF)/$(block)/$(block).v),$(HANDOFF)/$(1)/$(1).scan)
+	@FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/spare_list.py --design $(1) --def $(HANDOFF)/$(1)/$(1).def --out $(HANDOFF)/$(1)/$(1).spares
 	@cp $$(handoff_views_$(1)) $(HANDOFF)/$(1)/
 	@$(foreach corner,$(SPEF_CORNERS),cp $(BUILD_ROOT)/$(1)/6_final_$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
 	@$(foreach mode,$(HANDOFF_MODES),cp $(VIEW_WORK)/$(1).$(mode).sdc $(HANDOFF)/$(1)/;)
-	@cd $(HANDOFF)/$(1) && for file in $(1).gds $(1).odb $(1).def $(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib $(1).v $(1).scan \
+	@cd $(HANDOFF)/$(1) && for file in $(1).gds $(1).odb $(1).def $(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib $(1).v $(1).scan $(1).spares \
 	    $(foreach corner,$(SPEF_CORNERS),$(1)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc); do \
 	  if [ ! -s $$$$file ]; then echo "views: $(1) has no $$$$file"; exit 1; fi; \
 	done; \
@@ -241,7 +242,7 @@ views-handoff-$(1): $(BUILD_ROOT)/$(1)/6_final.odb $(BUILD_ROOT)/$(1)/6_final.gd
 	  grep -q 'cell *( *"\?$(1)"\? *)' $$$$lib || { echo "views: $$$$lib has no cell $(1)"; exit 1; }; \
 	done
 	@$$(call handoff_sdc_check,$(1),$(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF)/$(1)/$(1).$(mode).sdc),$(VIEW_WORK)/check_$(1))
-	@cd $(HANDOFF)/$(1) && sha256sum $(1).gds $(1).odb $(1).def $(1).lef $(1)_*.lib $(1).v $(1).scan $(1)_*.spef $(1).*.sdc > SHA256SUMS; \
+	@cd $(HANDOFF)/$(1) && sha256sum $(1).gds $(1).odb $(1).def $(1).lef $(1)_*.lib $(1).v $(1).scan $(1).spares $(1)_*.spef $(1).*.sdc > SHA256SUMS; \
 	echo "views: $(1), $$$$(wc -l < SHA256SUMS) files, checksums in $(HANDOFF)/$(1)/SHA256SUMS"
 endef
 $(foreach level,$(FLAT_LEVELS),$(eval $(call handoff_level,$(level))))
@@ -402,7 +403,7 @@ clean::
 # slack from the lanes' request registers to the banks and back through the
 # grants, at SS in func mode.
 C0_BUILD := $(BUILD_ROOT)/c0_reserve
-C0_RESERVE := 100
+C0_RESERVE := 200
 
 c0-reserve test-c0-reserve: private FLAT_SCRIPT := scripts/c0_reserve.tcl
 

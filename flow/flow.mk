@@ -42,7 +42,7 @@ define layout_level
 $(call layout_stage,$(1),2_1_floorplan,$$(NETLIST_$(1)) flow/$(1)/floorplan.tcl flow/lib/tracks.tcl flow/lib/scan_swap.tcl $(call layout_hook,$(1)),$(if $(call layout_hook,$(1)),LAYOUT_HOOK=$(abspath $(call layout_hook,$(1)))))
 $(call layout_stage,$(1),2_2_pdn,$(BUILD_ROOT)/$(1)/2_1_floorplan.odb flow/$(1)/pdn.tcl,STAGE_IN=2_1_floorplan.odb)
 $(call layout_stage,$(1),3_1_scan,$(BUILD_ROOT)/$(1)/2_2_pdn.odb flow/lib/scan_stitch.tcl flow/lib/scan_nets.tcl,STAGE_IN=2_2_pdn.odb)
-$(call layout_stage,$(1),3_2_place,$(BUILD_ROOT)/$(1)/3_1_scan.odb,STAGE_IN=3_1_scan.odb)
+$(call layout_stage,$(1),3_2_place,$(BUILD_ROOT)/$(1)/3_1_scan.odb flow/lib/spares.tcl,STAGE_IN=3_1_scan.odb)
 
 # Stages behind the tree repair at the slow and the fast corner together
 $(call layout_stage,$(1),4_1_cts,$(BUILD_ROOT)/$(1)/3_2_place.odb flow/$(1)/clock.tcl flow/lib/scan_restitch.tcl flow/lib/scan_nets.tcl,STAGE_IN=3_2_place.odb CORNERS="SS FF")

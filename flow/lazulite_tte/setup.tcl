@@ -79,6 +79,36 @@ set MAX_ROUTING_LAYER M7
 set MIN_CLK_ROUTING_LAYER M4
 set PLACE_DENSITY 0.60
 
+# Spare cells, placed after global placement
+set SPARE_PREFIX spare_
+set SPARE_GROUP {
+  inv INVx1_ASAP7_75t_L
+  buf2 BUFx2_ASAP7_75t_L
+  buf4 BUFx4_ASAP7_75t_L
+  nand2 NAND2x1_ASAP7_75t_L
+  nor2 NOR2x1_ASAP7_75t_L
+  and2 AND2x2_ASAP7_75t_L
+  or2 OR2x2_ASAP7_75t_L
+  ao21 AO21x1_ASAP7_75t_L
+  oa21 OA21x2_ASAP7_75t_L
+  aoi21 AOI21x1_ASAP7_75t_L
+  oai21 OAI21x1_ASAP7_75t_L
+  ao22 AO22x1_ASAP7_75t_L
+  oa22 OA22x2_ASAP7_75t_L
+  xor2 XOR2x1_ASAP7_75t_L
+  hold HB1xp67_ASAP7_75t_L
+}
+set SPARE_TIE_HIGH TIEHIx1_ASAP7_75t_L
+set SPARE_TIE_LOW TIELOx1_ASAP7_75t_L
+set SPARE_FOOTPRINT {3.4 0.54}
+set SPARE_MACRO_HALO 2.0
+# The control logic is the dispatcher, node loader, result path, register
+# block and band stages. Groups may join the fences of the level's logic.
+set SPARE_PITCH 24.0
+set SPARE_DENSE_CELLS 100
+set SPARE_DENSE_PATTERN {^u_(dispatcher|node_loader|result_path|reg_core|reg_front|band\d+)[./]}
+set SPARE_REGIONS {*}
+
 # Clock tree, slew in ps
 set CTS_BUFFERS {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
@@ -92,7 +122,6 @@ set CTS_MAX_SLEW 50
 set SETUP_MARGIN 20
 set HOLD_MARGIN 5
 set HOLD_CELLS {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-
 
 # Routing
 set ROUTING_ADJUSTMENT 0.25

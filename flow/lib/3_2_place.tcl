@@ -12,6 +12,9 @@ buffer_ports
 repair_design
 repair_timing -setup
 
+# Put in the spare groups
+source $flow_dir/lib/spares.tcl
+
 # Legalize
 detailed_placement
 optimize_mirroring

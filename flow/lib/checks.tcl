@@ -224,8 +224,8 @@ proc check_constraints_cover {async_inputs} {
 # from the lanes' request registers to the banks' address and enable pins,
 # and back through the grants into the lanes, keep C0_RESERVE_PS of slack
 # from placement on.
-proc check_c0_reserve {stage} {
-  global C0_RESERVE_PS LANE_REQUEST_PATTERN BANK_MASTER
+proc c0_slacks {} {
+  global LANE_REQUEST_PATTERN BANK_MASTER
   set request_regs {}
   set lane_regs {}
   foreach cell [all_registers -cells] {
@@ -259,13 +259,22 @@ proc check_c0_reserve {stage} {
   }
 
   # Take the worst path of each kind
-  set faults 0
+  set slacks {}
   foreach {kind ends} [list "request to bank" $bank_pins "grant return" $lane_data] {
     set paths [find_timing_paths -from $request_regs -to $ends -path_delay max -group_path_count 1]
     set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
     if {![string is double -strict $slack] || abs($slack) > 1e20} {
       error "C0 check timed no $kind path"
     }
+    dict set slacks $kind $slack
+  }
+  return $slacks
+}
+
+proc check_c0_reserve {stage} {
+  global C0_RESERVE_PS
+  set faults 0
+  dict for {kind slack} [c0_slacks] {
     puts [format "check: %s C0 %s slack %.1f ps, reserve %.1f ps" $stage $kind $slack $C0_RESERVE_PS]
     if {$slack < $C0_RESERVE_PS} {
       incr faults
@@ -281,7 +290,13 @@ proc check_c0_reserve {stage} {
 # leaves it in the netlist, where it costs area and leakage and switches for
 # nothing. Physical-only cells have no signal outputs and are passed over.
 proc check_unloaded_cells {stage} {
+  global SPARE_PREFIX SPARE_GROUP SPARE_TIE_HIGH SPARE_TIE_LOW
+  set spare_masters {}
+  if {[info exists SPARE_PREFIX]} {
+    set spare_masters [list $SPARE_TIE_HIGH $SPARE_TIE_LOW {*}[dict values $SPARE_GROUP]]
+  }
   set unloaded {}
+  set exempt 0
   set checked 0
   foreach inst [[ord::get_db_block] getInsts] {
     set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
@@ -306,6 +321,13 @@ proc check_unloaded_cells {stage} {
         }
       }
     }
+
+    # Spare gates and their tie cells may stand unloaded
+    if {!$loaded && [llength $spare_masters] && [regexp "^${SPARE_PREFIX}g\\d+_\\w+\$" [$inst getName]]
+        && [[$inst getMaster] getName] in $spare_masters} {
+      incr exempt
+      continue
+    }
     if {!$loaded} {
       lappend unloaded "[$inst getName] ([[$inst getMaster] getName])"
     }
@@ -316,5 +338,5 @@ proc check_unloaded_cells {stage} {
   if {[llength $unloaded]} {
     error "[llength $unloaded] of $checked cells drive no load after $stage"
   }
-  puts "check: $stage every one of $checked cells drives a load"
+  puts "check: $stage every one of [expr {$checked - $exempt}] cells drives a load, $exempt spare cells exempted"
 }

@@ -62,6 +62,39 @@ set MAX_ROUTING_LAYER M6
 set MIN_CLK_ROUTING_LAYER M4
 set PLACE_DENSITY 0.70
 
+# Spare cells, placed after global placement
+set SPARE_PREFIX spare_
+set SPARE_GROUP {
+  inv INVx1_ASAP7_75t_L
+  buf2 BUFx2_ASAP7_75t_L
+  buf4 BUFx4_ASAP7_75t_L
+  nand2 NAND2x1_ASAP7_75t_L
+  nor2 NOR2x1_ASAP7_75t_L
+  and2 AND2x2_ASAP7_75t_L
+  or2 OR2x2_ASAP7_75t_L
+  ao21 AO21x1_ASAP7_75t_L
+  oa21 OA21x2_ASAP7_75t_L
+  aoi21 AOI21x1_ASAP7_75t_L
+  oai21 OAI21x1_ASAP7_75t_L
+  ao22 AO22x1_ASAP7_75t_L
+  oa22 OA22x2_ASAP7_75t_L
+  xor2 XOR2x1_ASAP7_75t_L
+  hold HB1xp67_ASAP7_75t_L
+}
+set SPARE_TIE_HIGH TIEHIx1_ASAP7_75t_L
+set SPARE_TIE_LOW TIELOx1_ASAP7_75t_L
+set SPARE_FOOTPRINT {3.4 0.54}
+set SPARE_MACRO_HALO 2.0
+# The control logic is the bank arbiters and the lanes' request and thread
+# picker registers. Groups stay out of the lane request strip.
+set SPARE_PITCH 24.0
+set SPARE_DENSE_CELLS 20
+set SPARE_DENSE_PATTERN {^g_bank\[\d+\]\.u_arbiter/|u_lane\.(request_|ready|current|own_next|busy)}
+set SPARE_REGIONS {}
+
+# Trial mapping of the B-stepping mask, furthest spare from its slot in um
+set SPARE_TRIAL_DISTANCE 10.0
+
 # Clock tree, slew in ps
 set CTS_BUFFERS {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
@@ -76,12 +109,19 @@ set SETUP_MARGIN 20
 set HOLD_MARGIN 5
 
 # C0 setup reserve, in ps, kept from placement on for the B-stepping mask,
-# which spends it
+# which spends it when built from spare cells
 if {![info exists ::env(STEPPING)] || $::env(STEPPING) ne "b"} {
-  set C0_RESERVE_PS 100
+  set C0_RESERVE_PS 200
 }
 set HOLD_CELLS {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing
 set ROUTING_ADJUSTMENT 0.25
 set FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Metal-only ECO routing
+# New wires go on these layers only, and a held net that blocks a new pin is
+# released and routed again, for at most ECO_ROUTE_ROUNDS rounds.
+set ECO_MIN_ROUTING_LAYER M2
+set ECO_MAX_ROUTING_LAYER M4
+set ECO_ROUTE_ROUNDS 4
