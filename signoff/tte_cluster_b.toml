@@ -71,11 +71,15 @@ top = "tte_cluster_tb"
 files = ["tests/cluster/tte_cluster_tb.sv"]
 plusargs = ["+test=share", "+test=alone", "+test=order", "+test=limit"]
 
-# The ECO keeps the pins, the outline and the clock tree of the base
+# The ECO keeps the pins, the outline, the clock tree, every cell in its
+# place and the fill. It draws new wires on M2 to M4 only, and takes out the
+# old wiring of the nets that it changes, some of which reached M6, so the
+# layers above V5 are the ones left unchanged.
 [frozen]
 start = "build/tte_cluster/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the B stepping is an ECO on the base's routed cluster: macros, power grid, clock tree and pins stay frozen, and at most 300 cells may be added or moved"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the B stepping is a metal-only ECO on the base's routed cluster: it wires spare cells that the base holds, adds, removes, moves or resizes no cell, and routes its nets on M2 to M4 with every other wire held"
 
 [[goal]]
 figure = "eco_cells"

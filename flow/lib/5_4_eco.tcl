@@ -1,81 +1,54 @@
-# ECO stage on the routed database
+# ECO stage on the routed database, metal only
 
+# The ECO script wires spare cells that the base holds already. No cell is
+# added, removed, moved or resized, and the fill stays. The wiring of every
+# net whose pins change is taken out here, and the nets are routed again in
+# a session of their own (eco_route.tcl), where all other wiring is held.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/lib/start.tcl
 set block [ord::get_db_block]
 
-# Take the fill out
-remove_fillers
-
-# Lock the clock tree and its sinks, and note where every other cell stands
-# Legalization may then shift only logic cells, and only where a new cell
-# needs the room.
-set locked {}
-set start_place {}
+# Note every cell and where it stands
+set start_cells {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  set clocked 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      set clocked 1
-    }
-  }
-  if {$clocked} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } else {
-    dict set start_place [$inst getName] [$inst getLocation]
-  }
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-puts "eco: [llength $locked] clock tree cells and sinks locked"
 
 # Make the edits
 # The ECO script lists in touched every net of the start whose pins it
-# changed.
+# changed, and in made every net that it made.
 set touched {}
-global_route -start_incremental
+set made {}
 source $::env(ECO_SCRIPT)
 global_connect
 
-# Legalize, and add the nets of every start cell that gave way
-detailed_placement -report_file_name $::env(BUILD_DIR)/5_4_eco.placement.rpt
-set moved 0
-dict for {name place} $start_place {
-  set inst [$block findInst $name]
-  if {[$inst getLocation] ne $place} {
-    incr moved
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        lappend touched [$iterm getNet]
-      }
-    }
+# Check that the cells stand as they were
+set faults 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    puts "eco: [$inst getName] is new"
+    incr faults
+  } elseif {[dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    puts "eco: $name was resized, moved or turned"
+    incr faults
   }
 }
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+if {$faults || [llength [$block getInsts]] != [dict size $start_cells]} {
+  error "eco: the ECO changed cells, $faults faults, [llength [$block getInsts]] cells against [dict size $start_cells]"
 }
-check_placement -verbose
-puts "eco: $moved start cells moved"
+puts "eco: [dict size $start_cells] cells unchanged"
 
-# Route the nets whose pins changed or moved, then the new ones
-foreach net [lsort -unique $touched] {
+# Take out the wiring of the changed nets and list them
+set changed [lsort -unique [concat $touched $made]]
+set stream [open $::env(BUILD_DIR)/5_4_eco.nets w]
+foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  puts $stream [$net getName]
 }
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_4_eco.congestion.rpt
-detailed_route -output_drc $::env(BUILD_DIR)/5_4_eco.drc.rpt -droute_end_iter 64 -verbose 1
-
-# Fill the rows again
-filler_placement $FILL_CELLS
-global_connect
-check_placement -verbose
-check_supplies
-
-save_stage 5_4_eco
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-report_stage 5_4_eco
+close $stream
+puts "eco: [llength $changed] nets to route"
+write_def $::env(BUILD_DIR)/5_4_eco.patched.def

@@ -58,6 +58,8 @@ if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
 # Read the netlist or the previous stage
 if {[info exists ::env(STAGE_IN)]} {
   read_db $::env(STAGE_IN)
+} elseif {[info exists ::env(STAGE_DEF)]} {
+  read_def $::env(STAGE_DEF)
 } else {
   read_verilog $::env(NETLIST)
   link_design $::env(DESIGN)

@@ -14,6 +14,6 @@ proc set_layer_range {} {
   set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
     -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 }
-if {[info exists ::env(STAGE_IN)]} {
+if {[info exists ::env(STAGE_IN)] || [info exists ::env(STAGE_DEF)]} {
   set_layer_range
 }
