@@ -403,7 +403,7 @@ clean::
 # slack from the lanes' request registers to the banks and back through the
 # grants, at SS in func mode.
 C0_BUILD := $(BUILD_ROOT)/c0_reserve
-C0_RESERVE := 200
+C0_RESERVE := 210
 
 c0-reserve test-c0-reserve: private FLAT_SCRIPT := scripts/c0_reserve.tcl
 

@@ -253,6 +253,7 @@ def check_utilization(design, macros, settings):
     utilization = 100.0 * cell_area / (core_area - macro_area)
     report("utilization", abs(utilization - 46.0) <= 1.0 and target == 46.0,
            f"{utilization:.1f}% of the core left after macros (setting {target:g}%, target 46 +/- 1)")
+    return cell_area, core_area - macro_area
 
 
 # Find the edge of a macro that its signal pins lie on
@@ -381,6 +382,25 @@ def check_top_utilization(design, macros, settings):
            f"{utilization:.1f}% of the top region ({high_x - low_x:.2f} x {high_y - low_y:.2f} um) left after "
            f"{sram_area:.1f} um2 of SRAMs, {cell_area:.1f} um2 of cells (setting {target:g}%, target "
            f"{target:g} +/- 1, at most {TOP_UTILIZATION_BOUND:g})")
+    return cell_area, region_area - sram_area
+
+
+# Report the start utilization with the spare cells of the placed layout
+# The spares go in after global placement, so the start utilization leaves
+# them out. This figure is reported beside it and judged by no bound.
+def report_spares(placed, macros, start):
+    if start is None:
+        return
+    cell_area, free_area = start
+    spare_area = 0.0
+    count = 0
+    for name, component in placed["components"].items():
+        if re.match(r"spare_g\d+_\w+$", name.replace("\\", "")):
+            size = macros[component["master"]]["size"]
+            spare_area += size[0] * size[1]
+            count += 1
+    print(f"check_floorplan: info utilization with the spares: {100.0 * (cell_area + spare_area) / free_area:.1f}% "
+          f"({count} spare cells, {spare_area:.1f} um2)")
 
 
 # Check that every member of a region is placed inside it
@@ -644,7 +664,7 @@ def main():
         return 1
 
     if args.level == "tte_cluster":
-        check_utilization(floorplan, macros, settings)
+        report_spares(placed, macros, check_utilization(floorplan, macros, settings))
         check_keepouts(placed, macros, [settings.get("BANK_MASTER", "")],
                        float(settings.get("BANK_PIN_HALO", "0")), "banks")
         check_orientation(placed, macros, settings.get("BANK_MASTER", ""), "centre")
@@ -653,7 +673,7 @@ def main():
         check_chains(placed, macros, settings, set())
         check_lane_distance(placed, macros, settings)
     else:
-        check_top_utilization(floorplan, macros, settings)
+        report_spares(placed, macros, check_top_utilization(floorplan, macros, settings))
         check_keepouts(placed, macros, [settings.get("SAMPLE_BUFFER_MASTER", ""), settings.get("RESULT_QUEUE_MASTER", "")],
                        float(settings.get("SRAM_PIN_HALO", "0")), "SRAMs")
         check_orientation(placed, macros, settings.get("SAMPLE_BUFFER_MASTER", ""), "each other")

@@ -67,10 +67,17 @@ proc end_kind {end} {
 set counts [dict create]
 set scan_inputs [dict create]
 set hold_cells 0
+set free_spares 0
 set hold_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![string match HB* [$master getName]]} {
+    continue
+  }
+
+  # Leave out the spare delay cells that drive nothing
+  if {[info exists SPARE_PREFIX] && [string match ${SPARE_PREFIX}g* [$inst getName]] && ![llength [end_points $inst]]} {
+    incr free_spares
     continue
   }
   incr hold_cells
@@ -86,6 +93,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts $out [format "hold_cells %d" $hold_cells]
+puts $out [format "free_spare_hold_cells %d" $free_spares]
 puts $out [format "hold_cell_area_um2 %.2f" $hold_area]
 dict for {kind count} $counts {
   puts $out [format "end_point %-18s %5d" "\"$kind\"" $count]
@@ -184,4 +192,4 @@ for {set index 0} {$index < $count} {incr index $step} {
     $pin $launch $capture $skew $clock_to_q $hold_time $cells $delay $slack $bare]
 }
 close $out
-puts "hold report: $hold_cells hold cells, $count scan inputs behind them, in $::env(REPORT)"
+puts "hold report: $hold_cells hold cells and $free_spares free spare ones, $count scan inputs behind them, in $::env(REPORT)"

@@ -111,7 +111,7 @@ set HOLD_MARGIN 5
 # C0 setup reserve, in ps, kept from placement on for the B-stepping mask,
 # which spends it when built from spare cells
 if {![info exists ::env(STEPPING)] || $::env(STEPPING) ne "b"} {
-  set C0_RESERVE_PS 200
+  set C0_RESERVE_PS 210
 }
 set HOLD_CELLS {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
