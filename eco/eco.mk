@@ -238,8 +238,6 @@ test-b-stepping-arrivals: $(BASE_CLUSTER)/6_final.arrivals $(B_CLUSTER)/6_final.
 # Picture of the B stepping's cluster with the spares that it uses
 .PHONY: picture-b-spares
 picture-b-spares: $(B_CLUSTER)/6_final.odb
-	@cd $(B_CLUSTER) && env QT_QPA_PLATFORM=offscreen PICTURE_SPARES=1 DESIGN=tte_cluster FLOW_DIR=$(CURDIR)/flow \
-	  FLOW_HOME=$(FLOW_HOME) BUILD_ROOT=$(abspath $(B_ROOT)) BUILD_DIR=$(abspath $(B_CLUSTER)) \
-	  STAGE_DEF=6_final.def $(VIEW_RUN) $(CURDIR)/flow/lib/picture.tcl > picture_spares.log 2>&1 \
-	  || { tail -n 20 picture_spares.log; exit 1; }
-	@grep '^picture' $(B_CLUSTER)/picture_spares.log
+	@$(KLAYOUT_PYTHON) scripts/spare_picture.py --def $(B_CLUSTER)/6_final.def \
+	  --lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef --lef $(KIT_LEF_DIR)/fakeram7_128x64.lef \
+	  --out $(B_CLUSTER)/6_final_spares.png
