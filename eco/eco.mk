@@ -240,4 +240,4 @@ test-b-stepping-arrivals: $(BASE_CLUSTER)/6_final.arrivals $(B_CLUSTER)/6_final.
 picture-b-spares: $(B_CLUSTER)/6_final.odb
 	@$(KLAYOUT_PYTHON) scripts/spare_picture.py --def $(B_CLUSTER)/6_final.def \
 	  --lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef --lef $(KIT_LEF_DIR)/fakeram7_128x64.lef \
-	  --out $(B_CLUSTER)/6_final_spares.png
+	  --out $(B_CLUSTER)/6_final_spares.png $(if $(PICTURE_WIDTH),--width $(PICTURE_WIDTH))

@@ -83,7 +83,7 @@ route-$(1): $(BUILD_ROOT)/$(1)/5_2_route.odb
 final-$(1): $(BUILD_ROOT)/$(1)/6_final.odb $(BUILD_ROOT)/$(1)/6_final.gds
 
 picture-$(1): $(BUILD_ROOT)/$(1)/3_2_place.odb
-	@cd $(BUILD_ROOT)/$(1) && env QT_QPA_PLATFORM=offscreen DESIGN=$(1) FLOW_DIR=$(CURDIR)/flow \
+	@cd $(BUILD_ROOT)/$(1) && env QT_QPA_PLATFORM=offscreen $(if $(PICTURE_WIDTH),PICTURE_WIDTH=$(PICTURE_WIDTH)) DESIGN=$(1) FLOW_DIR=$(CURDIR)/flow \
 	  FLOW_HOME=$(FLOW_HOME) BUILD_ROOT=$(abspath $(BUILD_ROOT)) BUILD_DIR=$(abspath $(BUILD_ROOT)/$(1)) \
 	  STAGE_DEF=3_2_place.def $(VIEW_RUN) $(CURDIR)/flow/lib/picture.tcl > picture.log 2>&1 \
 	  || { tail -n 20 picture.log; exit 1; }
@@ -120,7 +120,7 @@ $(BUILD_ROOT)/$(1)/6_final.gds: $(BUILD_ROOT)/$(1)/6_final.odb flow/lib/stream.p
 
 .PHONY: picture-final-$(1)
 picture-final-$(1): $(BUILD_ROOT)/$(1)/6_final.odb
-	@cd $(BUILD_ROOT)/$(1) && env QT_QPA_PLATFORM=offscreen DESIGN=$(1) FLOW_DIR=$(CURDIR)/flow \
+	@cd $(BUILD_ROOT)/$(1) && env QT_QPA_PLATFORM=offscreen $(if $(PICTURE_WIDTH),PICTURE_WIDTH=$(PICTURE_WIDTH)) DESIGN=$(1) FLOW_DIR=$(CURDIR)/flow \
 	  FLOW_HOME=$(FLOW_HOME) BUILD_ROOT=$(abspath $(BUILD_ROOT)) BUILD_DIR=$(abspath $(BUILD_ROOT)/$(1)) \
 	  STAGE_DEF=6_final.def $(VIEW_RUN) $(CURDIR)/flow/lib/picture.tcl > picture.log 2>&1 \
 	  || { tail -n 20 picture.log; exit 1; }

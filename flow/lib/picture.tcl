@@ -19,6 +19,7 @@ read_def $::env(STAGE_DEF)
 
 # Save the picture beside the DEF
 set image [file rootname $::env(STAGE_DEF)].png
-save_image -resolution 0.08 -display_option {{Nets/Power} false} \
+set size [expr {[info exists ::env(PICTURE_WIDTH)] ? "-width $::env(PICTURE_WIDTH)" : "-resolution 0.08"}]
+save_image {*}$size -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} $image
 puts "picture: $image"
