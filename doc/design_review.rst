@@ -10,8 +10,10 @@ same way, which gave DR-14 to DR-17. A second review of the plan, made by
 reading it against the requirements after both levels had reached GDS, gave
 DR-18 to DR-22. The plan for release 1.1, which stitches the scan chains
 again by clock-tree leaf, was read against release 1.0 as built (run r10)
-and gave DR-23 to DR-26. The test names below are testbench runs selected by
-their ``test=`` plusarg.
+and gave DR-23 to DR-26. The plan for release 1.2, which puts spare cells
+into both levels and makes the B stepping a metal-only ECO, was read against
+release 1.1 as built (run r11) and gave DR-27 to DR-31. The test names below
+are testbench runs selected by their ``test=`` plusarg.
 
 At this revision both levels and the B stepping are routed. Every testbench
 run named below passes, and the README gives the state of each sign-off run.
@@ -314,3 +316,62 @@ run named below passes, and the README gives the state of each sign-off run.
        reserves, and reported before and after.
      - the before-and-after table of run r11
      - passes at every limit (run r11)
+   * - DR-27
+     - A spare group of plain gates needs two spares for each of the 32
+       ``request & (~root | idle)`` gates, about 11 per arbiter. At about 2%
+       of the cluster's cell area, a greedy nearest-free mapping hands the
+       last arbiters groups two or three pitches away, and each root bit must
+       still drive 16 pins.
+     - serious
+     - Each group holds AO21/OA21, AO22/OA22 and an x4 buffer. The groups
+       follow the control logic at one for every 20 of its cells, and the B
+       mask is mapped onto the base's placed spares as a trial, assigned by
+       least worst distance and failing beyond 10 um.
+     - the trial mapping's report in run r12
+     - passes: worst spare 8.8 um from its slot (run r12)
+   * - DR-28
+     - The 100 ps C0 reserve was derived for new cells at the arbiter. Spares
+       add weaker drive and detours, so a base with 180 ps of C0 passes its
+       check and its B stepping then misses setup with only rerouting
+       allowed.
+     - serious
+     - The specification derives the reserve for a mask built from spares,
+       203 ps, and the base holds 210 ps from placement on. The trial times
+       its mapped mask at SS.
+     - the C0 slack of the trial mapping and of B 1.2 at SS
+     - passes: the mask takes 157.4 and 122.3 ps (run r12)
+   * - DR-29
+     - The router moves neighbours and clock trunks whatever their wire type,
+       and the frozen clock tree counts cells, places and sinks, not wires.
+       One moved leaf wire fails many hold checks at FF at once, with only
+       spare delay cells to fix them.
+     - serious
+     - Only the changed nets are routed, in a session from the DEF where
+       every other net is held as special wiring, clock nets first, and the
+       result is spliced back. The frozen table names the layers left
+       unchanged, and each sink's FF clock arrival is compared between A and
+       B.
+     - the clock arrival comparison (with a bad input) and the FF hold of
+       B 1.2
+     - passes: largest change 0.35 ps (run r12)
+   * - DR-30
+     - A dont_touch spare flop stops the tree builder, a clocked one is put
+       on a chain, an unclocked scan flop fails the floorplan scan check and
+       an unread register fails the equivalence proofs.
+     - serious
+     - No spare flops in release 1.2, with the reasons in the specification
+       and the missing flops listed as open.
+     - the spare list of each level
+     - open by design: a fix that needs state still needs base layers
+   * - DR-31
+     - The database refuses to rewire a dont_touch spare, and a drained
+       group's tie cell drives nothing, which stops the unloaded-cell check,
+       while removing it breaks the frozen placement. The top already has
+       live registers named ``u_stream_in.spare_valid`` and ``spare_data``.
+     - serious
+     - The ECO lifts dont_touch only on the spares and tie nets that it uses
+       and sets it back. Spare and tie cells carry an anchored prefix, are
+       exempt from the check and stay in place.
+     - the unloaded-cell check on B 1.2, and two bad inputs where a cell
+       that is no spare is unloaded
+     - passes, and the check fails on its bad inputs

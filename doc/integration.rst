@@ -6,7 +6,7 @@ a strip between the audio DSP to the north and the application cores to the
 south, with its long edges facing them. Every signal, clock and scan pin is on
 the west edge, and the block obstructs every metal layer up to M9, so you
 cannot route over it. The figures in these notes are read from the hand-off
-views of release 1.1 (run r11), and both steppings give the same ones unless
+views of release 1.2 (run r12), and both steppings give the same ones unless
 a section says otherwise.
 
 The ports, packets, registers and reset behaviour are given in Lazulite-TTE
@@ -40,8 +40,8 @@ Placing the block
      - none of the routing layers. Only the pad layer above M9 is free.
    * - halo
      - none in the LEF. Keep your standard cells 3.0 um from the block's
-       west edge and 1.08 um (one row) from its north and south edges, which
-       is the halo that the block keeps around its own macros.
+       west edge and 1.08 um (four rows) from its north and south edges,
+       which is the halo that the block keeps around its own macros.
 
 The clock pins sit between gaps of about 2 um, with ``ck_core`` at
 y = 62.652 um and ``ck_reg`` at y = 64.572 um. The results leave from the
@@ -79,11 +79,11 @@ the top straps of its grid, on M9.
 Each ``VSS`` strap lies 2.8 um west of its ``VDD`` strap, and all straps run
 from y = 2.151 to 123.129 um. Connect your bumps or your top grid to every
 strap from the pad layer. The block's static IR drop (0.45% in each
-cluster and 1.82% in the top's grid, run r11) was measured with every M9
+cluster and 1.82% in the top's grid, run r12) was measured with every M9
 strap as a source, so the drop in your grid up to the straps comes on top and
 must be budgeted by the SoC within the 3% of each rail.
 
-Power on the testbench's workload is 165.3 mW at TT (run r11). Most of it is
+Power on the testbench's workload is 165.4 mW at TT (run r12). Most of it is
 the SRAM macros' power, taken from their views and the specification's fixed
 figures (1.5 mW for each 128x64 and 3 mW for each 64x256 macro), which are
 not characterized.
@@ -121,24 +121,24 @@ tree can balance to it.
      - largest hold at a functional input
    * - ``ck_core``
      - SS
-     - 250.0 to 345.6 ps
-     - 394.0 to 520.8 ps
-     - 244.6 ps (``s_axis_tdata``)
+     - 270.0 to 355.7 ps
+     - 396.6 to 518.0 ps
+     - 237.2 ps (``s_axis_tvalid``)
    * - ``ck_core``
      - TT
-     - 204.9 to 279.8 ps
-     - 304.8 to 391.7 ps
-     - 204.9 ps (``s_axis_tdata``)
+     - 216.6 to 293.4 ps
+     - 307.3 to 392.0 ps
+     - 197.1 ps (``s_axis_tvalid``)
    * - ``ck_core``
      - FF
-     - 181.7 to 245.7 ps
-     - 255.9 to 319.6 ps
-     - 184.8 ps (``s_axis_tdata``)
+     - 188.1 to 260.6 ps
+     - 258.5 to 322.0 ps
+     - 175.9 ps (``s_axis_tvalid``)
    * - ``ck_reg``
      - SS
-     - 77.1 to 84.2 ps
-     - 187.8 to 310.6 ps
-     - 52.6 ps (``reg_wdata``)
+     - 52.3 to 60.1 ps
+     - 158.0 to 287.3 ps
+     - 26.3 ps (``reg_wdata``)
 
 Clock to output and hold are the Liberty figures at the smallest slew and
 load. The last column leaves out the scan inputs, of which only ``scan_en``
@@ -174,9 +174,9 @@ clock gate that is held open, so in scan shift every register behind a gate
 goes untimed without a warning. Remove that condition in your run-time copy
 of the view, as the block's own checks do.
 
-``scan_en`` has a setup arc longer than the ``ck_core`` period (1,320.8 ps at
-SS), and at SS it also needs the most hold of any input (269.5 ps on
-``ck_core`` and 90.2 ps on ``ck_reg``). Both modes' constraints hold it
+``scan_en`` has a setup arc longer than the ``ck_core`` period (1,344.1 ps at
+SS), and at SS it also needs the most hold of any input (257.3 ps on
+``ck_core`` and 44.0 ps on ``ck_reg``). Both modes' constraints hold it
 constant, at 0 in ``func`` and at 1 in ``shift``. Hold it at 0 in functional
 timing, and meet its arcs in your own scan timing where it changes between
 shift and capture.
@@ -246,17 +246,18 @@ cluster instance. The header of the file explains its fields.
 Steppings
 ---------
 
-Release 1.1 delivers two steppings of the same block, and its views replace
-those of both steppings of release 1.0. The RTL is that of release 1.0, but
-the layout is new, because the scan chains are now stitched a second time by
-clock-tree leaf before hold repair. That removed most hold delay cells. The
-abstract is the same as in release 1.0, but the netlists, layouts and timing
-views are not, so do not mix views of the two releases.
+Release 1.2 delivers two steppings of the same block, and its views replace
+those of both steppings of release 1.1. The RTL is that of release 1.1, but
+the layout is new, because both levels now hold spare cells (see Spare cells
+below). Do not mix views of the two releases.
 
 The B stepping changes the bank arbitration inside each cluster (see
-Lazulite-TTE specification, B stepping) and nothing at the top. Its release
-1.1 is the same change as in release 1.0, applied to the routed cluster of the
-release 1.1 base.
+Lazulite-TTE specification, B stepping) and nothing at the top. In release
+1.2 it is a metal-only ECO of the A stepping: it wires 60 of each cluster's
+spare cells and adds, removes, moves or resizes no cell. The two steppings
+therefore share every base layer, and the B stepping needs new masks for the
+metal and via layers that ``LEVEL.masks`` in its hand-off lists (M2 to M6
+and V1 to V5).
 
 .. list-table::
    :header-rows: 1
@@ -266,24 +267,54 @@ release 1.1 base.
    * - LEF: outline, pins, obstructions, power straps
      - identical
    * - Liberty
-     - within 0.11 ps in the cluster's arcs and 0.10 ps in the top's
+     - within 0.28 ps in the cluster's arcs and 0.09 ps in the top's, both
+       in the minimum pulse width of ``ck_core`` at FF
    * - top netlist, DEF and parasitics
      - identical, with the B stepping's clusters inside
-   * - cluster netlist, DEF and parasitics
-     - 60 cells added and 20 moved in each cluster
+   * - cluster netlist and DEF
+     - the same cells in the same places, with 60 spare cells wired and 137
+       nets routed again
    * - GDS
-     - differs in the clusters
+     - differs on M2 to M6 and V1 to V5, in the clusters only
    * - constraints
-     - the cluster's reference pin differs. The top's are identical.
+     - the cluster's ``ck_core`` reference pin differs, and nothing else.
+       The top's are identical.
    * - scan chain description
      - the same chains, cell by cell, at both levels. Only the cluster
        netlist's checksum in the header differs.
+   * - spare list
+     - 60 of the cluster's spares are used
 
 The SoC floorplan and grid therefore do not change between the steppings.
 Software cannot tell them apart: ``ID`` reads the same value in both, and no
 register holds the stepping. If your SoC must report it, record it in the
 SoC's own revision or chip ID register, set for the GDS that you integrate.
 Both steppings run the same software.
+
+Spare cells
+-----------
+
+Each level holds groups of spare gates for later fixes in metal only (see
+Lazulite-TTE specification, Spare cells): 40 groups in each cluster and 44 in
+the top. ``LEVEL.spares`` in each hand-off folder lists every spare cell with
+its cell type, place, group and whether it is free or used. Each group has
+its own tie cells, which hold the free gates' inputs. The list has no flip-
+flop, so a fix that needs state still needs new base layers.
+
+A metal-only fix takes free spares near the logic that it changes, then:
+
+1. Lift dont_touch on those spares and on the tie nets that they leave, move
+   their inputs from the ties onto the fix's nets, connect their outputs, and
+   set dont_touch back. Leave every cell, the fill and a drained group's tie
+   cells in place.
+2. Take out the wiring of every net whose pins changed, and route those nets
+   again with every other wire held, so that no clock or neighbour wire
+   moves. The B stepping does this in a session from the DEF where the held
+   nets are special wiring.
+3. Compare the GDS layer by layer with the base, as the B stepping's mask
+   list does: only metal and via layers may differ.
+4. Compare each clock sink's arrival with the base, and sign the level off
+   again, since the timing of the changed nets and their neighbours moves.
 
 Hand-off views
 --------------
@@ -322,6 +353,12 @@ cluster's folder is there for flat timing and debug.
    * - ``LEVEL.scan``
      - the scan chains in shift order, cell by cell, generated from
        ``LEVEL.v`` (see Scan)
+   * - ``LEVEL.spares``
+     - the spare cells, free and used, generated from ``LEVEL.def`` (see
+       Spare cells)
+   * - ``LEVEL.masks``
+     - B stepping only: the layers whose masks differ from the base, with
+       their shape counts, generated from both GDS files
 
 Estimates
 ---------

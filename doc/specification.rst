@@ -251,9 +251,10 @@ the request register and a request that wins lets the register take the next
 one at the same edge. C0 is therefore two paths from the request register, one
 through the arbiter to the SRAM's address and enable pins and one through the
 arbiter's grant back into the lane's registers. The B-stepping mask adds a few
-gate levels to both (see B stepping), so both keep a setup reserve of 100 ps
-at the slow corner from the first placement on, checked at every layout stage
-and on the routed cluster (DR-20).
+gate levels to both (see B stepping), so both keep a setup reserve at the
+slow corner from the first placement on (210 ps from release 1.2 on, see
+Spare cells), checked at every layout stage and on the routed cluster
+(DR-20).
 
 A lane counts the reads granted to it after the cycle in which it last
 selected a leaf record (its C3), so the leaf's own read and the reads granted
@@ -825,13 +826,10 @@ The bound of 110 um was first derived without the grant's return to the lane
 and without the B-stepping mask (DR-20). Both are now held by slack rather
 than by length: every path from a lane's request register to the banks'
 address and enable pins, and every path from it through a grant back into
-the lane, keeps 100 ps of setup slack at the slow corner at every layout stage
+the lane, keeps a setup reserve at the slow corner at every layout stage
 from placement on, and the routed cluster is checked for it with its extracted
-wires. The 100 ps cover the mask's three gate levels (an AND of the request
-with the inverted root bit, an OR over the four lanes and the masking AND, at
-most 25 ps each at the slow corner) and 25 ps of wire to wherever the new
-cells find room. The B stepping, as built, took 95 and 100 ps of it (see B
-stepping).
+wires. The reserve was 100 ps for a mask built from new cells, and is 210 ps
+from release 1.2 on, for a mask built from spare cells (see Spare cells).
 
 Boundary timing
 ~~~~~~~~~~~~~~~
@@ -943,7 +941,10 @@ These are the specification's targets. Setup is checked at SS (0.63 V,
    * - sustained throughput
      - at most 80 x 4 / ``LANES`` cycles per sample
    * - B-stepping ECO
-     - at most 300 cells added or moved per cluster
+     - metal only from release 1.2: no cell added, removed, moved or resized
+       (at most 300 cells added or moved for an ECO on all layers)
+   * - spare cells
+     - about 2% of each level's cell area
 
 RTL freeze
 ----------
@@ -983,6 +984,166 @@ and is listed here with that reason.
        payload, or with ``tlast`` on its header, set ``LENGTH`` where the
        order of the packet checks gives ``RANGE``
 
+Spare cells
+-----------
+
+Both levels keep groups of spare gates in their base, so that a late fix can
+be made by rewiring them in metal alone. A group holds the gates that
+control-logic fixes usually need, with its own tie cells. Every input named
+``A`` (``A``, ``A1``, ``A2``) is tied high and every other input low, so
+that each gate's output rests at a known level and both tie cells are
+loaded. The outputs stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell
+     - width
+   * - inverter, buffers
+     - ``INVx1``, ``BUFx2``, ``BUFx4``
+     - 0.81 um
+   * - two-input gates
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 1.30 um
+   * - gate with an override
+     - ``AO21x1``, ``OA21x2``, ``AOI21x1``, ``OAI21x1``
+     - 1.57 um
+   * - two pairs with an override
+     - ``AO22x1``, ``OA22x2``
+     - 1.03 um
+   * - parity
+     - ``XOR2x1``
+     - 0.65 um
+   * - hold delay
+     - ``HB1xp67``
+     - 0.22 um
+   * - ties
+     - ``TIEHIx1``, ``TIELOx1``
+     - 0.32 um
+
+A group is 5.89 um of row, 1.59 um2. Of the two-pair gates, the group takes
+the non-inverting pair, because a fix that masks or overrides a signal
+(``x & y | z & w`` and its dual) then needs no extra inverter. All cells are
+LVT, the flavour of the level's own logic.
+
+Every spare cell and tie cell is named ``spare_g<group>_<function>`` from the
+top of the level's hierarchy, is dont_touch and is on no scan chain. The
+prefix is anchored at the start of the name, because the top has live
+registers named ``u_stream_in.spare_valid`` and ``spare_data``. The
+unloaded-cell check of every layout stage exempts exactly these cells, and
+fails on any other cell that drives nothing.
+
+Placement rule
+~~~~~~~~~~~~~~
+
+The groups are placed after global placement and before detailed placement,
+by two rules:
+
+* one group at each point of a 24 um grid over the standard-cell area, where
+  the group clears the macros by 2 um and stays out of placement blockages
+  and of the cluster's lane request strip (a group may join one of the top's
+  fences as a member)
+* one more group for every N cells of the control logic, at the centres of
+  a partition of those cells into groups of about N (Lloyd's iterations on
+  their places after global placement), so that the groups follow the
+  control logic in proportion to its size
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - control logic
+     - N
+     - groups
+     - spare area
+   * - ``tte_cluster``
+     - bank arbiters, the lanes' request and thread-picker registers (652
+       cells)
+     - 20
+     - 7 on the grid, 33 at the control logic
+     - 63.6 um2, 2.1% of the cell area
+   * - ``lazulite_tte``
+     - dispatcher, node loader, result path, register block, band stages
+       (3,307 cells)
+     - 100
+     - 11 on the grid, 33 at the control logic
+     - 69.9 um2, 1.8% of the cell area
+
+In the cluster the control logic covers about 40 by 35 um, so its 33 groups
+stand about one in 40 um2 there, against one in 576 um2 elsewhere. The
+start utilization of both levels is measured without the spares, as before,
+and the floorplan check reports it with them beside: 47.0% against 46.0% in
+the cluster and 45.8% against 45.0% in the top region. The plan is generic: it rests on
+where the control logic lies, not on the cells of any one fix.
+
+No spare flops
+~~~~~~~~~~~~~~
+
+Release 1.2 has no spare flip-flop, for these reasons:
+
+* a dont_touch spare flop stops the clock tree builder
+* a clocked spare flop is a tree sink, which the scan restitch puts on a
+  chain, so it is no longer free
+* an unclocked scan flop fails the floorplan's scan check
+* the equivalence tool refuses a register that nothing reads, so the placed
+  and tree-stage proofs would fail
+* using one later adds a clock sink, which the frozen clock tree of a
+  metal-only ECO forbids
+
+A fix that needs state therefore still needs new base layers. This is listed
+as open.
+
+C0 reserve for a mask built from spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The B-stepping mask (see B stepping) puts three gate levels into C0, and
+built from spares it keeps the levels of the mask built from new cells in
+release 1.1: an ``AO22`` and a ``NOR2`` give ``idle`` where the new cells
+had an ``AOI22`` and an ``AND2`` (50 ps against 51 ps at SS at a light
+load), and an ``OA21`` or ``OA22`` masks each request as the ``OA21`` did.
+The mask of release 1.1 took 112.0 ps of C0 at SS. What the spares add is
+wire: the trial mapping holds every spare within D = 10 um (Manhattan) of its
+slot, so each connection inside the mask gains up to 2D = 20 um, or 3.5 fF at
+0.173 fF/um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - wire added
+     - drive at SS
+     - delay added
+   * - ``AO22`` to ``NOR2``
+     - 20 um, 3.5 fF
+     - ``AO22x1``, 5.3 ps/fF
+     - 18 ps
+   * - ``NOR2`` to the four masks
+     - 80 um, 13.8 fF
+     - ``NOR2x1``, 4.9 ps/fF
+     - 68 ps
+   * - mask to the arbiter's pins
+     - 10 um, 1.7 fF
+     - ``OA21x2``, 2.7 ps/fF
+     - 5 ps
+
+The mask built from spares may therefore take up to 112 + 91 = 203 ps. The
+cluster keeps a C0 reserve of 210 ps at SS, on both C0 paths, at every
+layout stage from placement on, and the routed cluster is checked for it
+with its extracted wires (make c0-reserve). The B stepping spends the
+reserve and need only keep its C0 setup slack.
+
+Trial mapping
+~~~~~~~~~~~~~
+
+Before a base is released, the B-stepping mask is mapped onto its placed
+spares as a trial (make spare-trial). The mask's 60 gate slots are assigned
+to free spares that can serve them so that the worst distance from a slot's
+pins is least, and the least total distance is then taken within that bound.
+The trial wires the mask in its own session, times C0 at SS on placement
+estimates and fails where a spare lies beyond 10 um of its slot or the mask
+takes more than the reserve. Its map is what the B stepping then wires.
+
 B stepping
 ----------
 
@@ -993,24 +1154,27 @@ delivered.
 
 The root bit that every request already carries for the record select is the
 flag. The change is therefore wires from each lane's request register to the
-eight arbiters and about 130 mask gates, with no flop. The base design keeps
-the bit because the record select reads it, and synthesis cannot remove it
+eight arbiters and a mask of gates, with no flop. The base design keeps the
+bit because the record select reads it, and synthesis cannot remove it
 (DR-3). The mask sits in C0 ahead of the arbiter, so the base C0 paths, to the
-SRAM pins and through the grant back to the lane, keep a reserve of 100 ps at
-SS (see Lane-to-bank paths).
+SRAM pins and through the grant back to the lane, keep a reserve at SS (see
+Lane-to-bank paths and Spare cells).
 
-The change is made as an ECO on the routed cluster database. Macros, power
-grid, clock tree and pins stay frozen, and at most 300 cells per cluster may be
-added or moved. The floorplan leaves whitespace beside the arbiters for it.
-The base RTL and scripts stay as they are, and the base database can still be
-rebuilt from them. The ECO is proved equivalent to the changed RTL and signed
-off again at the same limits.
+From release 1.2 on, the change is a metal-only ECO on the routed cluster
+database: it wires spare cells that the base holds (see Spare cells) and
+adds, removes, moves or resizes no cell. Macros, power grid, clock tree, pins,
+every cell's place and the fill stay frozen, so the B stepping shares every
+base layer of the A stepping and needs new masks for metal and via layers
+only. The base RTL and scripts stay as they are, and the base database can
+still be rebuilt from them. The ECO is proved equivalent to the changed RTL
+and signed off again at the same limits.
 
-Release 1.1 is a new freeze of the base, whose layout stitches the scan
-chains again by clock-tree leaf (see Scan). The B stepping 1.1 is the same
-ECO applied to the routed 1.1 base, and its frozen-parts check compares it
-with that base. Release 1.1 replaces the views of both 1.0 steppings, and
-release 1.0 can still be built from its own commit.
+Release 1.1 was a new freeze of the base, whose layout stitches the scan
+chains again by clock-tree leaf (see Scan), and its B stepping added 60 new
+cells on all layers. Release 1.2 is again a new freeze, with spare cells in
+both levels, and the B stepping 1.2 is the metal-only ECO of the routed 1.2
+base. Its frozen-parts check compares it with that base. Releases 1.1 and 1.0
+can still be built from their own commits.
 
 As built
 ~~~~~~~~
@@ -1022,38 +1186,58 @@ the bank for a mid-walk read. An assertion in the arbiter checks in every
 testbench run that no root request is served while a mid-walk request waits.
 
 Synthesis keeps every bank arbiter whole, with the ports of its RTL, so that
-its request inputs stay named nets in the routed database. The ECO script
-reads these names from the base's synthesized netlist and follows each net
-through any repair buffers to the arbiter's own cells. It then adds 60 cells:
-one ``BUFx4`` for each lane's inverted root bit, and for each bank two
-``AOI22`` (a mid-walk request from lanes 0 or 1, and from lanes 2 or 3), an
-``AND2`` that gives ``idle`` (no mid-walk request) and four ``OA21`` that give
-``request & (~root | idle)`` to the arbiter's pins. The placer put the
-arbiters among the lanes rather than in the whitespace strips beside the bank
-pins, so the new cells stand beside the arbiters' cells. With the clock tree
-and its sinks locked, legalization moved 20 logic cells on the 1.1 base,
-which makes 80 of the 300 cells allowed. Only the changed nets are routed
-again.
+its request inputs stay named nets in the routed database. The mask is
+described as 60 gate slots, each with the spare functions that can serve it:
+a ``BUFx4`` for each lane's inverted root bit, and for each bank two ``AO22``
+(a mid-walk request from lanes 0 or 1, and from lanes 2 or 3), a ``NOR2``
+that gives ``idle`` and four masks that give ``request & (~root | idle)`` to
+the arbiter's pins, each an ``OA21`` or an ``OA22`` whose second B input
+stays on its low tie. The trial mapping assigns the slots to spares (16
+``AO22``, 16 ``OA21``, 16 ``OA22``, 8 ``NOR2`` and 4 ``BUFx4``), with the
+worst spare 8.8 um from its slot.
+
+The ECO lifts dont_touch on the 60 spares and on the 40 tie nets that it
+uses, rewires them and sets the flag back. A drained group's tie cells stay in
+place. The 136 nets whose pins changed lose their wiring and are routed again
+on M2 to M4 in a session of their own, read from the DEF, where every other
+net is held as special wiring, clock nets first, so that the router can move
+none of them. One held net that stood in the way of a new pin was released
+and routed again with them. Their wiring is then spliced into the patched
+layout. No clock wire moves, and the clock arrival at every sink at FF is
+within 0.35 ps of the base's.
 
 .. list-table::
    :header-rows: 1
 
-   * - C0 path, setup slack at SS
-     - base
-     - B stepping
-   * - request register to the bank pins
-     - 561.6 ps
+   * - figure at SS
+     - base 1.2
+     - B 1.2
+     - B 1.1
+   * - C0, request register to the bank pins
+     - 561.5 ps
+     - 404.1 ps
      - 453.0 ps
-   * - request register through the grant into the lane
-     - 345.5 ps
+   * - C0, request register through the grant into the lane
+     - 354.1 ps
+     - 231.8 ps
      - 233.5 ps
+   * - C0 slack taken by the mask
+     -
+     - 157.4 and 122.3 ps
+     - 108.6 and 112.0 ps
+   * - cells added or moved
+     -
+     - none (60 spares wired)
+     - 60 added, 20 moved
 
-The mask took 108.6 and 112.0 ps, a little more than the 100 ps reserve,
-because the worst paths moved to other lanes with the new layout. The base
-keeps far more than its reserve, so the B stepping still has 233.5 ps of C0
-setup slack. The figures are from the routed clusters of release 1.1
-(run r11) with their extracted wires. On release 1.0 the mask took 95 and
-100 ps. The netlist
-after the ECO is proved equal to the changed RTL, and a check of its own
-compares macros, supply wires, pins and outline with the base and counts the
-cells that were added or moved.
+The mask built from spares takes 157.4 ps of C0, within the 210 ps reserve
+and 45 ps more than the mask of new cells at the arbiters' centres, because
+its gates stand up to 8.8 um from their slots. The figures are from the routed
+clusters of release 1.2 (run r12) with their extracted wires. The netlist
+after the ECO is proved equal to the changed RTL. A check of its own compares
+macros, supply wires, pins, outline and every cell's place with the base, and
+allows no cell to be added, moved, resized or removed.
+
+The B stepping's GDS differs from the base's on M2 to M6 and V1 to V5 only
+(the mask list in its hand-off). New wires are drawn on M2 to M4, and M5, M6,
+V4 and V5 change only where the old wiring of seven changed nets is taken out.
