@@ -171,6 +171,8 @@ include checks/checks.mk
 include checks/flat.mk
 include eco/eco.mk
 include checks/handoff_eco.mk
+include checks/hold_census.mk
+include checks/port_hold_gap.mk
 
 # Reference model
 .PHONY: model-check
@@ -219,6 +221,8 @@ check-layout:
 	$(MAKE) b-stepping-eco test-eco-frozen test-b-stepping-arrivals
 	$(MAKE) test-mask-list test-spare-list
 	$(MAKE) equiv-place equiv-cts-tte_cluster equiv-cts-lazulite_tte
+	$(MAKE) spef-tte_cluster
+	$(MAKE) test-hold-census
 	$(MAKE) check-floorplan
 	$(MAKE) test-check-floorplan
 	$(MAKE) own-checks
@@ -244,4 +248,6 @@ signoff:
 	$(MAKE) clock-check
 	$(MAKE) c0-reserve
 	$(MAKE) check-floorplan
+	$(MAKE) hold-census
+	$(MAKE) port-hold-gap-tte_cluster port-hold-gap-lazulite_tte
 	@echo "signoff: every level and every own check passed"

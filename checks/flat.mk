@@ -158,7 +158,7 @@ HANDOFF_MODES := func shift
 VIEW_CORNERS := SS TT FF
 VIEW_WORK := $(FLAT_BUILD)/views
 
-handoff_views_tte_cluster := $(BLOCK_VIEWS_lazulite_tte)
+handoff_views_tte_cluster := $(filter-out %.ports,$(BLOCK_VIEWS_lazulite_tte))
 handoff_views_lazulite_tte := $(addprefix $(VIEW_WORK)/lazulite_tte, .lef _ss.lib _tt.lib _ff.lib)
 
 $(VIEW_WORK)/lazulite_tte.sha: FORCE $(BUILD_ROOT)/lazulite_tte/6_final.odb $(BLOCK_VIEWS_lazulite_tte)
@@ -331,12 +331,12 @@ clock-check: $(call flat_netlists,lazulite_tte) \
 	  echo "# Clock insertion delay and skew, written by make clock-check from scripts/clock_check.tcl, in ps"; \
 	  echo "# level clock corner pins min mean max skew bound verdict"; \
 	  $(foreach corner,$(CLOCK_CORNERS),sed -n 's/^level //p' $(CLOCK_BUILD)/lazulite_tte_func_$(corner).figures 2>/dev/null; ) \
-	  echo "# boundary corner pairs widest_difference worst_difference ocv common_latency used bound verdict"; \
+	  echo "# boundary corner pairs mean_difference widest_difference worst_difference ocv common_latency used bound verdict"; \
 	  $(foreach corner,$(CLOCK_CORNERS),sed -n 's/^boundary //p' $(CLOCK_BUILD)/lazulite_tte_func_$(corner).figures 2>/dev/null; ) \
 	} > $(CLOCK_SUMMARY); \
 	{ echo "level clock corner pins min mean max skew bound verdict"; \
 	  sed -n '3,/^# boundary/p' $(CLOCK_SUMMARY) | grep -v '^#'; } | column -t; \
-	{ echo "boundary corner pairs widest_difference worst_difference ocv common_latency used bound verdict"; \
+	{ echo "boundary corner pairs mean_difference widest_difference worst_difference ocv common_latency used bound verdict"; \
 	  sed -n '/^# boundary/,$$p' $(CLOCK_SUMMARY) | grep -v '^#'; } | column -t; \
 	if [ $$status -ne 0 ]; then echo "clock check: FAIL, see $(CLOCK_BUILD)"; exit 1; fi; \
 	echo "clock check: every level and boundary within its bound"

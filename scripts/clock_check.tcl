@@ -198,6 +198,7 @@ proc constant_pin {pin} {
 # each other and with the top's ports and carry no band register. Pins tied
 # to a constant have no timed path and are only listed.
 set boundary_rows {}
+set pair_rows {}
 foreach copy $cluster_copies {
   if {![regexp {(\d+)$} $copy -> index]} {
     fault "cluster copy $copy has no index to name its band"
@@ -250,6 +251,7 @@ foreach copy $cluster_copies {
   set worst ""
   set widest ""
   set unshared_pairs 0
+  set differences {}
   foreach pair $pairs {
     lassign $pair port top_end cluster_end
     set top_arrival [arrival [dict get $pin_object $top_end] rise]
@@ -274,6 +276,9 @@ foreach copy $cluster_copies {
     }
     set difference [expr {$cluster_arrival - $top_arrival}]
     set ocv [expr {$ocv_fraction * (($top_arrival - $common) + ($cluster_arrival - $common))}]
+    lappend differences $difference
+    lappend pair_rows [format "%s/%s %s %s %.2f %.2f %.2f %.2f" $copy $port $top_end $cluster_end \
+      $top_arrival $cluster_arrival $difference $ocv]
     set used [expr {abs($difference) + $ocv + $setup_uncertainty}]
     set figures [list $used $difference $ocv $common $top_arrival $cluster_arrival $top_end $cluster_end]
     if {$worst eq "" || $used > [lindex $worst 0]} {
@@ -291,8 +296,9 @@ foreach copy $cluster_copies {
   # Print the boundary figures
   lassign $worst used difference ocv common top_arrival cluster_arrival top_name cluster_name
   set verdict [expr {$used <= $boundary_budget ? "PASS" : "FAIL"}]
-  puts [format "clock: boundary %s-%s, %d pairs, widest arrival difference %.1f ps (cluster minus top)" \
-    $band $copy [llength $pairs] [lindex $widest 1]]
+  set mean [expr {[tcl::mathop::+ {*}$differences] / [llength $differences]}]
+  puts [format "clock: boundary %s-%s, %d pairs, arrival difference (cluster minus top) mean %.1f, from %.1f to %.1f ps" \
+    $band $copy [llength $pairs] $mean [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
   puts [format "clock: boundary %s-%s, worst pair uses %.1f ps: difference %.1f, OCV %.1f below a common point at %.1f, uncertainty %.1f, bound %.1f, %s" \
     $band $copy $used $difference $ocv $common $setup_uncertainty $boundary_budget $verdict]
   puts [format "clock:   %s at %.1f, %s at %.1f" $top_name $top_arrival $cluster_name $cluster_arrival]
@@ -305,9 +311,16 @@ foreach copy $cluster_copies {
   if {$verdict eq "FAIL"} {
     fault [format "boundary %s-%s uses %.1f ps, over %.1f" $band $copy $used $boundary_budget]
   }
-  lappend boundary_rows [format "boundary %s-%s %s %d %.1f %.1f %.1f %.1f %.1f %.1f %s" $band $copy $corner \
-    [llength $pairs] [lindex $widest 1] $difference $ocv $common $used $boundary_budget $verdict]
+  lappend boundary_rows [format "boundary %s-%s %s %d %.1f %.1f %.1f %.1f %.1f %.1f %.1f %s" $band $copy $corner \
+    [llength $pairs] $mean [lindex $widest 1] $difference $ocv $common $used $boundary_budget $verdict]
 }
+
+# Keep every pair's arrivals
+set stream [open $out_dir/[join [list $top $mode $corner] _].pairs w]
+puts $stream "# Boundary register pairs at $corner without derates, written by scripts/clock_check.tcl, in ps"
+puts $stream "# pin top_register cluster_register top_arrival cluster_arrival difference ocv"
+puts $stream [join $pair_rows \n]
+close $stream
 
 # Keep the figures for the summary
 set summary [open $out_dir/[join [list $top $mode $corner] _].figures w]
