@@ -16,6 +16,8 @@ PNR_EXE = laypnr
 PNR_RUN = laypnr -exit -no_splash -threads $(PNR_THREADS)
 # Router settings of a level, sourced by its floorplan as tools/hooks/LEVEL.tcl
 PNR_HOOK_DIR := tools/hooks
+# Router repair options, sourced at the start of every stage
+PNR_REPAIR_HOOK := tools/hooks/repair.tcl
 
 # Simulation
 SIM_RUN = poppy sim
