@@ -58,3 +58,24 @@ test-hold-census:
 	  echo "census cases: $$case fails as expected, $$(grep -- "^FAIL hold_census: .*$$expect" $$log | head -n 1)"; \
 	done
 	@echo "census cases: every bad input was caught"
+
+# Clock arrival by branch of one level, at SS and FF on its final wires
+define clock_branches_level
+.PHONY: clock-branches-$(1)
+clock-branches-$(1):
+	@for file in 6_final.odb 6_final_SS.spef 6_final_FF.spef; do \
+	  test -f $(CENSUS_BUILD)/$(1)/$$$$file || { echo "branches: no $(CENSUS_BUILD)/$(1)/$$$$file"; exit 1; }; \
+	done
+	@mkdir -p $(CENSUS_OUT)/$(1)
+	@for corner in SS FF; do \
+	  ( cd $(CENSUS_OUT)/$(1) && env DESIGN=$(1) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
+	    BUILD_ROOT=$(abspath $(CENSUS_BUILD)) BUILD_DIR=$(abspath $(CENSUS_OUT)/$(1)) CORNER=$$$$corner \
+	    STAGE_IN=$(abspath $(CENSUS_BUILD)/$(1)/6_final.odb) SPEF=$(abspath $(CENSUS_BUILD)/$(1)/6_final_$$$${corner}.spef) \
+	    SDC=$(abspath $(SDC_$(1))) BRANCHES=$(abspath $(CENSUS_OUT))/$(1)_$$$$corner.branches \
+	    $(PNR_RUN) $(CURDIR)/scripts/clock_branches.tcl > branches_$$$$corner.log 2>&1 ) \
+	  || { tail -n 20 $(CENSUS_OUT)/$(1)/branches_$$$$corner.log; echo "branches: $(1) at $$$$corner failed"; exit 1; }; \
+	  grep '^branches:' $(CENSUS_OUT)/$(1)/branches_$$$$corner.log; \
+	  column -t -s "$$$$(printf '\t')" $(CENSUS_OUT)/$(1)_$$$$corner.branches; \
+	done
+endef
+$(foreach level,$(CENSUS_LEVELS),$(eval $(call clock_branches_level,$(level))))

@@ -15,19 +15,20 @@ SDC_lazulite_tte ?= constraints/lazulite_tte.func.sdc
 
 FLOW_COMMON := flow/lib/start.tcl flow/lib/query.tcl flow/lib/save.tcl \
   flow/lib/pins.tcl flow/lib/inputs.tcl flow/lib/checks.tcl
-BLOCK_VIEWS_lazulite_tte := $(addprefix $(BUILD_ROOT)/tte_cluster/tte_cluster, .lef _ss.lib _tt.lib _ff.lib)
+BLOCK_VIEWS_lazulite_tte := $(addprefix $(BUILD_ROOT)/tte_cluster/tte_cluster, .lef _ss.lib _tt.lib _ff.lib _ff.ports)
 
 # Run one stage of one level: level, stage, stage inputs
 define layout_stage
 $(BUILD_ROOT)/$(1)/$(2).sha: FORCE $$(filter $(BUILD_ROOT)/%,$(3)) $$(BLOCK_VIEWS_$(1))
 	@scripts/stamp.sh $$@ $(3) $(FLOW_COMMON) flow/lib/$(2).tcl flow/$(1)/setup.tcl \
-	  $$(SDC_$(1)) $$(BLOCK_VIEWS_$(1)) --vars $$(PNR_RUN) $$(FLOW_HOME)
+	  $$(SDC_$(1)) $$(BLOCK_VIEWS_$(1)) $$(PNR_REPAIR_HOOK) --vars $$(PNR_RUN) $$(FLOW_HOME)
 
 $(BUILD_ROOT)/$(1)/$(2).odb: $(BUILD_ROOT)/$(1)/$(2).sha
 	@echo "layout: $(1) $(2)"
 	@cd $(BUILD_ROOT)/$(1) && env DESIGN=$(1) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
 	  BUILD_ROOT=$(abspath $(BUILD_ROOT)) BUILD_DIR=$(abspath $(BUILD_ROOT)/$(1)) \
 	  NETLIST=$$(abspath $$(NETLIST_$(1))) SDC=$$(abspath $$(SDC_$(1))) $(4) \
+	  $$(if $$(PNR_REPAIR_HOOK),REPAIR_HOOK=$$(abspath $$(PNR_REPAIR_HOOK))) \
 	  $$(PNR_RUN) $(CURDIR)/flow/lib/$(2).tcl > $(2).log 2>&1 \
 	  || { tail -n 40 $(2).log; echo "layout: $(1) $(2) failed, see $(BUILD_ROOT)/$(1)/$(2).log"; exit 1; }
 	@grep -E '^(floorplan|scan|saved|clock|route|[0-9]_[0-9])' $(BUILD_ROOT)/$(1)/$(2).log || true

@@ -53,3 +53,6 @@ puts "clock: $moved leaf buffers moved into the fences of their registers"
 
 # Legalize the moved buffers
 detailed_placement
+
+# Balance each cluster's clock pin against its band registers
+source $flow_dir/lazulite_tte/boundary.tcl

@@ -63,7 +63,8 @@ set SCAN_CHAINS {
   {scan_in[2] scan_out[2] ck_reg}
 }
 set SCAN_STRIP_WIDTH 6.0
-set SCAN_LEAF_WINDOW 3.0
+# Chains step only to leaves that are no later on the tree's estimates
+set SCAN_LEAF_WINDOW 0.0
 set SCAN_NOT_LAST_PATTERN {\.meta\M}
 set SCAN_ENABLE_MAX_LOADS 100
 set SCAN_BUFFER_CELL BUFx2_ASAP7_75t_L
@@ -114,6 +115,14 @@ set CTS_BUFFERS {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_SL
 set CTS_WIRE_LAYER M5
 set CTS_MAX_SLEW 50
+
+# Cluster clock pin balance at FF, in ps
+# The delay buffers are SLVT, as the tree is, so that the balance made at FF
+# scales with the tree to SS.
+set BOUNDARY_DELAY_BUFFERS {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set BOUNDARY_TARGET 7.0
+set BOUNDARY_TOLERANCE 2.0
+set BOUNDARY_MAX_BUFFERS 6
 
 # Repair margins from the tree on, in ps
 # The hold delay cells are freed as in the cluster. The hold margin also

@@ -18,6 +18,13 @@ source $flow_dir/lib/spares.tcl
 # Legalize
 detailed_placement
 optimize_mirroring
+
+# Fix the spares where they stand
+# Every later stage legalizes after its repair, which would push them off
+# the places that the B-stepping trial maps.
+foreach inst $spare_insts {
+  $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 
 # Check macros, supplies and constraint cover

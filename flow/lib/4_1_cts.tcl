@@ -21,10 +21,14 @@ estimate_parasitics -placement
 report_stage 4_1_restitch
 
 # Repair at both corners, then legalize
-unset_dont_use $HOLD_CELLS
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN
+# Free the hold delay cells for hold repair alone
+# Left free, setup and design repair take them as small buffers, and 197 of
+# release 1.2's cluster hold delay cells came in so.
+unset_dont_use $HOLD_CELLS
+repair_timing -hold -hold_margin $HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
+set_dont_use $HOLD_CELLS
 detailed_placement
 check_placement -verbose
 

@@ -2,7 +2,6 @@
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/lib/start.tcl
-unset_dont_use $HOLD_CELLS
 
 # Route on the gcell grid
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_ADJUSTMENT
@@ -11,10 +10,12 @@ estimate_parasitics -global_routing
 read_port_budgets
 report_stage 5_1_routed
 
-# Repair on the routes, then legalize and route the moved nets again
+# Repair setup on the routes, then legalize and route the moved nets again
+# Hold is left to the tree stage and the routed stage. The global routes time
+# the top's clock 40 to 55 ps late at FF, the band branches by up to 24 ps
+# more than the cluster pins, so hold repaired here overshoots at the boundary.
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_1_grt.repair.congestion.rpt

@@ -14,7 +14,7 @@ read_port_budgets
 
 # Repair hold on the extracted wires, routing the changed nets again
 repair_routed_timing -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN \
-  -extract_args "-ext_model_file $platform/rcx_patterns.rules"
+  -hold_args $HOLD_REPAIR_OPTIONS -extract_args "-ext_model_file $platform/rcx_patterns.rules"
 set antennas [check_antennas -report_file $::env(BUILD_DIR)/5_2_route.antenna.rpt]
 puts "route: $antennas antenna violations"
 

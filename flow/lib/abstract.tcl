@@ -28,4 +28,55 @@ write_timing_model -library_name ${name}_$corner_name $::env(BUILD_DIR)/${name}_
 
 # Note the tree's latency that the view gives the top
 report_clock_latency -digits 1
+
+# Write the latency at the registers behind each port
+# The view folds the tree into its arcs as one figure over every sink, the
+# banks among them. The top balances each boundary against the registers
+# that its pins actually reach, without derates.
+unset_timing_derate
+set clock_pin_of {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $pin
+}
+set stream [open $::env(BUILD_DIR)/${name}_$corner_name.ports w]
+puts $stream "# Clock latency in ps at $corner from the clock pin to the registers behind each port, without derates,"
+puts $stream "# written by flow/lib/abstract.tcl: port, mean, minimum, maximum, registers"
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+}
+set lines {}
+foreach port [get_ports *] {
+  set port_name [get_full_name $port]
+  if {$port_name in $clock_ports} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    set cells [get_fanout -from $port -flat -only_cells -endpoints_only]
+  } else {
+    set cells [get_fanin -to $port -flat -only_cells -startpoints_only]
+  }
+  set values {}
+  foreach cell $cells {
+    set cell_name [get_full_name $cell]
+    if {![dict exists $clock_pin_of $cell_name]} {
+      continue
+    }
+    set value [get_property [dict get $clock_pin_of $cell_name] arrival_max_rise]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      lappend values $value
+    }
+  }
+  if {[llength $values]} {
+    lappend lines [format "%s\t%.2f\t%.2f\t%.2f\t%d" $port_name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+  }
+}
+set written [llength $lines]
+puts $stream [join [lsort -dictionary $lines] \n]
+close $stream
+if {!$written} {
+  error "views: no port reaches a register"
+}
+puts "views: $written ports with register latency at $corner"
 puts "views: $name at $corner"

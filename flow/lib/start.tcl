@@ -8,6 +8,12 @@ source $flow_dir/lib/pins.tcl
 source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/inputs.tcl
 
+# Take the router's own repair options
+set HOLD_REPAIR_OPTIONS {}
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
+
 # Limit routing layers once tracks exist
 proc set_layer_range {} {
   global MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER

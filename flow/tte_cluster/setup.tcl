@@ -49,7 +49,10 @@ set SCAN_CHAINS {
   {scan_in[1] scan_out[1] ck_core}
 }
 set SCAN_STRIP_WIDTH 6.0
-set SCAN_LEAF_WINDOW 3.0
+# Chains step only to leaves that are no later on the tree's estimates. A
+# 3 ps window of location order left 31 shift paths that reach a leaf 5 to
+# 9 ps later once routed, each of which took a hold delay cell.
+set SCAN_LEAF_WINDOW 0.0
 set SCAN_NOT_LAST_PATTERN {\.meta\M}
 set SCAN_ENABLE_MAX_LOADS 100
 set SCAN_BUFFER_CELL BUFx2_ASAP7_75t_L
