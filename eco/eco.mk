@@ -15,8 +15,10 @@ B_RTL_FILES := $(sort $(wildcard rtl/*/*.sv))
 
 # A make of the stepping's own folder, where the final databases are the
 # ECO's and the base top's and are never made again
+# Their stamps, not the databases, are marked old, so that what is made from
+# a database (GDS, parasitics, views) is made again when it changes.
 b_make = $(MAKE) BUILD=$(B_ROOT) BUILD_ROOT=$(B_ROOT) RTL_DIR=$(B_ROOT)/rtl \
-  -o $(B_CLUSTER)/6_final.odb -o $(B_TOP)/6_final.odb
+  -o $(B_CLUSTER)/6_final.sha -o $(B_TOP)/6_final.sha
 
 # Copy the RTL and apply the patch
 $(B_ROOT)/rtl.sha: FORCE
