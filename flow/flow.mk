@@ -129,6 +129,20 @@ picture-final-$(1): $(BUILD_ROOT)/$(1)/6_final.odb
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call stream_level,$(level))))
 
+# Clock wiring of the top at a cluster's clock pin
+# The frame holds u_cluster1's pin, its delay buffers and the band stage
+# beside it, with the clock nets as the only wires drawn.
+CLOCK_PICTURE_AREA ?= 234 3 284 19
+
+.PHONY: picture-clock-boundary
+picture-clock-boundary: $(BUILD_ROOT)/lazulite_tte/6_final.odb
+	@cd $(BUILD_ROOT)/lazulite_tte && env QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1200 DESIGN=lazulite_tte FLOW_DIR=$(CURDIR)/flow \
+	  FLOW_HOME=$(FLOW_HOME) BUILD_ROOT=$(abspath $(BUILD_ROOT)) BUILD_DIR=$(abspath $(BUILD_ROOT)/lazulite_tte) \
+	  STAGE_DEF=6_final.def PICTURE_SUFFIX=_clock PICTURE_CLOCK=1 PICTURE_AREA="$(CLOCK_PICTURE_AREA)" \
+	  $(VIEW_RUN) $(CURDIR)/flow/lib/picture.tcl > picture_clock.log 2>&1 \
+	  || { tail -n 20 picture_clock.log; exit 1; }
+	@echo "layout: $(BUILD_ROOT)/lazulite_tte/6_final_clock.png"
+
 # Cluster views for the top, one session a corner
 # The views come from the routed cluster and its extracted wires. With
 # CLUSTER_VIEW_STAGE=3_2_place they come from the placed cluster instead, with

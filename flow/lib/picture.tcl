@@ -18,8 +18,18 @@ foreach block $BLOCK_NAMES {
 read_def $::env(STAGE_DEF)
 
 # Save the picture beside the DEF
-set image [file rootname $::env(STAGE_DEF)].png
+# PICTURE_AREA frames a part of the die, and PICTURE_CLOCK draws the clock
+# nets alone among the wires.
+set image [file rootname $::env(STAGE_DEF)][expr {[info exists ::env(PICTURE_SUFFIX)] ? $::env(PICTURE_SUFFIX) : ""}].png
 set size [expr {[info exists ::env(PICTURE_WIDTH)] ? "-width $::env(PICTURE_WIDTH)" : "-resolution 0.08"}]
-save_image {*}$size -display_option {{Nets/Power} false} \
-  -display_option {{Nets/Ground} false} $image
+set options [list -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false}]
+if {[info exists ::env(PICTURE_CLOCK)]} {
+  lappend options -display_option {{Nets/Signal} false} -display_option {{Instances/Physical/Fill cell} false} \
+    -display_option {{Instances/Physical/Welltap} false} -display_option {{Misc/Instances/Pins} false} \
+    -display_option {{Misc/Scale bar} true}
+}
+if {[info exists ::env(PICTURE_AREA)]} {
+  lappend options -area $::env(PICTURE_AREA)
+}
+save_image {*}$size {*}$options $image
 puts "picture: $image"
