@@ -180,7 +180,7 @@ test-eco-frozen: $(B_CLUSTER)/6_final.odb
 	  > $(B_ROOT)/frozen_cases/macro_moved.def
 	@awk '/^SPECIALNETS/ { grid = 1 } grid && / NEW M4 / && !dropped { dropped = 1; next } { print }' \
 	  $(B_CLUSTER)/6_final.def > $(B_ROOT)/frozen_cases/strap_lost.def
-	@sed '0,/\(spare_g000_inv INVx1_ASAP7_75t_L + PLACED ( \)\([0-9]*\) /s//\1432 /' $(B_CLUSTER)/6_final.def \
+	@sed '0,/\(spare_g000_inv INVx1_ASAP7_75t_L + [A-Z]* ( \)\([0-9]*\) /s//\1432 /' $(B_CLUSTER)/6_final.def \
 	  > $(B_ROOT)/frozen_cases/spare_moved.def
 	@status=0; \
 	for case in macro_moved.def:0:macro strap_lost.def:0:grid spare_moved.def:0:over; do \
