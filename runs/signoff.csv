@@ -4,71 +4,71 @@ lazulite_tte,bench_lanes,4
 lazulite_tte,bench_latency_max_cycles,9692
 lazulite_tte,bench_latency_mean_cycles,5642.52
 lazulite_tte,bench_latency_p99_cycles,9683
-lazulite_tte,cell_area_um2,4032.22
+lazulite_tte,cell_area_um2,3964.39
 lazulite_tte,core_area_um2,61882.7
 lazulite_tte,die_area_um2,64634
 lazulite_tte,excepted_endpoints,332
 lazulite_tte,exceptions,16
-lazulite_tte,hold_slack_ns,0.008392
+lazulite_tte,hold_slack_ns,0.003087
 lazulite_tte,max_delays_ns,1.25
 lazulite_tte,period_ns,1.25
-lazulite_tte,power_mw,165.374
-lazulite_tte,setup_slack_ns,0.402424
+lazulite_tte,power_mw,165.328
+lazulite_tte,setup_slack_ns,0.361783
 lazulite_tte,sustained_cycles_per_sample_at_4_lanes,74.37
 lazulite_tte,synth_cells,21467
 lazulite_tte,timed_endpoints,27331
-lazulite_tte,wire_length_um,245926
+lazulite_tte,wire_length_um,247399
 lazulite_tte_b,bench_cycles_per_sample,74.88
 lazulite_tte_b,bench_lanes,4
 lazulite_tte_b,bench_latency_max_cycles,9697
 lazulite_tte_b,bench_latency_mean_cycles,5649.7
 lazulite_tte_b,bench_latency_p99_cycles,9696
-lazulite_tte_b,cell_area_um2,4032.22
+lazulite_tte_b,cell_area_um2,3964.39
 lazulite_tte_b,core_area_um2,61882.7
 lazulite_tte_b,die_area_um2,64634
 lazulite_tte_b,excepted_endpoints,332
 lazulite_tte_b,exceptions,16
-lazulite_tte_b,hold_slack_ns,0.008392
+lazulite_tte_b,hold_slack_ns,0.003087
 lazulite_tte_b,max_delays_ns,1.25
 lazulite_tte_b,period_ns,1.25
-lazulite_tte_b,power_mw,165.402
-lazulite_tte_b,setup_slack_ns,0.402424
+lazulite_tte_b,power_mw,165.353
+lazulite_tte_b,setup_slack_ns,0.361783
 lazulite_tte_b,sustained_cycles_per_sample_at_4_lanes,74.88
 lazulite_tte_b,synth_cells,21467
 lazulite_tte_b,timed_endpoints,27331
-lazulite_tte_b,wire_length_um,245926
+lazulite_tte_b,wire_length_um,247399
 tte_cluster,bench_cycles_per_sample,74.37
 tte_cluster,bench_lanes,4
 tte_cluster,bench_latency_max_cycles,9692
 tte_cluster,bench_latency_mean_cycles,5642.52
 tte_cluster,bench_latency_p99_cycles,9683
-tte_cluster,cell_area_um2,3160.78
+tte_cluster,cell_area_um2,3128.11
 tte_cluster,core_area_um2,9271.48
 tte_cluster,die_area_um2,10124.4
 tte_cluster,excepted_endpoints,0
 tte_cluster,exceptions,2
-tte_cluster,hold_slack_ns,0.008485
+tte_cluster,hold_slack_ns,0.005128
 tte_cluster,period_ns,1.25
-tte_cluster,power_mw,35.4008
-tte_cluster,setup_slack_ns,0.085451
+tte_cluster,power_mw,35.4032
+tte_cluster,setup_slack_ns,0.088266
 tte_cluster,synth_cells,15350
 tte_cluster,timed_endpoints,21666
-tte_cluster,wire_length_um,141505
+tte_cluster,wire_length_um,145634
 tte_cluster_b,bench_cycles_per_sample,74.88
 tte_cluster_b,bench_lanes,4
 tte_cluster_b,bench_latency_max_cycles,9697
 tte_cluster_b,bench_latency_mean_cycles,5649.7
 tte_cluster_b,bench_latency_p99_cycles,9696
-tte_cluster_b,cell_area_um2,3160.78
+tte_cluster_b,cell_area_um2,3128.11
 tte_cluster_b,core_area_um2,9271.48
 tte_cluster_b,die_area_um2,10124.4
 tte_cluster_b,eco_cells,0
 tte_cluster_b,excepted_endpoints,0
 tte_cluster_b,exceptions,2
-tte_cluster_b,hold_slack_ns,0.008487
+tte_cluster_b,hold_slack_ns,0.005069
 tte_cluster_b,period_ns,1.25
-tte_cluster_b,power_mw,35.4081
-tte_cluster_b,setup_slack_ns,0.085131
+tte_cluster_b,power_mw,35.4099
+tte_cluster_b,setup_slack_ns,0.088262
 tte_cluster_b,synth_cells,15485
 tte_cluster_b,timed_endpoints,21666
-tte_cluster_b,wire_length_um,142127
+tte_cluster_b,wire_length_um,146241
