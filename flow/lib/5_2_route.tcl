@@ -13,8 +13,7 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 read_port_budgets
 
 # Repair hold on the extracted wires, routing the changed nets again
-repair_routed_timing -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN \
-  -hold_args $HOLD_REPAIR_OPTIONS -extract_args "-ext_model_file $platform/rcx_patterns.rules"
+repair_routed $SETUP_MARGIN $HOLD_MARGIN $platform/rcx_patterns.rules
 set antennas [check_antennas -report_file $::env(BUILD_DIR)/5_2_route.antenna.rpt]
 puts "route: $antennas antenna violations"
 

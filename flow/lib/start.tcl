@@ -8,8 +8,13 @@ source $flow_dir/lib/pins.tcl
 source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/inputs.tcl
 
-# Take the router's own repair options
+# Take the router's own repair options and routed repair
+# The routed stage repairs on extracted wires with a command that the router
+# provides, so a router without such a hook stops there.
 set HOLD_REPAIR_OPTIONS {}
+proc repair_routed {setup_margin hold_margin extraction_rules} {
+  error "route: no routed repair, which the router's repair hook provides"
+}
 if {[info exists ::env(REPAIR_HOOK)]} {
   source $::env(REPAIR_HOOK)
 }
