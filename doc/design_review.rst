@@ -12,8 +12,10 @@ DR-18 to DR-22. The plan for release 1.1, which stitches the scan chains
 again by clock-tree leaf, was read against release 1.0 as built (run r10)
 and gave DR-23 to DR-26. The plan for release 1.2, which puts spare cells
 into both levels and makes the B stepping a metal-only ECO, was read against
-release 1.1 as built (run r11) and gave DR-27 to DR-31. The test names below
-are testbench runs selected by their ``test=`` plusarg.
+release 1.1 as built (run r11) and gave DR-27 to DR-31. The plan for release
+1.3, which fixes the hold delay cells at their causes, was read against release
+1.2 as built (run r12) and gave DR-32 to DR-36. The test names below are
+testbench runs selected by their ``test=`` plusarg.
 
 At this revision both levels and the B stepping are routed. Every testbench
 run named below passes, and the README gives the state of each sign-off run.
@@ -328,7 +330,7 @@ run named below passes, and the README gives the state of each sign-off run.
        mask is mapped onto the base's placed spares as a trial, assigned by
        least worst distance and failing beyond 10 um.
      - the trial mapping's report in run r12
-     - passes: worst spare 8.8 um from its slot (run r12)
+     - passes: worst spare 8.8 um from its slot (runs r12 and r13)
    * - DR-28
      - The 100 ps C0 reserve was derived for new cells at the arbiter. Spares
        add weaker drive and detours, so a base with 180 ps of C0 passes its
@@ -339,7 +341,7 @@ run named below passes, and the README gives the state of each sign-off run.
        203 ps, and the base holds 210 ps from placement on. The trial times
        its mapped mask at SS.
      - the C0 slack of the trial mapping and of B 1.2 at SS
-     - passes: the mask takes 157.4 and 122.3 ps (run r12)
+     - passes: the mask takes 143.0 and 140.2 ps (run r13)
    * - DR-29
      - The router moves neighbours and clock trunks whatever their wire type,
        and the frozen clock tree counts cells, places and sinks, not wires.
@@ -353,7 +355,7 @@ run named below passes, and the README gives the state of each sign-off run.
        B.
      - the clock arrival comparison (with a bad input) and the FF hold of
        B 1.2
-     - passes: largest change 0.35 ps (run r12)
+     - passes: largest change 0.27 ps (run r13)
    * - DR-30
      - A dont_touch spare flop stops the tree builder, a clocked one is put
        on a chain, an unclocked scan flop fails the floorplan scan check and
@@ -375,3 +377,71 @@ run named below passes, and the README gives the state of each sign-off run.
      - the unloaded-cell check on B 1.2, and two bad inputs where a cell
        that is no spare is unloaded
      - passes, and the check fails on its bad inputs
+   * - DR-32
+     - In r12's worst FF hold path the cluster pin sees the clock at
+       190.4 ps and the band register at 347.0 ps, but about 100 ps of the
+       difference is the cluster's own tree to its port registers, which
+       the top's tree credits from the cluster's view. Retargeting the band
+       stages by anything near 150 ps would fail about 360 band-to-cluster
+       end points at FF.
+     - serious
+     - The cause is stated from the flat difference of every cluster and
+       band register pair at SS and FF, with both levels' parasitics from
+       one build, and the OCV and uncertainty shares of the hold paths. The
+       correction is sized to that difference: r12's mean pair difference
+       at FF was -1.7 to -18.3 ps.
+     - the clock check's pair report (``make clock-check``) at SS and FF,
+       r12 beside r13, and the census's clock, OCV and uncertainty shares
+     - passes: mean pair difference +4.6 to +8.8 ps at FF (run r13)
+   * - DR-33
+     - The band stages form one pipeline that meets the top region at
+       ``u_band0``, and they are 748 of the top's 6,214 ``ck_core`` flops.
+       Moving their clock moves about 250 short paths into the top region and
+       the ports' mean-arrival reference register by about an eighth of the
+       shift.
+     - serious
+     - The correction goes on the branch that feeds each cluster's clock
+       pin: delay buffers at the pin, inside the band's fence. The band
+       registers' clock is left alone, and both boundary directions and
+       ``u_band0``'s paths into the top region are barred together.
+     - the census's cluster-to-band, band-to-cluster and top-region classes,
+       r12 beside r13, and the input hold gap (``make port-hold-gap-*``)
+     - passes: 0, 0 and 0 cells (run r13)
+   * - DR-34
+     - Release 1.1's totals rest on other constraints (the 10 ps stream
+       margin, the untimed register-port inputs) and on placement noise, so
+       bars of 802 and 815 can be met or missed by accident. Every spare
+       group's free hold delay cell serves no end point, so a census that
+       fails on an unclassified cell fails on every real netlist.
+     - serious
+     - The census runs first on a rebuild of r12, sets each class's bar from
+       its own paths, and records the bars in run r13 before any fix. Free
+       spares are left out by their anchored name.
+     - ``make hold-census`` with its bad input (``make test-hold-census``),
+       and run r13's census of r12 beside r13
+     - passes: every class within its bar (run r13)
+   * - DR-35
+     - The tree stage reads SS first and takes one figure per cluster pin
+       from the slow view, the latest of all cluster sinks with the banks
+       among them. The trunk scales differently from the cluster to FF, so a
+       balance made at SS leaves 8 to 12 ps at FF, and a figure typed in from
+       one build goes stale when the cluster changes.
+     - serious
+     - Each build writes the final cluster's FF latency to the register
+       behind every port, and the tree stage balances each pin to it at FF,
+       after the band stages' leaf buffers are moved into their fences. Setup
+       and hold are then verified at SS.
+     - the clock check's pair report at SS and FF, and the flat timing at SS
+       and FF, from views of the same build
+     - passes (run r13)
+   * - DR-36
+     - The spares are placed, not fixed, so every later legalization may push
+       them off the places that the B trial mapped, and the trial passed at
+       8.8 um against 10 um with no fallback for a miss.
+     - serious
+     - The spares are fixed once placed, and every attempt of the release
+       runs the trial (distance and C0) and counts a miss as a failed
+       attempt.
+     - the trial report of each attempt in run r13
+     - passes: 8.83 um and at most 134.9 ps of C0 in every attempt (run r13)
+

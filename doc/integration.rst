@@ -121,31 +121,34 @@ tree can balance to it.
      - largest hold at a functional input
    * - ``ck_core``
      - SS
-     - 270.0 to 355.7 ps
-     - 396.6 to 518.0 ps
-     - 237.2 ps (``s_axis_tvalid``)
+     - 264.4 to 371.3 ps
+     - 396.7 to 549.2 ps
+     - 262.2 ps (``s_axis_tdata[12]``)
    * - ``ck_core``
      - TT
-     - 216.6 to 293.4 ps
-     - 307.3 to 392.0 ps
-     - 197.1 ps (``s_axis_tvalid``)
+     - 213.3 to 293.6 ps
+     - 309.5 to 415.9 ps
+     - 218.6 ps (``s_axis_tdata[54]``)
    * - ``ck_core``
      - FF
-     - 188.1 to 260.6 ps
-     - 258.5 to 322.0 ps
-     - 175.9 ps (``s_axis_tvalid``)
+     - 186.2 to 252.7 ps
+     - 262.3 to 342.5 ps
+     - 196.2 ps (``s_axis_tdata[54]``)
    * - ``ck_reg``
      - SS
-     - 52.3 to 60.1 ps
-     - 158.0 to 287.3 ps
-     - 26.3 ps (``reg_wdata``)
+     - 72.8 to 80.2 ps
+     - 182.7 to 304.6 ps
+     - 49.9 ps (``reg_wdata[19]``)
 
 Clock to output and hold are the Liberty figures at the smallest slew and
 load. The last column leaves out the scan inputs, of which only ``scan_en``
 can need more hold (see Timing constraints). The hold needs at the stream
 inputs are large because the block's ``ck_core`` tree is long and its input
 paths are short. Balance your ``ck_core`` to the block's insertion delay, or
-give those inputs the hold delay yourself.
+give those inputs the hold delay yourself. They are about 25 ps larger than
+in release 1.2 (237.2 ps at SS), because the block's input paths now carry
+hold delay cells only up to its own 5 ps margin against the port budgets,
+which count from the registers' mean clock arrival.
 
 The two resets are independent, and you can assert and release them in any
 order. Keep ``ck_core`` running through a ``ck_core`` reset and after it,
@@ -154,6 +157,54 @@ clock, and every other flop, the clusters included, resets on ``ck_core``
 edges. In the same way ``ck_reg`` must run for the register port to leave its
 reset. ``rst_core_n`` and ``rst_reg_n`` are timed only by a maximum delay of
 one ``ck_core`` period to their synchronizers, with no hold check.
+
+Cluster clock pins and hold delay cells
+---------------------------------------
+
+Each ``tte_cluster`` copy's own tree reaches the registers behind its ports
+sooner than its latest sinks, the banks among them, and its Liberty views give
+the latter as the clock-tree figure of ``ck_core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``ck_core`` pin to the port registers, mean (range)
+     - the view's latest clock-tree path, rise, over its input slews
+   * - SS
+     - 124.8 ps (121.5 to 127.6)
+     - 144.9 to 166.8 ps
+   * - TT
+     - 98.2 ps (95.8 to 100.1)
+     - 111.5 to 126.8 ps
+   * - FF
+     - 84.1 ps (81.7 to 85.6)
+     - 93.8 to 105.4 ps
+
+The top's tree therefore delays each cluster pin with SLVT buffers at the
+pin (``u_clusterN_clock_delay*``, dont_touch) until the cluster's port
+registers and the band registers beside it meet at FF. If you time the
+block flat, or rebuild the top, keep those buffers.
+
+Hold delay cells (``HB1xp67`` to ``HB4xp67``) go only where an end point
+misses the 5 ps repair margin, at SS or FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - where
+     - cells
+   * - each cluster
+     - command port inputs, result port, scan inputs, bank SRAM inputs
+     - 102
+   * - top
+     - stream and register-port inputs, SRAM inputs, scan inputs
+     - 167
+
+Most serve the block's inputs, whose hold budgets count from the
+registers' mean clock arrival. Each group of spare gates also holds one free
+``HB1xp67``, which serves no end point.
 
 Timing constraints
 ------------------
@@ -246,14 +297,15 @@ cluster instance. The header of the file explains its fields.
 Steppings
 ---------
 
-Release 1.2 delivers two steppings of the same block, and its views replace
-those of both steppings of release 1.1. The RTL is that of release 1.1, but
-the layout is new, because both levels now hold spare cells (see Spare cells
-below). Do not mix views of the two releases.
+Release 1.3 delivers two steppings of the same block, and its views replace
+those of both steppings of release 1.2. The RTL is that of releases 1.1 and
+1.2, but the layout is new: the clock trees meet at the clusters' pins in
+balance at FF, and the hold delay cells are fewer (see Cluster clock pins and
+hold delay cells above). Do not mix views of the releases.
 
 The B stepping changes the bank arbitration inside each cluster (see
-Lazulite-TTE specification, B stepping) and nothing at the top. In release
-1.2 it is a metal-only ECO of the A stepping: it wires 60 of each cluster's
+Lazulite-TTE specification, B stepping) and nothing at the top. Since
+release 1.2 it is a metal-only ECO of the A stepping: it wires 60 of each cluster's
 spare cells and adds, removes, moves or resizes no cell. The two steppings
 therefore share every base layer, and the B stepping needs new masks for the
 metal and via layers that ``LEVEL.masks`` in its hand-off lists (M2 to M6
@@ -265,14 +317,15 @@ and V1 to V5).
    * - view
      - B stepping against the base
    * - LEF: outline, pins, obstructions, power straps
-     - identical
+     - the same (the cluster's LEF lists its supply pins in another order)
    * - Liberty
-     - within 0.28 ps in the cluster's arcs and 0.09 ps in the top's, both
-       in the minimum pulse width of ``ck_core`` at FF
+     - within 0.16 ps in the cluster's arcs (the clock-tree path of
+       ``ck_core`` at FF) and 0.14 ps in the top's (the setup of
+       ``scan_in[1]`` at SS)
    * - top netlist, DEF and parasitics
      - identical, with the B stepping's clusters inside
    * - cluster netlist and DEF
-     - the same cells in the same places, with 60 spare cells wired and 137
+     - the same cells in the same places, with 60 spare cells wired and 151
        nets routed again
    * - GDS
      - differs on M2 to M6 and V1 to V5, in the clusters only
@@ -310,7 +363,10 @@ A metal-only fix takes free spares near the logic that it changes, then:
 2. Take out the wiring of every net whose pins changed, and route those nets
    again with every other wire held, so that no clock or neighbour wire
    moves. The B stepping does this in a session from the DEF where the held
-   nets are special wiring.
+   nets are special wiring. Keep each new via onto a cell's M1 pin inside
+   the pin, or the M1 mask changes. Where no access point allows that, the
+   B stepping releases the signal nets beside the pin and routes them again
+   with its own, and it never releases a clock net.
 3. Compare the GDS layer by layer with the base, as the B stepping's mask
    list does: only metal and via layers may differ.
 4. Compare each clock sink's arrival with the base, and sign the level off

@@ -565,6 +565,114 @@ Clocks and modes
 The two clocks are asynchronous to each other in both modes. In ``shift``,
 ``scan_en`` and ``scan_mode`` are 1. The clusters have ``ck_core`` alone.
 
+Clock trees
+~~~~~~~~~~~
+
+Each level's trees are built from SLVT buffers after placement. The
+cluster's tree reaches its registers through the lanes' and the command
+port's clock gates. At FF the mean arrival of every gated branch and of the
+ungated registers lies between 7.1 ps before and 3.9 ps after the registers'
+mean, with the banks 4.6 ps before it (run r13, ``make
+clock-branches-tte_cluster``).
+
+The top's tree takes each cluster's ``ck_core`` pin as one sink, with the
+latency that the cluster's slow view gives it. That figure is the latest of
+all the cluster's sinks, the banks among them, while a boundary path starts
+or ends at the registers behind the cluster's ports, which the tree reaches
+sooner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - pin to the port registers, mean (range)
+     - the view's latest clock-tree path, rise, over its input slews
+   * - SS
+     - 124.8 ps (121.5 to 127.6)
+     - 144.9 to 166.8 ps
+   * - TT
+     - 98.2 ps (95.8 to 100.1)
+     - 111.5 to 126.8 ps
+   * - FF
+     - 84.1 ps (81.7 to 85.6)
+     - 93.8 to 105.4 ps
+
+The tree stage therefore balances each cluster pin again at FF, where the
+boundary's hold is decided, once the band stages' leaf buffers stand in their
+fences. The cluster's view step writes its latency to the register behind
+each port (``tte_cluster_ff.ports``), and the tree stage delays each pin by
+SLVT buffers placed at the pin, inside the band's fence, until the mean
+arrival difference of the pin's register pairs (cluster minus band) reaches
+7 ps. The placement estimate puts a pin 3 to 17 ps later against its band
+registers than the routed wires do, which the 7 ps offsets. Once routed, the
+mean pair difference at FF is +4.6 to +8.8 ps and at SS +8.9 to +27.2 ps
+(run r13), well inside the 265 ps that the boundary keeps for skew and OCV.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired to a 5 ps margin at both corners, in the tree stage on
+placement estimates and in the routed stage on extracted wires. Global routes
+are not used for it, because they time the top's clock 40 to 55 ps late at FF
+and the band branches later than the cluster pins, which made the repair
+overshoot at the boundary. Only end points that miss the margin get hold
+delay cells (``HB1xp67`` to ``HB4xp67``), and only hold repair may use these
+cells. Each level's hold delay cells are counted by the end point that they
+serve (``make hold-census``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - class
+     - cells, release 1.2
+     - bar
+     - cells, release 1.3
+   * - cluster
+     - scan input
+     - 76
+     - 8
+     - 2
+   * - cluster
+     - SRAM pins
+     - 134
+     - 5
+     - 5
+   * - cluster
+     - flop D (command port, result port, lanes, top level)
+     - 747
+     - 183
+     - 95
+   * - top
+     - scan input
+     - 27
+     - 3
+     - 1
+   * - top
+     - SRAM pins
+     - 444
+     - 346
+     - 12
+   * - top
+     - cluster to band, band to cluster
+     - 462
+     - 0
+     - 0
+   * - top
+     - stream and register-port inputs
+     - 316
+     - 232
+     - 153
+   * - top
+     - flop D and other end points
+     - 306
+     - 3
+     - 1
+
+The cluster's command port needs most of its cells for its input budgets,
+which count from the registers' mean clock arrival. The bars come from release
+1.2's own paths (run r13).
+
 Resets
 ------
 
@@ -646,14 +754,19 @@ for that inversion.
 The chains are stitched twice. The first stitch runs by location after a
 first placement, so that placement sees the scan nets. Once the clock tree is
 built, and before any hold repair, the chains are stitched again by clock-tree
-leaf. Each clock's flops are taken leaf by leaf, latest leaf first, and leaves
-whose arrivals lie within 3 ps of each other are ordered by location.
-Neighbours in a chain then mostly share a leaf, and a step between leaves goes
-to an earlier or equally late clock, so few shift paths need hold delay cells.
-Each chain starts at the flop nearest its entry. It ends on the flop nearest
-its ``scan_out`` port among the flops that have a synchronous reset and are
-not a synchronizer's first stage. The chains of a clock differ in length by
-one flop at most, and every chain keeps its clock.
+leaf. Each clock's flops are taken leaf by leaf, latest leaf first, on the
+tree stage's estimated arrivals. Neighbours in a chain then mostly share a
+leaf, and a step between leaves goes to an earlier or equally late clock, so
+few shift paths need hold delay cells. Each chain starts at the flop
+nearest its entry. It ends on the flop nearest its ``scan_out`` port among
+the flops that have a synchronous reset and are not a synchronizer's first
+stage. The chains of a clock differ in length by one flop at most, and every
+chain keeps its clock.
+
+Releases 1.1 and 1.2 ordered leaves whose arrivals lay within 3 ps of each
+other by location instead, and once routed 31 of the cluster's steps reached
+a leaf 5 to 9 ps later, each with a hold delay cell. Strict order costs about
+40% more scan wire in the cluster (14.2 mm against 10.1 mm).
 
 .. list-table::
    :header-rows: 1
@@ -1070,6 +1183,10 @@ by two rules:
      - 11 on the grid, 33 at the control logic
      - 69.9 um2, 1.8% of the cell area
 
+Once the placement is legalized, every spare is fixed where it stands, so
+that the repairs and legalizations of the later stages cannot push it off
+the place that the trial mapping uses (DR-36).
+
 In the cluster the control logic covers about 40 by 35 um, so its 33 groups
 stand about one in 40 um2 there, against one in 576 um2 elsewhere. The
 start utilization of both levels is measured without the spares, as before,
@@ -1201,43 +1318,49 @@ uses, rewires them and sets the flag back. A drained group's tie cells stay in
 place. The 136 nets whose pins changed lose their wiring and are routed again
 on M2 to M4 in a session of their own, read from the DEF, where every other
 net is held as special wiring, clock nets first, so that the router can move
-none of them. One held net that stood in the way of a new pin was released
-and routed again with them. Their wiring is then spliced into the patched
-layout. No clock wire moves, and the clock arrival at every sink at FF is
-within 0.35 ps of the base's.
+none of them. A held signal net that stands in the way of a new pin is
+released and routed again with them, and a clock net never is. Every new via
+onto a cell's M1 pin must keep its M1 enclosure inside the pin, because an
+overhang changes the M1 mask: an overhanging via's cut is blocked and its net
+routed again, and where the blocks leave the pin with no access, the held
+signal nets with M2 wiring within 0.3 um are released. In B 1.3 that took one
+spare's output and released 15 nets, so 151 nets were routed. Their wiring is
+then spliced into the patched layout. No clock wire moves, and the clock
+arrival at every sink at FF is within 0.27 ps of the base's.
 
 .. list-table::
    :header-rows: 1
 
    * - figure at SS
-     - base 1.2
+     - base 1.3
+     - B 1.3
      - B 1.2
-     - B 1.1
    * - C0, request register to the bank pins
-     - 561.5 ps
+     - 539.5 ps
+     - 396.5 ps
      - 404.1 ps
-     - 453.0 ps
    * - C0, request register through the grant into the lane
-     - 354.1 ps
+     - 312.7 ps
+     - 172.5 ps
      - 231.8 ps
-     - 233.5 ps
    * - C0 slack taken by the mask
      -
+     - 143.0 and 140.2 ps
      - 157.4 and 122.3 ps
-     - 108.6 and 112.0 ps
    * - cells added or moved
      -
      - none (60 spares wired)
-     - 60 added, 20 moved
+     - none (60 spares wired)
 
-The mask built from spares takes 157.4 ps of C0, within the 210 ps reserve
-and 45 ps more than the mask of new cells at the arbiters' centres, because
-its gates stand up to 8.8 um from their slots. The figures are from the routed
-clusters of release 1.2 (run r12) with their extracted wires. The netlist
-after the ECO is proved equal to the changed RTL. A check of its own compares
-macros, supply wires, pins, outline and every cell's place with the base, and
-allows no cell to be added, moved, resized or removed.
+The mask built from spares takes at most 143.0 ps of C0, within the 210 ps
+reserve, with its gates up to 8.8 um from their slots. The figures are from
+the routed clusters of release 1.3 (run r13) with their extracted
+wires. The netlist after the ECO is proved equal to the changed RTL. A check
+of its own compares macros, supply wires, pins, outline and every cell's
+place with the base, and allows no cell to be added, moved, resized or
+removed.
 
 The B stepping's GDS differs from the base's on M2 to M6 and V1 to V5 only
 (the mask list in its hand-off). New wires are drawn on M2 to M4, and M5, M6,
-V4 and V5 change only where the old wiring of seven changed nets is taken out.
+V4 and V5 change only where the old wiring of four changed nets is taken out
+(seven in B 1.2).

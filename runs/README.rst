@@ -177,6 +177,18 @@ and DRC before routing.
      - 27
      - 0
      - 3,160.8 (cluster), 4,032.2 (top), spares included
+   * - r13
+     - f91530f
+     - both levels, both steppings
+     - release 1.3, hold delay cells fixed at their causes: census of r12,
+       four attempts, then ``make signoff`` and ``make b-stepping-signoff``
+       at the release bars from a clean checkout, SIGNOFF PASS
+     - +88.3 (cluster), +361.8 (top)
+     - 0
+     - +5.1 (cluster), +3.1 (top)
+     - 18
+     - 0
+     - 3,128.1 (cluster), 3,964.4 (top), spares included
 
 The records are r01 (trial synthesis and the lane count), r02 (sustained
 throughput of the workload), r03 (first placement of both levels), r04
@@ -185,17 +197,21 @@ whole sign-off run), r06 (the top's second whole sign-off run), r07 (the
 second review's cases, and both levels signed off again), r08 (the B
 stepping), r09 (both steppings signed off from a clean checkout), r10
 (release 1.0 at the release bars) and r11 (release 1.1, with the scan chains
-stitched again by clock leaf) and r12 (release 1.2, with spare cells and a
-metal-only B stepping). ``signoff.csv`` holds the figures of the
+stitched again by clock leaf), r12 (release 1.2, with spare cells and a
+metal-only B stepping) and r13 (release 1.3, with the hold delay cells fixed
+at their causes). ``signoff.csv`` holds the figures of the
 last whole sign-off run of each level and stepping, written by the command's
 ``--record``, with the workload's latency figures added before r10. For
 r11, whole runs of both base levels and runs of the B stepping's changed
-checks renewed it before the release run. For r12, whole runs of all four
-renewed it before the release run.
+checks renewed it before the release run. For r12 and r13, whole runs of
+all four renewed it before the release run.
 
 The layout pictures in this folder are made by ``make picture-LEVEL`` (placed)
 and ``make picture-final-LEVEL`` (routed) with ``PICTURE_WIDTH`` set to 500
 (cluster) or 1200 (top). ``tte_cluster_b_spares.png`` is made by ``make
 picture-b-spares PICTURE_WIDTH=500`` (``scripts/spare_picture.py``) and
 shows the B stepping's cluster with its macros in grey, its free spare gates
-in blue and the 60 that the B stepping uses in red.
+in blue and the 60 that the B stepping uses in red. ``lazulite_tte_clock.png``
+is made by ``make picture-clock-boundary`` and shows the top at
+``u_cluster1``'s clock pin (the cluster above, the band stage below) with the
+clock nets as the only wires.
