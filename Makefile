@@ -70,7 +70,7 @@ level_lefs = $(STD_LEFS) $(foreach macro,$($(1)_MACROS),$(LEF_DIR)/$(macro).lef)
 # input's content or a setting changes and never for a new date alone.
 define synth_level
 $(BUILD)/$(1)/1_synth.sha: FORCE
-	@scripts/stamp.sh $$@ tools/synth.tcl constraints/$(1).func.sdc $$($(1)_RTL) $$(call level_views,$(1)) \
+	@scripts/stamp.sh $$@ tools/synth.tcl $$(SDC_$(1)) $$($(1)_RTL) $$(call level_views,$(1)) \
 	  --vars "$$(call level_libs,$(1))" "$$(call level_lefs,$(1))" "$(SYNTH_DONT_USE)" "$$($(1)_BLACKBOXES)" "$$($(1)_RESETS)" "$$($(1)_KEEP)" "$$(shell $(SYNTH_VERSION))"
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sha
@@ -87,10 +87,10 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sha
 	SYNTH_LEFS="$$(call level_lefs,$(1))" \
 	SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_SDC=constraints/$(1).func.sdc \
+	SYNTH_SDC=$$(SDC_$(1)) \
 	SYNTH_SDC_DIR=/opt/signoff \
 	$(SYNTH_RUN) > $(BUILD)/$(1)/1_synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/1_synth.log; exit 1; }
-	@cp constraints/$(1).func.sdc $(BUILD)/$(1)/1_synth.sdc
+	@cp $$(SDC_$(1)) $(BUILD)/$(1)/1_synth.sdc
 	@$(call synth_estimate,$(BUILD)/$(1)/1_synth.log) >> $(BUILD)/$(1)/1_synth.cells.rpt
 	@cat $(BUILD)/$(1)/1_synth.cells.rpt
 
@@ -170,6 +170,7 @@ FORCE:
 include checks/checks.mk
 include checks/flat.mk
 include eco/eco.mk
+include grade/grade_1g.mk
 include checks/handoff_eco.mk
 include checks/hold_census.mk
 include checks/port_hold_gap.mk
@@ -188,7 +189,7 @@ define signoff_function_level
 .PHONY: function-$(1)
 function-$(1):
 	@echo "sign-off function checks: $(1)"
-	@$(SIGNOFF) run signoff/$(1).toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$(1).function \
+	@$(SIGNOFF) run signoff/$(1)$(SIGNOFF_SUFFIX).toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$(1).function \
 	  -j $(SIGNOFF_CORES) > $(BUILD)/$(1).function.log 2>&1; \
 	  status=$$$$?; \
 	  grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^ +(fail|error) |^figures|^SIGNOFF' $(BUILD)/$(1).function.log; \

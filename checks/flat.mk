@@ -27,7 +27,7 @@ flat_run = cd $(FLAT_BUILD) && env FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME
 define spef_level
 $(FLAT_BUILD)/$(1).spef.sha: FORCE $(BUILD_ROOT)/$(1)/6_final.odb
 	@scripts/stamp.sh $$@ $(BUILD_ROOT)/$(1)/6_final.odb $(FLOW_COMMON) flow/lib/spef.tcl \
-	  flow/$(1)/setup.tcl $$(SDC_$(1)) $$(BLOCK_VIEWS_$(1)) --vars $$(PNR_RUN) $(SPEF_CORNERS)
+	  flow/$(1)/setup.tcl $(call level_settings,$(1)) $$(SDC_$(1)) $$(BLOCK_VIEWS_$(1)) --vars $$(PNR_RUN) $(SPEF_CORNERS)
 
 $(foreach corner,$(SPEF_CORNERS),$(BUILD_ROOT)/$(1)/6_final_$(corner).spef) &: $(FLAT_BUILD)/$(1).spef.sha \
   $(BUILD_ROOT)/$(1)/6_final.v $(FLAT_SCRIPT) $(foreach block,$(FLAT_BLOCKS_$(1)),$(foreach corner,$(SPEF_CORNERS),$(BUILD_ROOT)/$(block)/6_final_$(corner).spef))
@@ -62,7 +62,7 @@ FLAT_SUMMARY := $(FLAT_BUILD)/summary.rpt
 define flat_step
 echo "flat timing: $(1) $(2) $(3)"; \
 log=$(abspath $(FLAT_BUILD))/$(1)_$(2)_$(3).log; \
-if ( $(call flat_run,$(1),$(2),$(3),$(abspath constraints/$(1).$(2).sdc),$(abspath $(call flat_netlists,$(1))),$(call flat_spefs,$(1),$(3)),$$log) ); then \
+if ( $(call flat_run,$(1),$(2),$(3),$(abspath $(SDC_DIR)/$(1).$(2).sdc),$(abspath $(call flat_netlists,$(1))),$(call flat_spefs,$(1),$(3)),$$log) ); then \
   grep -E '^flat: .* WNS' $$log; grep '^PASS' $$log; \
 else \
   grep -E '^flat: .* WNS|^flat: fault' $$log | head -n 12; grep '^FAIL' $$log || echo "FAIL flat $(1) $(2) $(3): no verdict, see $$log"; \
@@ -163,7 +163,7 @@ handoff_views_lazulite_tte := $(addprefix $(VIEW_WORK)/lazulite_tte, .lef _ss.li
 
 $(VIEW_WORK)/lazulite_tte.sha: FORCE $(BUILD_ROOT)/lazulite_tte/6_final.odb $(BLOCK_VIEWS_lazulite_tte)
 	@scripts/stamp.sh $@ $(BUILD_ROOT)/lazulite_tte/6_final.odb $(SDC_lazulite_tte) $(BLOCK_VIEWS_lazulite_tte) \
-	  $(FLOW_COMMON) flow/lib/abstract.tcl flow/lazulite_tte/setup.tcl --vars $(PNR_RUN)
+	  $(FLOW_COMMON) flow/lib/abstract.tcl flow/lazulite_tte/setup.tcl $(call level_settings,lazulite_tte) --vars $(PNR_RUN)
 
 $(handoff_views_lazulite_tte) &: $(VIEW_WORK)/lazulite_tte.sha
 	@for corner in $(VIEW_CORNERS); do \
@@ -188,15 +188,15 @@ handoff_sdc_blocks = $(filter %.lef %_ss.lib,$(BLOCK_VIEWS_$(1)))
 
 define handoff_sdc
 $(VIEW_WORK)/$(1).$(2).sdc.sha: FORCE $(BUILD_ROOT)/$(1)/6_final.v $(BUILD_ROOT)/$(1)/6_final_SS.spef $(call handoff_sdc_blocks,$(1))
-	@scripts/stamp.sh $$@ $(BUILD_ROOT)/$(1)/6_final.v $(BUILD_ROOT)/$(1)/6_final_SS.spef constraints/$(1).$(2).sdc \
-	  $(SDC_HELPER) $(HANDOFF_SDC_SCRIPT) flow/lib/checks.tcl flow/$(1)/setup.tcl $(call handoff_sdc_blocks,$(1)) \
+	@scripts/stamp.sh $$@ $(BUILD_ROOT)/$(1)/6_final.v $(BUILD_ROOT)/$(1)/6_final_SS.spef $(SDC_DIR)/$(1).$(2).sdc \
+	  $(SDC_HELPER) $(HANDOFF_SDC_SCRIPT) flow/lib/checks.tcl flow/$(1)/setup.tcl $(call level_settings,$(1)) $(call handoff_sdc_blocks,$(1)) \
 	  --vars $$(PNR_RUN) $(FLOW_HOME)
 
 $(VIEW_WORK)/$(1).$(2).sdc: $(VIEW_WORK)/$(1).$(2).sdc.sha
 	@echo "layout: $(1) $(2) constraints resolved at SS"
 	@cd $(VIEW_WORK) && env -u SDC_FOR_VIEWS DESIGN=$(1) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
 	  BUILD_ROOT=$(abspath $(BUILD_ROOT)) NETLIST=$(abspath $(BUILD_ROOT)/$(1)/6_final.v) \
-	  SPEF=$(abspath $(BUILD_ROOT)/$(1)/6_final_SS.spef) SDC=$(abspath constraints/$(1).$(2).sdc) \
+	  SPEF=$(abspath $(BUILD_ROOT)/$(1)/6_final_SS.spef) SDC=$(abspath $(SDC_DIR)/$(1).$(2).sdc) \
 	  HANDOFF_SDC=$(abspath $$@) $$(PNR_RUN) $(CURDIR)/$(HANDOFF_SDC_SCRIPT) > $(1).$(2).sdc.log 2>&1 \
 	  || { tail -n 20 $(VIEW_WORK)/$(1).$(2).sdc.log; rm -f $$@; exit 1; }
 endef
@@ -308,7 +308,7 @@ test-clock-check: private FLAT_BUILD := $(CLOCK_BUILD)/cases
 define clock_step
 echo "clock check: lazulite_tte func $(1)"; \
 log=$(abspath $(CLOCK_BUILD))/lazulite_tte_func_$(1).log; \
-if ( $(call flat_run,lazulite_tte,func,$(1),$(abspath constraints/lazulite_tte.func.sdc),$(abspath $(call flat_netlists,lazulite_tte)),$(call flat_spefs,lazulite_tte,$(1)),$$log) ); then \
+if ( $(call flat_run,lazulite_tte,func,$(1),$(abspath $(SDC_lazulite_tte)),$(abspath $(call flat_netlists,lazulite_tte)),$(call flat_spefs,lazulite_tte,$(1)),$$log) ); then \
   grep -E '^clock: (u_|lazulite_tte|boundary)' $$log; grep '^PASS' $$log; \
 else \
   grep -E '^clock: (u_|lazulite_tte|boundary)|^clock: fault' $$log | head -n 30; \
@@ -358,7 +358,7 @@ test-clock-check: $(call flat_netlists,lazulite_tte) $(call flat_spef_files,lazu
 	  if [ -z "$$input" ] || [ -z "$$expect" ]; then \
 	    echo "clock cases: $$case_file names no input or expectation"; exit 1; \
 	  fi; \
-	  sdc=$(abspath constraints/lazulite_tte.func.sdc); \
+	  sdc=$(abspath $(SDC_lazulite_tte)); \
 	  netlists="$(abspath $(call flat_netlists,lazulite_tte))"; \
 	  spefs="$(call flat_spefs,lazulite_tte,SS)"; \
 	  case $$input in \
@@ -413,7 +413,7 @@ c0-reserve: $(call flat_netlists,tte_cluster) $(call flat_spef_files,tte_cluster
 	@mkdir -p $(C0_BUILD)
 	@echo "C0 reserve: tte_cluster func SS, reserve $(C0_RESERVE) ps"
 	@log=$(abspath $(C0_BUILD))/tte_cluster_func_SS.log; \
-	if ( export C0_RESERVE=$(C0_RESERVE); $(call flat_run,tte_cluster,func,SS,$(abspath constraints/tte_cluster.func.sdc),$(abspath $(call flat_netlists,tte_cluster)),$(call flat_spefs,tte_cluster,SS),$$log) ); then \
+	if ( export C0_RESERVE=$(C0_RESERVE); $(call flat_run,tte_cluster,func,SS,$(abspath $(SDC_tte_cluster)),$(abspath $(call flat_netlists,tte_cluster)),$(call flat_spefs,tte_cluster,SS),$$log) ); then \
 	  grep -E '^c0: .*worst' $$log; grep '^PASS' $$log; \
 	else \
 	  grep -E '^c0: .*worst|^c0: fault' $$log | head -n 10; \
@@ -435,7 +435,7 @@ test-c0-reserve: $(call flat_netlists,tte_cluster) $(call flat_spef_files,tte_cl
 	  name=$${case%%:*}; rest=$${case#*:}; reserve=$${rest%%:*}; rest=$${rest#*:}; netlist=$${rest%%:*}; rest=$${rest#*:}; \
 	  spef=$${rest%%:*}; expect=$${rest#*:}; \
 	  log=$(abspath $(C0_BUILD))/cases/$$name.log; \
-	  if ( export C0_RESERVE=$$reserve; $(call flat_run,tte_cluster,func,SS,$(abspath constraints/tte_cluster.func.sdc),$$netlist,tte_cluster=$$spef,$$log) ); then \
+	  if ( export C0_RESERVE=$$reserve; $(call flat_run,tte_cluster,func,SS,$(abspath $(SDC_tte_cluster)),$$netlist,tte_cluster=$$spef,$$log) ); then \
 	    echo "C0 case $$name: passed, but must fail"; status=1; \
 	  elif grep -q "^FAIL c0 .*$$expect" $$log; then \
 	    echo "C0 case $$name: fails as expected, $$(grep '^FAIL' $$log)"; \

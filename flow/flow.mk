@@ -10,8 +10,14 @@ VIEW_RUN ?= openroad -no_splash -exit
 LAYOUT_LEVELS := tte_cluster lazulite_tte
 NETLIST_tte_cluster ?= $(BUILD_ROOT)/tte_cluster/1_synth.v
 NETLIST_lazulite_tte ?= $(BUILD_ROOT)/lazulite_tte/1_synth.v
-SDC_tte_cluster ?= constraints/tte_cluster.func.sdc
-SDC_lazulite_tte ?= constraints/lazulite_tte.func.sdc
+SDC_DIR ?= constraints
+SDC_tte_cluster ?= $(SDC_DIR)/tte_cluster.func.sdc
+SDC_lazulite_tte ?= $(SDC_DIR)/lazulite_tte.func.sdc
+
+# A speed grade names the folder of its own settings, which each level's
+# settings read over their own
+LEVEL_SETTINGS_DIR ?=
+level_settings = $(if $(LEVEL_SETTINGS_DIR),$(LEVEL_SETTINGS_DIR)/$(1).tcl)
 
 FLOW_COMMON := flow/lib/start.tcl flow/lib/query.tcl flow/lib/save.tcl \
   flow/lib/pins.tcl flow/lib/inputs.tcl flow/lib/checks.tcl
@@ -20,7 +26,7 @@ BLOCK_VIEWS_lazulite_tte := $(addprefix $(BUILD_ROOT)/tte_cluster/tte_cluster, .
 # Run one stage of one level: level, stage, stage inputs
 define layout_stage
 $(BUILD_ROOT)/$(1)/$(2).sha: FORCE $$(filter $(BUILD_ROOT)/%,$(3)) $$(BLOCK_VIEWS_$(1))
-	@scripts/stamp.sh $$@ $(3) $(FLOW_COMMON) flow/lib/$(2).tcl flow/$(1)/setup.tcl \
+	@scripts/stamp.sh $$@ $(3) $(FLOW_COMMON) flow/lib/$(2).tcl flow/$(1)/setup.tcl $(call level_settings,$(1)) \
 	  $$(SDC_$(1)) $$(BLOCK_VIEWS_$(1)) $$(PNR_REPAIR_HOOK) --vars $$(PNR_RUN) $$(FLOW_HOME)
 
 $(BUILD_ROOT)/$(1)/$(2).odb: $(BUILD_ROOT)/$(1)/$(2).sha
@@ -55,7 +61,7 @@ $(call layout_stage,$(1),6_final,$(BUILD_ROOT)/$(1)/5_3_fill.odb,STAGE_IN=5_3_fi
 # Synthesis comes first, so that the layout and the reference of the check
 # are made from the same RTL
 $(BUILD_ROOT)/$(1)/3_2_place.equiv.v: $$(NETLIST_$(1)) $(BUILD_ROOT)/$(1)/3_2_place.odb \
-  flow/lib/equiv_netlist.tcl flow/$(1)/setup.tcl $(FLOW_COMMON)
+  flow/lib/equiv_netlist.tcl flow/$(1)/setup.tcl $(call level_settings,$(1)) $(FLOW_COMMON)
 	@echo "layout: $(1) netlist for the equivalence check"
 	@cd $(BUILD_ROOT)/$(1) && env DESIGN=$(1) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
 	  BUILD_ROOT=$(abspath $(BUILD_ROOT)) BUILD_DIR=$(abspath $(BUILD_ROOT)/$(1)) \
@@ -66,7 +72,7 @@ $(BUILD_ROOT)/$(1)/3_2_place.equiv.v: $$(NETLIST_$(1)) $(BUILD_ROOT)/$(1)/3_2_pl
 
 # The tree stage stitches the chains again, so its netlist is checked too
 $(BUILD_ROOT)/$(1)/4_1_cts.equiv.v: $(BUILD_ROOT)/$(1)/4_1_cts.odb \
-  flow/lib/equiv_netlist.tcl flow/$(1)/setup.tcl $(FLOW_COMMON)
+  flow/lib/equiv_netlist.tcl flow/$(1)/setup.tcl $(call level_settings,$(1)) $(FLOW_COMMON)
 	@echo "layout: $(1) tree-stage netlist for the equivalence check"
 	@cd $(BUILD_ROOT)/$(1) && env DESIGN=$(1) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
 	  BUILD_ROOT=$(abspath $(BUILD_ROOT)) BUILD_DIR=$(abspath $(BUILD_ROOT)/$(1)) \
@@ -155,7 +161,7 @@ CLUSTER_VIEW_ROUTED := $(if $(filter 6_final,$(CLUSTER_VIEW_STAGE)),1,0)
 
 $(CLUSTER_BUILD)/views.sha: FORCE $(CLUSTER_BUILD)/$(CLUSTER_VIEW_STAGE).odb
 	@scripts/stamp.sh $@ $(CLUSTER_BUILD)/$(CLUSTER_VIEW_STAGE).odb $(SDC_tte_cluster) \
-	  $(FLOW_COMMON) flow/lib/abstract.tcl flow/tte_cluster/setup.tcl --vars $(PNR_RUN)
+	  $(FLOW_COMMON) flow/lib/abstract.tcl flow/tte_cluster/setup.tcl $(call level_settings,tte_cluster) --vars $(PNR_RUN)
 
 $(BLOCK_VIEWS_lazulite_tte) &: $(CLUSTER_BUILD)/views.sha
 	@for corner in SS TT FF; do \
@@ -227,7 +233,7 @@ test-flow-checks: $(foreach level,$(LAYOUT_LEVELS),$(BUILD_ROOT)/$(level)/3_2_pl
 	@mkdir -p $(CHECK_CASE_DIR)
 	@for level in $(LAYOUT_LEVELS); do \
 	  echo "flow checks: $$level as placed, expecting a pass"; \
-	  ( $(call check_case_run,$$level,$(abspath constraints)/$$level.func.sdc,) ) > $(CHECK_CASE_DIR)/$$level.good.log 2>&1 \
+	  ( $(call check_case_run,$$level,$(abspath $(SDC_DIR))/$$level.func.sdc,) ) > $(CHECK_CASE_DIR)/$$level.good.log 2>&1 \
 	    || { tail -n 20 $(CHECK_CASE_DIR)/$$level.good.log; echo "flow checks: $$level failed as placed"; exit 1; }; \
 	  grep '^check case' $(CHECK_CASE_DIR)/$$level.good.log; \
 	done
@@ -238,12 +244,12 @@ test-flow-checks: $(foreach level,$(LAYOUT_LEVELS),$(BUILD_ROOT)/$(level)/3_2_pl
 	  log=$(CHECK_CASE_DIR)/$$name.log; \
 	  if [ -z "$$level" ] || [ -z "$$expect" ]; then echo "flow checks: $$case names no level or expectation"; exit 1; fi; \
 	  echo "flow checks: bad input $$case on $$level, expecting '$$expect'"; \
-	  sdc=$(abspath constraints)/$$level.func.sdc; \
+	  sdc=$(abspath $(SDC_DIR))/$$level.func.sdc; \
 	  change=; \
 	  case $$case in \
 	    *.sed) sdc=$(abspath $(CHECK_CASE_DIR))/$$name.sdc; \
-	      sed -f $$case constraints/$$level.func.sdc > $$sdc; \
-	      if cmp -s $$sdc constraints/$$level.func.sdc; then echo "flow checks: $$case changed nothing"; exit 1; fi ;; \
+	      sed -f $$case $(SDC_DIR)/$$level.func.sdc > $$sdc; \
+	      if cmp -s $$sdc $(SDC_DIR)/$$level.func.sdc; then echo "flow checks: $$case changed nothing"; exit 1; fi ;; \
 	    *.tcl) change=CASE_TCL=$(abspath .)/$$case ;; \
 	  esac; \
 	  if ( $(call check_case_run,$$level,$$sdc,$$change) ) > $$log 2>&1; then \
@@ -260,6 +266,8 @@ test-flow-checks: $(foreach level,$(LAYOUT_LEVELS),$(BUILD_ROOT)/$(level)/3_2_pl
 # Both levels are judged on their placed DEF, where the scan chains are
 # stitched and the taps stand, so that scan port delays and taps are judged too.
 SIGNOFF ?= signoff
+# A speed grade names its own configurations, signoff/LEVEL_1g.toml
+SIGNOFF_SUFFIX ?=
 SIGNOFF_CORES ?= 8
 
 # Whole runs are judged at the release bars, where nothing may stay open and
@@ -270,7 +278,7 @@ define early_level
 .PHONY: early-$(1)
 early-$(1): $(BUILD_ROOT)/$(1)/3_2_place.odb
 	@echo "early sign-off: $(1) on $(BUILD_ROOT)/$(1)/3_2_place.def"
-	@$(SIGNOFF) run signoff/$(1).toml --early $(BUILD_ROOT)/$(1)/3_2_place.def \
+	@$(SIGNOFF) run signoff/$(1)$(SIGNOFF_SUFFIX).toml --early $(BUILD_ROOT)/$(1)/3_2_place.def \
 	  --out $(BUILD_ROOT)/signoff/$(1).early -j $(SIGNOFF_CORES) > $(BUILD_ROOT)/$(1)/early.log 2>&1; \
 	  status=$$$$?; \
 	  grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^ +fail |^SIGNOFF' $(BUILD_ROOT)/$(1)/early.log; \
@@ -297,7 +305,7 @@ scan-hold-report-$(1):
 	@$(foreach mode,$(HOLD_REPORT_MODES),$(foreach corner,$(HOLD_REPORT_CORNERS),\
 	  cd $(BUILD_ROOT)/$(1) && env DESIGN=$(1) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
 	    BUILD_ROOT=$(abspath $(BUILD_ROOT)) BUILD_DIR=$(abspath $(BUILD_ROOT)/$(1)) STAGE_IN=$(HOLD_REPORT_STAGE).odb \
-	    CORNER=$(corner) SDC=$(CURDIR)/constraints/$(1).$(mode).sdc \
+	    CORNER=$(corner) SDC=$(CURDIR)/$(SDC_DIR)/$(1).$(mode).sdc \
 	    $(if $(filter 6_final,$(HOLD_REPORT_STAGE)),SPEF=6_final.spef) \
 	    REPORT=$(abspath $(BUILD_ROOT)/$(1))/$(HOLD_REPORT_STAGE).hold_$(mode)_$(corner).rpt \
 	    $(PNR_RUN) $(CURDIR)/flow/lib/scan_hold_report.tcl > $(HOLD_REPORT_STAGE).hold_$(mode)_$(corner).log 2>&1 \
@@ -305,3 +313,26 @@ scan-hold-report-$(1):
 	  grep '^hold report' $(HOLD_REPORT_STAGE).hold_$(mode)_$(corner).log; cd $(CURDIR);))
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call hold_report_level,$(level))))
+
+# Worst setup paths by class
+# Each report times one stage of a level at SS in func mode, with estimated
+# wires before routing and the extracted ones of the final stage, and reads
+# the stage as it stands without rebuilding it.
+PATHS_STAGE ?= 3_2_place
+PATHS_OUT = $(BUILD_ROOT)/path_classes/$(PATHS_STAGE)
+
+define path_classes_level
+.PHONY: path-classes-$(1)
+path-classes-$(1):
+	@test -f $(BUILD_ROOT)/$(1)/$(PATHS_STAGE).odb || { echo "path classes: no $(BUILD_ROOT)/$(1)/$(PATHS_STAGE).odb"; exit 1; }
+	@mkdir -p $(PATHS_OUT)
+	@cd $(PATHS_OUT) && env DESIGN=$(1) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
+	  BUILD_ROOT=$(abspath $(BUILD_ROOT)) BUILD_DIR=$(abspath $(PATHS_OUT)) CORNER=SS \
+	  STAGE_IN=$(abspath $(BUILD_ROOT)/$(1)/$(PATHS_STAGE).odb) SDC=$(abspath $(SDC_$(1))) \
+	  $(if $(filter 2_% 3_%,$(PATHS_STAGE)),,TREE_BUILT=1) \
+	  $(if $(filter 6_final,$(PATHS_STAGE)),SPEF=$(abspath $(BUILD_ROOT)/$(1)/6_final_SS.spef)) \
+	  OUT_DIR=$(abspath $(PATHS_OUT)) $(PNR_RUN) $(CURDIR)/scripts/path_classes.tcl > $(1).log 2>&1 \
+	  || { tail -n 20 $(PATHS_OUT)/$(1).log; echo "path classes: $(1) failed, see $(PATHS_OUT)/$(1).log"; exit 1; }
+	@grep '^path classes' $(PATHS_OUT)/$(1).log
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call path_classes_level,$(level))))

@@ -12,6 +12,9 @@ def main():
     parser.add_argument("design", help="the base's design description")
     parser.add_argument("rtl", help="the folder that holds the patched copy of rtl/")
     parser.add_argument("out", help="the stepping's design description")
+    parser.add_argument("--period", action="append", default=[], metavar="CLOCK=NS",
+                        help="a clock's period and target in ns, for a speed grade")
+    parser.add_argument("--sdc-dir", help="the folder of a speed grade's constraints")
     args = parser.parse_args()
 
     design = json.loads(pathlib.Path(args.design).read_text())
@@ -36,6 +39,29 @@ def main():
         design["bench"]["files"] = copied(design["bench"]["files"])
     if not moved:
         sys.exit(f"design_copy: {args.design} names no file under rtl/")
+
+    # A speed grade's clock periods
+    for item in args.period:
+        clock, _, value = item.partition("=")
+        matched = [entry for entry in design.get("clocks", []) if entry.get("port") == clock]
+        if not matched or not value:
+            sys.exit(f"design_copy: {args.design} has no clock {clock}, or no period is given")
+        for entry in matched:
+            entry["period_ns"] = float(value)
+            entry["target_ns"] = float(value)
+
+    # A speed grade's constraints
+    if args.sdc_dir:
+        flow = design.get("flow", {})
+        sdcs = []
+        for name in flow.get("sdc", []):
+            copy = pathlib.Path(args.sdc_dir) / pathlib.Path(name).name
+            if not copy.is_file():
+                sys.exit(f"design_copy: {copy} is missing")
+            sdcs.append(str(copy))
+        if not sdcs:
+            sys.exit(f"design_copy: {args.design} names no constraints")
+        flow["sdc"] = sdcs
 
     out = pathlib.Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)

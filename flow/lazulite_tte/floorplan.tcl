@@ -42,6 +42,11 @@ set cluster_height [to_um [$cluster_master getHeight]]
 set height [expr {ceil(($BAND_HEIGHT + $cluster_height) / $grid_y) * $grid_y}]
 set region_width [expr {($cell_area / ($TOP_UTILIZATION / 100.0) + $sram_area) / $height}]
 set region_width [expr {ceil($region_width / $site_width) * $site_width}]
+# A speed grade keeps a released die: REGION_WIDTH, where set, gives the top
+# region's width in um, and the utilization follows from the cells.
+if {[info exists REGION_WIDTH]} {
+  set region_width $REGION_WIDTH
+}
 set cluster_count [llength $clusters]
 set clusters_width [expr {$cluster_count * $cluster_width + ($cluster_count - 1) * $CHANNEL_WIDTH}]
 set width [expr {ceil(($region_width + $CHANNEL_WIDTH + $clusters_width) / $site_width) * $site_width}]

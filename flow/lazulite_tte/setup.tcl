@@ -135,3 +135,13 @@ set HOLD_CELLS {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # Routing
 set ROUTING_ADJUSTMENT 0.25
 set FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# A speed grade's own settings, read over these where the grade's build names
+# a folder of them
+if {[info exists ::env(LEVEL_SETTINGS_DIR)] && $::env(LEVEL_SETTINGS_DIR) ne ""} {
+  set level_settings $::env(LEVEL_SETTINGS_DIR)/[file tail [file dirname [info script]]].tcl
+  if {![file exists $level_settings]} {
+    error "settings: no $level_settings"
+  }
+  source $level_settings
+}

@@ -44,6 +44,11 @@ set site_width 0.054
 set grid_y 2.16
 set height [expr {ceil($height / $grid_y) * $grid_y}]
 set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
+# A speed grade keeps a released die: CORE_SIZE, where set, gives the core's
+# width and height in um, and the utilization follows from the cells.
+if {[info exists CORE_SIZE]} {
+  lassign $CORE_SIZE width height
+}
 set core_lx $CORE_MARGIN
 set core_ly $CORE_MARGIN
 set core_ux [expr {$core_lx + $width}]

@@ -128,3 +128,13 @@ set FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 set ECO_MIN_ROUTING_LAYER M2
 set ECO_MAX_ROUTING_LAYER M4
 set ECO_ROUTE_ROUNDS 4
+
+# A speed grade's own settings, read over these where the grade's build names
+# a folder of them
+if {[info exists ::env(LEVEL_SETTINGS_DIR)] && $::env(LEVEL_SETTINGS_DIR) ne ""} {
+  set level_settings $::env(LEVEL_SETTINGS_DIR)/[file tail [file dirname [info script]]].tcl
+  if {![file exists $level_settings]} {
+    error "settings: no $level_settings"
+  }
+  source $level_settings
+}
