@@ -1,0 +1,43 @@
+# 1 GHz speed grade of the B stepping
+
+# The grade is the B stepping's function, the base RTL with the B patch and
+# then the grade's own patch where it has one, implemented as a full-layer
+# base with ck_core at 1.0 ns. It has its own constraints, settings and
+# limits, and everything of it is built under G_ROOT. The 800 MHz steppings
+# read none of its files.
+G_ROOT := $(BUILD_ROOT)/grade_1g
+G_PATCH := grade/grade_1g.patch
+G_SDC_DIR := constraints/grade_1g
+G_SETTINGS_DIR := flow/grade_1g
+G_PERIOD_NS := 1.0
+
+# A make of the grade's own folder
+g_make = $(MAKE) BUILD=$(G_ROOT) BUILD_ROOT=$(G_ROOT) RTL_DIR=$(G_ROOT)/rtl SDC_DIR=$(G_SDC_DIR) \
+  LEVEL_SETTINGS_DIR=$(CURDIR)/$(G_SETTINGS_DIR) SIGNOFF_SUFFIX=_1g
+
+# Copy the RTL and apply the B patch, then the grade's
+$(G_ROOT)/rtl.sha: FORCE
+	@mkdir -p $(G_ROOT)
+	@scripts/stamp.sh $@ $(B_RTL_FILES) $(B_PATCH) $(wildcard $(G_PATCH)) design.json designs/tte_cluster.json \
+	  $(sort $(wildcard $(G_SDC_DIR)/*.sdc)) scripts/design_copy.py --vars $(G_PERIOD_NS)
+
+$(G_ROOT)/rtl.done: $(G_ROOT)/rtl.sha
+	@echo "grade: 1 GHz RTL from $(B_PATCH)$(if $(wildcard $(G_PATCH)), then $(G_PATCH))"
+	@rm -rf $(G_ROOT)/rtl $(G_ROOT)/designs
+	@cp -r rtl $(G_ROOT)/rtl
+	@patch -d $(G_ROOT) -p1 --no-backup-if-mismatch --quiet < $(B_PATCH)
+	@if [ -f $(G_PATCH) ]; then patch -d $(G_ROOT) -p1 --no-backup-if-mismatch --quiet < $(G_PATCH); fi
+	@mkdir -p $(G_ROOT)/designs
+	@$(PYTHON) scripts/design_copy.py design.json $(G_ROOT)/rtl $(G_ROOT)/design.json \
+	  --period ck_core=$(G_PERIOD_NS) --sdc-dir $(G_SDC_DIR)
+	@$(PYTHON) scripts/design_copy.py designs/tte_cluster.json $(G_ROOT)/rtl $(G_ROOT)/designs/tte_cluster.json \
+	  --period ck_core=$(G_PERIOD_NS) --sdc-dir $(G_SDC_DIR)
+	@touch $@
+
+# Any target of the ordinary build, made in the grade's folder:
+# make grade-1g-place-lazulite_tte, make grade-1g-final-tte_cluster, ...
+.PHONY: grade-1g-rtl
+grade-1g-rtl: $(G_ROOT)/rtl.done
+
+grade-1g-%: $(G_ROOT)/rtl.done FORCE
+	@$(g_make) --no-print-directory $*
