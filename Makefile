@@ -140,6 +140,14 @@ $(BUILD)/$(1)/4_equiv.pass: $(BUILD)/$(1)/4_1_cts.equiv.v $(BUILD)/$(1)/3_equiv.
 
 equiv-cts-$(1): $(BUILD)/$(1)/4_equiv.pass
 .PHONY: equiv-cts-$(1)
+
+$(BUILD)/$(1)/6_equiv.pass: $(BUILD)/$(1)/6_final.equiv.v $(BUILD)/$(1)/3_equiv.ref.v
+	@rm -f $$@
+	@$$(call equiv_run,$(1),$(BUILD)/$(1)/6_final.equiv.v,$(BUILD)/$(1)/3_equiv.ref.v,$(BUILD)/$(1)/1_synth.stages,$$(call level_libs,$(1)),$$($(1)_CLOCKS),$$($(1)_HELD),$(BUILD)/$(1)/6_equiv)
+	@touch $$@
+
+equiv-final-$(1): $(BUILD)/$(1)/6_equiv.pass
+.PHONY: equiv-final-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call place_equiv_level,$(level))))
 
@@ -242,8 +250,8 @@ FINAL_NETLISTS := OWN_NETLIST_tte_cluster=$(BUILD)/tte_cluster/6_final.v OWN_NET
 signoff:
 	$(MAKE) final-tte_cluster final-lazulite_tte
 	$(MAKE) views
-	$(SIGNOFF) run signoff/tte_cluster.toml $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/tte_cluster -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/lazulite_tte.toml $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/lazulite_tte -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/tte_cluster$(SIGNOFF_SUFFIX).toml $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/tte_cluster -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/lazulite_tte$(SIGNOFF_SUFFIX).toml $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/lazulite_tte -j $(SIGNOFF_CORES)
 	$(MAKE) own-checks $(FINAL_NETLISTS)
 	$(MAKE) flat-timing
 	$(MAKE) clock-check

@@ -300,18 +300,22 @@ clean::
 CLOCK_BUILD := $(BUILD_ROOT)/clock_check
 CLOCK_CORNERS := SS FF
 CLOCK_SUMMARY := $(CLOCK_BUILD)/summary.rpt
+CLOCK_LEVEL := lazulite_tte$(SIGNOFF_SUFFIX)
+
+# Name the sign-off level whose bounds the session takes: level
+clock_bounds = export CHECK_LEVEL=$(1) CHECK_BOUNDS=$(abspath $(CHECK_BOUNDS));
 
 clock-check: private FLAT_BUILD := $(CLOCK_BUILD)
 clock-check test-clock-check: private FLAT_SCRIPT := scripts/clock_check.tcl
 test-clock-check: private FLAT_BUILD := $(CLOCK_BUILD)/cases
 
 define clock_step
-echo "clock check: lazulite_tte func $(1)"; \
+echo "clock check: lazulite_tte func $(1), bounds of $(CLOCK_LEVEL)"; \
 log=$(abspath $(CLOCK_BUILD))/lazulite_tte_func_$(1).log; \
-if ( $(call flat_run,lazulite_tte,func,$(1),$(abspath $(SDC_lazulite_tte)),$(abspath $(call flat_netlists,lazulite_tte)),$(call flat_spefs,lazulite_tte,$(1)),$$log) ); then \
-  grep -E '^clock: (u_|lazulite_tte|boundary)' $$log; grep '^PASS' $$log; \
+if ( $(call clock_bounds,$(CLOCK_LEVEL)) $(call flat_run,lazulite_tte,func,$(1),$(abspath $(SDC_lazulite_tte)),$(abspath $(call flat_netlists,lazulite_tte)),$(call flat_spefs,lazulite_tte,$(1)),$$log) ); then \
+  grep -E '^clock: (u_|lazulite_tte|boundary|bounds)' $$log; grep '^PASS' $$log; \
 else \
-  grep -E '^clock: (u_|lazulite_tte|boundary)|^clock: fault' $$log | head -n 30; \
+  grep -E '^clock: (u_|lazulite_tte|boundary|bounds)|^clock: fault' $$log | head -n 30; \
   grep '^FAIL' $$log || echo "FAIL clock lazulite_tte func $(1): no verdict, see $$log"; \
   status=1; \
 fi; \
@@ -344,8 +348,12 @@ clock-check: $(call flat_netlists,lazulite_tte) \
 # Bad inputs for the clock check
 # Each case changes one input of the top by a sed script, named as sdc,
 # netlist:LEVEL or spef:LEVEL, and the check in func mode at SS must then
-# fail with the fault that the case expects.
-CLOCK_CASES := $(sort $(wildcard tests/cases/clock/*.sed))
+# fail with the fault that the case expects. A grade case names the sign-off
+# level of a tighter bound on a '# bound-level:' line and is run only in that
+# level's build, since its sed script names nets of that build. It must fail
+# there and must not fail the same way with the bounds of lazulite_tte, so
+# that the failure comes from the bound alone.
+CLOCK_CASES := $(sort $(wildcard tests/cases/clock/*.sed)) $(sort $(wildcard tests/grade_cases/clock/*.sed))
 
 .PHONY: test-clock-check
 test-clock-check: $(call flat_netlists,lazulite_tte) $(call flat_spef_files,lazulite_tte,SS)
@@ -355,8 +363,12 @@ test-clock-check: $(call flat_netlists,lazulite_tte) $(call flat_spef_files,lazu
 	  name=$$(basename $$case_file .sed); \
 	  input=$$(sed -n 's/^# input: //p' $$case_file); \
 	  expect=$$(sed -n 's/^# expect: //p' $$case_file); \
+	  bound_level=$$(sed -n 's/^# bound-level: //p' $$case_file); \
 	  if [ -z "$$input" ] || [ -z "$$expect" ]; then \
 	    echo "clock cases: $$case_file names no input or expectation"; exit 1; \
+	  fi; \
+	  if [ -n "$$bound_level" ] && [ "$$bound_level" != $(CLOCK_LEVEL) ]; then \
+	    echo "clock cases: $$case_file is written for the build of $$bound_level, not run in this one"; continue; \
 	  fi; \
 	  sdc=$(abspath $(SDC_lazulite_tte)); \
 	  netlists="$(abspath $(call flat_netlists,lazulite_tte))"; \
@@ -380,8 +392,8 @@ test-clock-check: $(call flat_netlists,lazulite_tte) $(call flat_spef_files,lazu
 	    *) echo "clock cases: $$case_file changes $$original, which the check does not read"; exit 1 ;; \
 	  esac; \
 	  log=$(abspath $(CLOCK_BUILD))/cases/$$name.log; \
-	  echo "clock cases: $$case_file, expecting '$$expect'"; \
-	  if ( $(call flat_run,lazulite_tte,func,SS,$$sdc,$$netlists,$$spefs,$$log) ); then \
+	  echo "clock cases: $$case_file with the bounds of $(CLOCK_LEVEL), expecting '$$expect'"; \
+	  if ( $(call clock_bounds,$(CLOCK_LEVEL)) $(call flat_run,lazulite_tte,func,SS,$$sdc,$$netlists,$$spefs,$$log) ); then \
 	    grep -E '^clock: (u_|lazulite_tte|boundary)' $$log; echo "clock cases: $$case_file passed, but it must fail"; exit 1; \
 	  fi; \
 	  if ! grep -q -- "^clock: fault, .*$$expect" $$log || ! grep -q '^FAIL clock' $$log; then \
@@ -390,6 +402,17 @@ test-clock-check: $(call flat_netlists,lazulite_tte) $(call flat_spef_files,lazu
 	  grep -E '^clock: boundary .*worst pair' $$log; \
 	  grep -- "^clock: fault, .*$$expect" $$log; \
 	  grep '^FAIL clock' $$log; \
+	  if [ -n "$$bound_level" ]; then \
+	    log=$(abspath $(CLOCK_BUILD))/cases/$$name.lazulite_tte.log; \
+	    echo "clock cases: the same input with the bounds of lazulite_tte, expecting no '$$expect'"; \
+	    ( $(call clock_bounds,lazulite_tte) $(call flat_run,lazulite_tte,func,SS,$$sdc,$$netlists,$$spefs,$$log) ); \
+	    if grep -q -- "^clock: fault, .*$$expect" $$log || ! grep -q '^clock: boundary .*worst pair' $$log; then \
+	      grep '^clock: fault\|^FAIL' $$log | head -n 10; \
+	      echo "clock cases: $$case_file fails '$$expect' with the bounds of lazulite_tte too, or was not measured"; exit 1; \
+	    fi; \
+	    grep -E '^clock: boundary .*worst pair' $$log; \
+	    grep '^PASS clock\|^FAIL clock' $$log; \
+	  fi; \
 	done
 	@echo "clock cases: every bad input was caught"
 
@@ -403,7 +426,13 @@ clean::
 # slack from the lanes' request registers to the banks and back through the
 # grants, at SS in func mode.
 C0_BUILD := $(BUILD_ROOT)/c0_reserve
-C0_RESERVE := 210
+C0_LEVEL := tte_cluster$(SIGNOFF_SUFFIX)
+
+# Take the reserve of the sign-off level from the bounds table
+# An explicit C0_RESERVE on the command line wins, as the B stepping's checks
+# pass their own floor. A missing or doubled row leaves it empty, which fails.
+C0_RESERVE := $(shell awk -F '\t' '$$1 == "$(C0_LEVEL)" && $$2 == "c0_reserve" && $$4 == "ps" \
+  {count++; value = $$3} END {if (count == 1) print value}' $(CHECK_BOUNDS) < /dev/null)
 
 c0-reserve test-c0-reserve: private FLAT_SCRIPT := scripts/c0_reserve.tcl
 
@@ -411,7 +440,10 @@ c0-reserve test-c0-reserve: private FLAT_SCRIPT := scripts/c0_reserve.tcl
 c0-reserve: private FLAT_BUILD := $(C0_BUILD)
 c0-reserve: $(call flat_netlists,tte_cluster) $(call flat_spef_files,tte_cluster,SS)
 	@mkdir -p $(C0_BUILD)
-	@echo "C0 reserve: tte_cluster func SS, reserve $(C0_RESERVE) ps"
+	@if [ -z "$(C0_RESERVE)" ]; then \
+	  echo "FAIL c0 tte_cluster func SS: no c0_reserve bound of $(C0_LEVEL) in $(CHECK_BOUNDS)"; exit 1; \
+	fi
+	@echo "C0 reserve: tte_cluster func SS, reserve $(C0_RESERVE) ps $(if $(filter command line,$(origin C0_RESERVE)),from the command line,of $(C0_LEVEL))"
 	@log=$(abspath $(C0_BUILD))/tte_cluster_func_SS.log; \
 	if ( export C0_RESERVE=$(C0_RESERVE); $(call flat_run,tte_cluster,func,SS,$(abspath $(SDC_tte_cluster)),$(abspath $(call flat_netlists,tte_cluster)),$(call flat_spefs,tte_cluster,SS),$$log) ); then \
 	  grep -E '^c0: .*worst' $$log; grep '^PASS' $$log; \

@@ -81,6 +81,17 @@ $(BUILD_ROOT)/$(1)/4_1_cts.equiv.v: $(BUILD_ROOT)/$(1)/4_1_cts.odb \
 	  || { tail -n 20 4_1_cts.equiv.log; rm -f 4_1_cts.equiv.v; exit 1; }
 	@grep '^equiv netlist' $(BUILD_ROOT)/$(1)/4_1_cts.equiv.log
 
+# The final netlist too, for a level that is a new full-layer base
+$(BUILD_ROOT)/$(1)/6_final.equiv.v: $(BUILD_ROOT)/$(1)/6_final.odb \
+  flow/lib/equiv_netlist.tcl flow/$(1)/setup.tcl $(call level_settings,$(1)) $(FLOW_COMMON)
+	@echo "layout: $(1) final netlist for the equivalence check"
+	@cd $(BUILD_ROOT)/$(1) && env DESIGN=$(1) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
+	  BUILD_ROOT=$(abspath $(BUILD_ROOT)) BUILD_DIR=$(abspath $(BUILD_ROOT)/$(1)) \
+	  SDC=$$(abspath $$(SDC_$(1))) STAGE_IN=6_final.odb EQUIV_OUT=6_final.equiv.v \
+	  $$(PNR_RUN) $(CURDIR)/flow/lib/equiv_netlist.tcl > 6_final.equiv.log 2>&1 \
+	  || { tail -n 20 6_final.equiv.log; rm -f 6_final.equiv.v; exit 1; }
+	@grep '^equiv netlist' $(BUILD_ROOT)/$(1)/6_final.equiv.log
+
 .PHONY: floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) picture-$(1)
 floorplan-$(1): $(BUILD_ROOT)/$(1)/2_2_pdn.odb
 place-$(1): $(BUILD_ROOT)/$(1)/3_2_place.odb
@@ -178,7 +189,9 @@ $(BLOCK_VIEWS_lazulite_tte) &: $(CLUSTER_BUILD)/views.sha
 views-tte_cluster: $(BLOCK_VIEWS_lazulite_tte)
 
 # Floorplan and scan targets
+# The own checks take their bounds by sign-off level from one table.
 FLOORPLAN_CHECK := $(PYTHON) scripts/check_floorplan.py
+CHECK_BOUNDS := checks/bounds.tsv
 
 .PHONY: check-floorplan test-check-floorplan
 check-floorplan: $(foreach level,$(LAYOUT_LEVELS),$(BUILD_ROOT)/$(level)/3_2_place.odb)
@@ -186,31 +199,48 @@ check-floorplan: $(foreach level,$(LAYOUT_LEVELS),$(BUILD_ROOT)/$(level)/3_2_pla
 	for level in $(LAYOUT_LEVELS); do \
 	  $(FLOORPLAN_CHECK) --level $$level --setup flow/$$level/setup.tcl \
 	    --floorplan $(BUILD_ROOT)/$$level/2_2_pdn.def --placed $(BUILD_ROOT)/$$level/3_2_place.def \
-	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef --lef $(BUILD_ROOT)/tte_cluster/tte_cluster.lef || status=1; \
+	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef --lef $(BUILD_ROOT)/tte_cluster/tte_cluster.lef \
+	    --bounds $(CHECK_BOUNDS) --bound-level $${level}$(SIGNOFF_SUFFIX) || status=1; \
 	done; \
 	exit $$status
 
 CASE_LOG := $(BUILD_ROOT)/check_floorplan_case.log
+FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan/*.def)) $(sort $(wildcard tests/grade_cases/floorplan/*.def))
+
+# Run the check on one case: sign-off level of the bounds
+floorplan_case = $(FLOORPLAN_CHECK) --level $$level --setup flow/$$level/setup.tcl \
+  --floorplan $$case --placed $$case --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+  --lef $(BUILD_ROOT)/tte_cluster/tte_cluster.lef --bounds $(CHECK_BOUNDS) --bound-level $(1) > $(CASE_LOG) 2>&1
 
 # A case names its level on a '# level:' line, else it is a cluster case.
+# A grade case also names the sign-off level of a tighter bound on a
+# '# bound-level:' line. It must fail there, and the same check must pass at
+# its own level, so that the failure comes from the bound alone.
 test-check-floorplan:
-	@for case in tests/cases/floorplan/*.def; do \
+	@for case in $(FLOORPLAN_CASES); do \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  level=$$(sed -n 's/^# level: //p' $$case); \
 	  level=$${level:-tte_cluster}; \
+	  bound_level=$$(sed -n 's/^# bound-level: //p' $$case); \
 	  if [ -z "$$expect" ] || [ ! -f flow/$$level/setup.tcl ]; then \
 	    echo "check_floorplan: $$case names no check, or an unknown level $$level"; exit 1; \
 	  fi; \
-	  echo "check_floorplan: bad input $$case at $$level, expecting a failed $$expect check"; \
-	  if $(FLOORPLAN_CHECK) --level $$level --setup flow/$$level/setup.tcl \
-	      --floorplan $$case --placed $$case --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
-	      --lef $(BUILD_ROOT)/tte_cluster/tte_cluster.lef > $(CASE_LOG) 2>&1; then \
+	  echo "check_floorplan: bad input $$case at $$level with the bounds of $${bound_level:-$${level}$(SIGNOFF_SUFFIX)}, expecting a failed $$expect check"; \
+	  if $(call floorplan_case,$${bound_level:-$${level}$(SIGNOFF_SUFFIX)}); then \
 	    cat $(CASE_LOG); echo "check_floorplan: $$case passed, but it must fail"; exit 1; \
 	  fi; \
 	  if ! grep -q "FAIL $$expect" $(CASE_LOG); then \
 	    cat $(CASE_LOG); echo "check_floorplan: $$case did not fail on $$expect"; exit 1; \
 	  fi; \
 	  grep "FAIL $$expect" $(CASE_LOG); \
+	  if [ -n "$$bound_level" ]; then \
+	    echo "check_floorplan: the same input with the bounds of $$level, expecting a passed $$expect check"; \
+	    $(call floorplan_case,$$level) || true; \
+	    if ! grep -q "ok $$expect" $(CASE_LOG); then \
+	      cat $(CASE_LOG); echo "check_floorplan: $$case did not pass $$expect with the bounds of $$level"; exit 1; \
+	    fi; \
+	    grep "ok $$expect" $(CASE_LOG); \
+	  fi; \
 	done
 	@echo "check_floorplan: every bad input was caught"
 

@@ -13,7 +13,9 @@ G_PERIOD_NS := 1.0
 
 # A make of the grade's own folder
 g_make = $(MAKE) BUILD=$(G_ROOT) BUILD_ROOT=$(G_ROOT) RTL_DIR=$(G_ROOT)/rtl SDC_DIR=$(G_SDC_DIR) \
-  LEVEL_SETTINGS_DIR=$(CURDIR)/$(G_SETTINGS_DIR) SIGNOFF_SUFFIX=_1g
+  LEVEL_SETTINGS_DIR=$(CURDIR)/$(G_SETTINGS_DIR) SIGNOFF_SUFFIX=_1g OWN_BUILD=$(G_ROOT)/own_checks \
+  CENSUS_BUILD=$(G_ROOT) CENSUS_OUT=$(G_ROOT)/hold_census GAP_BUILD=$(G_ROOT) GAP_SIGNOFF=$(G_ROOT)/signoff \
+  GAP_OUT=$(G_ROOT)/port_hold_gap
 
 # Copy the RTL and apply the B patch, then the grade's
 $(G_ROOT)/rtl.sha: FORCE
@@ -41,3 +43,20 @@ grade-1g-rtl: $(G_ROOT)/rtl.done
 
 grade-1g-%: $(G_ROOT)/rtl.done FORCE
 	@$(g_make) --no-print-directory $*
+
+# Prove every netlist of the grade equal to its RTL: synthesized, placed,
+# tree stage and final
+.PHONY: grade-1g-equiv
+grade-1g-equiv: $(G_ROOT)/rtl.done
+	@$(g_make) --no-print-directory equiv-synth equiv-place \
+	  $(foreach level,$(LEVELS),equiv-cts-$(level) equiv-final-$(level))
+
+# Sign the grade off
+# Both levels are built to GDS with their views, the sign-off command runs on
+# the cluster and then the top, every own check of release 1.3 runs on the
+# final netlists, and every netlist is proved equal to the RTL.
+.PHONY: grade-1g-signoff
+grade-1g-signoff: $(G_ROOT)/rtl.done
+	$(g_make) signoff
+	$(MAKE) grade-1g-equiv
+	@echo "grade: 1 GHz speed grade signed off"

@@ -9,16 +9,40 @@ import os
 import re
 import sys
 
-# Lane-to-bank bound. C0 is the part of the node loop that crosses the channel
-# with the most logic. At SS, 1250 ps less 35 ps of uncertainty, 58 ps of
-# register launch, 50 ps of SRAM address setup and up to 360 ps of arbiter,
-# grant and address mux leaves about 750 ps, and 700 ps after 5% OCV. Half of
-# it is kept for the clock tree, the hold buffers on the SRAM inputs and
-# detours, so a path may spend about 350 ps on wire and repeaters. Placed nets
-# into the bank pins take up to 1.9 ps/um, which allows 184 um, and C2 allows
-# more. The bound is held at the floorplan's own 110 um, so that a lane or a
-# bank that drifts outward is caught long before the loop runs short.
-LANE_BANK_BOUND_UM = 110.0
+BOUNDS_HEADER = ["level", "bound", "value", "unit", "source"]
+
+
+# Read one bound of a sign-off level from the bounds table
+# A missing or doubled row, or a value that is no number, raises ValueError.
+def read_bound(path, level, name, unit):
+    rows = []
+    header = None
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if header is None:
+            header = fields
+            if header != BOUNDS_HEADER:
+                raise ValueError(f"{path}:{number} is no header {' '.join(BOUNDS_HEADER)}")
+            continue
+        if len(fields) != len(BOUNDS_HEADER):
+            raise ValueError(f"{path}:{number} has {len(fields)} fields, not {len(BOUNDS_HEADER)}")
+        if fields[0] == level and fields[1] == name:
+            rows.append((number, fields))
+    if len(rows) != 1:
+        raise ValueError(f"{path} has {len(rows)} rows of {name} for {level}, not 1")
+    number, fields = rows[0]
+    if fields[3] != unit:
+        raise ValueError(f"{path}:{number} gives {name} in {fields[3]}, not {unit}")
+    try:
+        value = float(fields[2])
+    except ValueError:
+        raise ValueError(f"{path}:{number} has no number for {name}: '{fields[2]}'")
+    if not math.isfinite(value) or value <= 0:
+        raise ValueError(f"{path}:{number} has no positive {name}: '{fields[2]}'")
+    return value
+
 
 TOP_UTILIZATION_BOUND = 50.0
 TOP_FENCES = ("result_path", "tag_fifo")
@@ -596,7 +620,12 @@ def check_chains(design, macros, settings, block_masters):
 
 
 # Check lane request registers against the bank pins
-def check_lane_distance(design, macros, settings):
+def check_lane_distance(design, macros, settings, bounds, bound_level):
+    try:
+        bound = read_bound(bounds, bound_level, "lane_bank", "um")
+    except (OSError, ValueError) as error:
+        report("bounds", False, f"no lane_bank bound for {bound_level}: {error}")
+        return
     pattern = settings.get("LANE_REQUEST_PATTERN", "")
     master = settings.get("BANK_MASTER", "")
     requests = {}
@@ -620,9 +649,9 @@ def check_lane_distance(design, macros, settings):
                 distance = abs(register["x"] + size[0] / 2 - pin_x) + abs(register["y"] + size[1] / 2 - pin_y)
                 if distance > worst[0]:
                     worst = (distance, lane, bank)
-    report("lane to bank", worst[0] <= LANE_BANK_BOUND_UM,
+    report("lane to bank", worst[0] <= bound,
            f"{len(requests)} lanes, {len(banks)} banks, longest {worst[0]:.1f} um (lane {worst[1]} to {worst[2]}), "
-           f"bound {LANE_BANK_BOUND_UM:g} um")
+           f"bound {bound:g} um for {bound_level}")
 
 
 # Check the channels between hardened blocks
@@ -649,9 +678,12 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--bounds", required=True)
+    parser.add_argument("--bound-level", required=True)
     args = parser.parse_args()
 
-    print(f"check_floorplan: {args.level}, floorplan {args.floorplan}, placed {args.placed}")
+    print(f"check_floorplan: {args.level}, floorplan {args.floorplan}, placed {args.placed}, "
+          f"bounds of {args.bound_level} from {args.bounds}")
     settings = read_setup(args.setup)
     settings["_level"] = args.level
     lefs = sorted(glob.glob(os.path.join(args.lef_dir, "*.lef"))) + [path for path in args.lef if os.path.exists(path)]
@@ -671,7 +703,7 @@ def main():
         check_pins(placed, "south", "M6", "M6")
         check_layers(settings, "M6")
         check_chains(placed, macros, settings, set())
-        check_lane_distance(placed, macros, settings)
+        check_lane_distance(placed, macros, settings, args.bounds, args.bound_level)
     else:
         report_spares(placed, macros, check_top_utilization(floorplan, macros, settings))
         check_keepouts(placed, macros, [settings.get("SAMPLE_BUFFER_MASTER", ""), settings.get("RESULT_QUEUE_MASTER", "")],

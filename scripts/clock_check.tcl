@@ -5,20 +5,67 @@ set check_name clock
 set load_only 1
 source [file join [file dirname [file normalize [info script]]] flat_timing.tcl]
 
-# Set the bounds, in ps
-# Of each 1250 ps boundary path, 600 belong to the top, 300 to the cluster
-# and 300 are kept for uncertainty, skew and OCV between the two clock trees
-# (Lazulite-TTE architecture, Ports). A boundary register pair must fit its
-# arrival difference, the OCV on the part of the two trees below their
-# common point (5% late on one side and 5% early on the other, as in the
-# constraints) and the 35 ps setup uncertainty into those 300 ps.
-# The architecture gives no tighter figure for the skew inside one level, so
-# every level is held to the same 300 ps less the uncertainty, 265 ps. The
-# ck_reg registers get the same bound, although their period is 10 ns.
-set boundary_budget 300.0
+# Read the boundary budget of the sign-off level, in ps
+# A boundary register pair must fit its arrival difference, the OCV on the
+# part of the two trees below their common point (5% late on one side and 5%
+# early on the other, as in the constraints) and the 35 ps setup uncertainty
+# into the budget. No tighter figure is given for the skew inside one level,
+# so every level is held to the budget less the uncertainty. The ck_reg
+# registers get the same bound, although their period is 10 ns.
+foreach name {CHECK_LEVEL CHECK_BOUNDS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fault "$name is not set"
+    finish
+  }
+}
+set bound_level $::env(CHECK_LEVEL)
+set bounds_file $::env(CHECK_BOUNDS)
+if {[catch {open $bounds_file} stream]} {
+  fault "cannot read the bounds table: $stream"
+  finish
+}
+set header {}
+set rows {}
+set problems {}
+set number 0
+while {[gets $stream line] >= 0} {
+  incr number
+  if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set fields [split $line \t]
+  if {![llength $header]} {
+    set header $fields
+    if {$header ne {level bound value unit source}} {
+      lappend problems "$bounds_file:$number is no header of level, bound, value, unit and source"
+    }
+  } elseif {[llength $fields] != 5} {
+    lappend problems "$bounds_file:$number has [llength $fields] fields, not 5"
+  } elseif {[lindex $fields 0] eq $bound_level && [lindex $fields 1] eq "clock_boundary"} {
+    lappend rows [list $number {*}$fields]
+  }
+}
+close $stream
+if {[llength $rows] != 1} {
+  lappend problems "$bounds_file has [llength $rows] rows of clock_boundary for $bound_level, not 1"
+} else {
+  lassign [lindex $rows 0] number - - value unit
+  if {$unit ne "ps" || ![string is double -strict $value] || !($value > 0 && $value < 1e6)} {
+    lappend problems "$bounds_file:$number gives no clock_boundary in ps for $bound_level: '$value $unit'"
+  }
+}
+if {[llength $problems]} {
+  foreach problem $problems {
+    fault $problem
+  }
+  finish
+}
+set boundary_budget [expr {double($value)}]
 set setup_uncertainty 35.0
 set ocv_fraction 0.05
 set skew_bound [expr {$boundary_budget - $setup_uncertainty}]
+puts [format "clock: bounds of %s from %s, boundary %.1f ps, skew %.1f ps" \
+  $bound_level $bounds_file $boundary_budget $skew_bound]
 
 # Take nominal arrivals
 # The OCV derates of the constraints come off, because the boundary bound
@@ -309,7 +356,7 @@ foreach copy $cluster_copies {
     puts "clock:   $unshared_pairs pairs share no clock pin, so their whole latency counts"
   }
   if {$verdict eq "FAIL"} {
-    fault [format "boundary %s-%s uses %.1f ps, over %.1f" $band $copy $used $boundary_budget]
+    fault [format "boundary %s-%s uses %.1f ps, over %.1f, the bound of %s" $band $copy $used $boundary_budget $bound_level]
   }
   lappend boundary_rows [format "boundary %s-%s %s %d %.1f %.1f %.1f %.1f %.1f %.1f %.1f %s" $band $copy $corner \
     [llength $pairs] $mean [lindex $widest 1] $difference $ocv $common $used $boundary_budget $verdict]

@@ -1,0 +1,8 @@
+# input: spef:lazulite_tte
+# expect: boundary u_band0-u_cluster0 uses
+# bound-level: lazulite_tte_1g
+# Put 36.5 kohm into the last segment of the 1 GHz top's wire to the ck_core
+# pin of u_cluster0, so that the cluster's registers are clocked about 180 ps
+# later than its band registers and the boundary uses about 273 ps, between
+# the bounds of the two grades.
+/^\*D_NET \*24332 /,/^\*END/s/^\(3 \*24332:2 \*40067:ck_core\) [0-9.e+-]*$/\1 36500/
