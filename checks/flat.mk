@@ -352,7 +352,9 @@ clock-check: $(call flat_netlists,lazulite_tte) \
 # level of a tighter bound on a '# bound-level:' line and is run only in that
 # level's build, since its sed script names nets of that build. It must fail
 # there and must not fail the same way with the bounds of lazulite_tte, so
-# that the failure comes from the bound alone.
+# that the failure comes from the bound alone. A SPEF case may name an
+# instance as @inst:NAME@ and the net at a pin as @net:INST/PIN@, which are
+# looked up in the SPEF before the script runs.
 CLOCK_CASES := $(sort $(wildcard tests/cases/clock/*.sed)) $(sort $(wildcard tests/grade_cases/clock/*.sed))
 
 .PHONY: test-clock-check
@@ -380,7 +382,12 @@ test-clock-check: $(call flat_netlists,lazulite_tte) $(call flat_spef_files,lazu
 	    *) echo "clock cases: $$case_file names an unknown input $$input"; exit 1 ;; \
 	  esac; \
 	  changed=$(abspath $(CLOCK_BUILD))/cases/$$name.$${original##*.}; \
-	  sed -f $$case_file $$original > $$changed || exit 1; \
+	  script=$$case_file; \
+	  case $$input in \
+	    spef:*) script=$(abspath $(CLOCK_BUILD))/cases/$$name.resolved.sed; \
+	      $(PYTHON) scripts/spef_names.py --spef $$original --script $$case_file > $$script || exit 1 ;; \
+	  esac; \
+	  sed -f $$script $$original > $$changed || exit 1; \
 	  if cmp -s $$original $$changed; then echo "clock cases: $$case_file changed nothing"; exit 1; fi; \
 	  case $$input in \
 	    sdc) sdc=$$changed ;; \

@@ -17,7 +17,7 @@ SDC_lazulite_tte ?= $(SDC_DIR)/lazulite_tte.func.sdc
 # A speed grade names the folder of its own settings, which each level's
 # settings read over their own
 LEVEL_SETTINGS_DIR ?=
-level_settings = $(if $(LEVEL_SETTINGS_DIR),$(LEVEL_SETTINGS_DIR)/$(1).tcl)
+level_settings = $(if $(LEVEL_SETTINGS_DIR),$(LEVEL_SETTINGS_DIR)/$(1).tcl $(sort $(wildcard $(LEVEL_SETTINGS_DIR)/$(1)_*.tcl)))
 
 FLOW_COMMON := flow/lib/start.tcl flow/lib/query.tcl flow/lib/save.tcl \
   flow/lib/pins.tcl flow/lib/inputs.tcl flow/lib/checks.tcl
@@ -52,7 +52,7 @@ $(call layout_stage,$(1),3_1_scan,$(BUILD_ROOT)/$(1)/2_2_pdn.odb flow/lib/scan_s
 $(call layout_stage,$(1),3_2_place,$(BUILD_ROOT)/$(1)/3_1_scan.odb flow/lib/spares.tcl,STAGE_IN=3_1_scan.odb)
 
 # Stages behind the tree repair at the slow and the fast corner together
-$(call layout_stage,$(1),4_1_cts,$(BUILD_ROOT)/$(1)/3_2_place.odb flow/$(1)/clock.tcl flow/lib/scan_restitch.tcl flow/lib/scan_nets.tcl,STAGE_IN=3_2_place.odb CORNERS="SS FF")
+$(call layout_stage,$(1),4_1_cts,$(BUILD_ROOT)/$(1)/3_2_place.odb flow/$(1)/clock.tcl $(wildcard flow/$(1)/boundary.tcl) flow/lib/scan_restitch.tcl flow/lib/scan_nets.tcl,STAGE_IN=3_2_place.odb CORNERS="SS FF")
 $(call layout_stage,$(1),5_1_grt,$(BUILD_ROOT)/$(1)/4_1_cts.odb,STAGE_IN=4_1_cts.odb CORNERS="SS FF")
 $(call layout_stage,$(1),5_2_route,$(BUILD_ROOT)/$(1)/5_1_grt.odb,STAGE_IN=5_1_grt.odb CORNERS="SS FF")
 $(call layout_stage,$(1),5_3_fill,$(BUILD_ROOT)/$(1)/5_2_route.odb,STAGE_IN=5_2_route.odb CORNERS="SS FF")

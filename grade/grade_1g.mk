@@ -11,6 +11,11 @@ G_SDC_DIR := constraints/grade_1g
 G_SETTINGS_DIR := flow/grade_1g
 G_PERIOD_NS := 1.0
 
+# Routed mean pair difference wanted at each cluster clock pin at FF, in ps,
+# and the run that the pins' targets are measured on
+G_BOUNDARY_AIM := 0
+G_BOUNDARY_RUN ?= the current build
+
 # A make of the grade's own folder
 g_make = $(MAKE) BUILD=$(G_ROOT) BUILD_ROOT=$(G_ROOT) RTL_DIR=$(G_ROOT)/rtl SDC_DIR=$(G_SDC_DIR) \
   LEVEL_SETTINGS_DIR=$(CURDIR)/$(G_SETTINGS_DIR) SIGNOFF_SUFFIX=_1g OWN_BUILD=$(G_ROOT)/own_checks \
@@ -60,3 +65,13 @@ grade-1g-signoff: $(G_ROOT)/rtl.done
 	$(g_make) signoff
 	$(MAKE) grade-1g-equiv
 	@echo "grade: 1 GHz speed grade signed off"
+
+# Measure the cluster clock pins' targets on the grade's routed top
+# The tree stage's estimate after balancing and the clock check's routed mean
+# give each pin its own offset, written to the grade's settings.
+.PHONY: grade-1g-boundary-targets
+grade-1g-boundary-targets: $(G_ROOT)/rtl.done
+	@$(g_make) --no-print-directory clock-check
+	@$(PYTHON) scripts/boundary_targets.py --tree-log $(G_ROOT)/lazulite_tte/4_1_cts.log \
+	  --clock-summary $(G_ROOT)/clock_check/summary.rpt --aim $(G_BOUNDARY_AIM) \
+	  --run "$(G_BOUNDARY_RUN)" --out $(G_SETTINGS_DIR)/lazulite_tte_boundary.tcl

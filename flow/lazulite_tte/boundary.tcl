@@ -8,7 +8,9 @@
 # register from its final build. A pin that comes late is only reported.
 # The placement estimate puts the pins later against the band registers than
 # the routed wires do, by 3 to 17 ps (mean 7) over twelve pins of three
-# builds, so the balance aims BOUNDARY_TARGET late.
+# builds, so the balance aims BOUNDARY_TARGET late. A build whose settings
+# give BOUNDARY_TARGETS, measured on its own routed wires, aims each pin at
+# its own figure instead.
 
 # Read the cluster's latency to each port register
 estimate_parasitics -placement
@@ -76,10 +78,15 @@ foreach inst [insts_by_index tte_cluster cluster] {
   set band u_band$index
   set region [[ord::get_db_block] findInst [lindex [dict keys $band_clock_pin $band.*] 0]]
   set region [$region getRegion]
+  # Take the pin's own target where the settings give one
+  set target $BOUNDARY_TARGET
+  if {[info exists BOUNDARY_TARGETS] && [dict exists $BOUNDARY_TARGETS $copy]} {
+    set target [dict get $BOUNDARY_TARGETS $copy]
+  }
   lassign [boundary_difference $copy $band] difference pairs
   puts [format "clock: %s against %s, %d pairs, mean difference %.1f ps at FF before balancing" $copy $band $pairs $difference]
   set added {}
-  while {$BOUNDARY_TARGET - $difference > $BOUNDARY_TOLERANCE && [llength $added] < $BOUNDARY_MAX_BUFFERS} {
+  while {$target - $difference > $BOUNDARY_TOLERANCE && [llength $added] < $BOUNDARY_MAX_BUFFERS} {
     lassign [[$inst findITerm ck_core] getAvgXY] found x y
     set buffer [insert_buffer -buffer_cell [lindex $BOUNDARY_DELAY_BUFFERS 0] -load_pins [get_pins $copy/ck_core] \
       -location [list [to_um $x] [to_um $y]] -buffer_name ${copy}_clock_delay -net_name ${copy}_clock_delay]
@@ -93,12 +100,12 @@ foreach inst [insts_by_index tte_cluster cluster] {
       detailed_placement
       estimate_parasitics -placement
       set trial [lindex [boundary_difference $copy $band] 0]
-      if {$best eq "" || abs($trial - $BOUNDARY_TARGET) < abs([lindex $best 1] - $BOUNDARY_TARGET)} {
+      if {$best eq "" || abs($trial - $target) < abs([lindex $best 1] - $target)} {
         set best [list $master_name $trial]
       }
     }
     lassign $best master_name trial
-    if {abs($trial - $BOUNDARY_TARGET) >= abs($difference - $BOUNDARY_TARGET)} {
+    if {abs($trial - $target) >= abs($difference - $target)} {
       remove_buffers [get_cells [$buffer getName]]
       estimate_parasitics -placement
       break
@@ -111,9 +118,9 @@ foreach inst [insts_by_index tte_cluster cluster] {
     lappend added $master_name
   }
   puts [format "clock: %s against %s, mean difference %.1f ps at FF after delay buffers {%s}, target %.1f" $copy $band \
-    $difference [join $added] $BOUNDARY_TARGET]
-  if {$difference - $BOUNDARY_TARGET > $BOUNDARY_TOLERANCE} {
+    $difference [join $added] $target]
+  if {$difference - $target > $BOUNDARY_TOLERANCE} {
     puts [format "clock: %s comes %.1f ps later than the target at FF, which a delay cannot mend" $copy \
-      [expr {$difference - $BOUNDARY_TARGET}]]
+      [expr {$difference - $target}]]
   }
 }
