@@ -54,6 +54,23 @@ tte_cluster,setup_slack_ns,0.088266
 tte_cluster,synth_cells,15350
 tte_cluster,timed_endpoints,21666
 tte_cluster,wire_length_um,145634
+tte_cluster_1g,bench_cycles_per_sample,74.88
+tte_cluster_1g,bench_lanes,4
+tte_cluster_1g,bench_latency_max_cycles,9697
+tte_cluster_1g,bench_latency_mean_cycles,5649.7
+tte_cluster_1g,bench_latency_p99_cycles,9696
+tte_cluster_1g,cell_area_um2,3153.26
+tte_cluster_1g,core_area_um2,9271.48
+tte_cluster_1g,die_area_um2,10124.4
+tte_cluster_1g,excepted_endpoints,0
+tte_cluster_1g,exceptions,2
+tte_cluster_1g,hold_slack_ns,0.003468
+tte_cluster_1g,period_ns,1
+tte_cluster_1g,power_mw,43.8995
+tte_cluster_1g,setup_slack_ns,0.036043
+tte_cluster_1g,synth_cells,15707
+tte_cluster_1g,timed_endpoints,21666
+tte_cluster_1g,wire_length_um,143666
 tte_cluster_b,bench_cycles_per_sample,74.88
 tte_cluster_b,bench_lanes,4
 tte_cluster_b,bench_latency_max_cycles,9697
