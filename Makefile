@@ -211,7 +211,8 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_function_level,$(level))))
 # The function checks and the layout run side by side. The layout builds both
 # levels through placement (the cluster through routing, since the top reads
 # its views), proves the placed netlists equal to the RTL, and runs the stage,
-# floorplan, scan, reset and early sign-off checks.
+# floorplan, scan, reset and early sign-off checks, and then does the same for
+# the 1 GHz grade.
 .PHONY: check check-function check-layout
 check:
 	$(MAKE) lint
@@ -238,6 +239,15 @@ check-layout:
 	$(MAKE) test-own-checks
 	$(MAKE) early-tte_cluster SIGNOFF_CORES=6
 	$(MAKE) early-lazulite_tte SIGNOFF_CORES=6
+	$(MAKE) check-grade
+
+# The 1 GHz grade through placement: the top reads the placed cluster's views,
+# and the placed netlists are proved equal to the grade's RTL
+.PHONY: check-grade
+check-grade:
+	$(MAKE) grade-1g-place-lazulite_tte CLUSTER_VIEW_STAGE=3_2_place
+	$(MAKE) grade-1g-equiv-place CLUSTER_VIEW_STAGE=3_2_place
+	$(MAKE) grade-1g-early-tte_cluster grade-1g-early-lazulite_tte CLUSTER_VIEW_STAGE=3_2_place SIGNOFF_CORES=6
 
 # Sign-off of every level
 # Rebuilds each level to GDS, writes the hand-off views, runs the sign-off

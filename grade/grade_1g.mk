@@ -11,9 +11,12 @@ G_SDC_DIR := constraints/grade_1g
 G_SETTINGS_DIR := flow/grade_1g
 G_PERIOD_NS := 1.0
 
-# Routed mean pair difference wanted at each cluster clock pin at FF, in ps,
+# Routed mean pair difference wanted at each cluster clock pin at FF, in ps:
+# 5 ps late, where release 1.3's pins sat (+4.6 to +8.8 ps), since at 0 ps the
+# clusters' result ports to the band stages set the top's sign-off hold
+# (+0.1 ps at FF, run r14 closure 3),
 # and the run that the pins' targets are measured on
-G_BOUNDARY_AIM := 0
+G_BOUNDARY_AIM := 5
 G_BOUNDARY_RUN ?= the current build
 
 # A make of the grade's own folder
