@@ -18,6 +18,25 @@ lazulite_tte,sustained_cycles_per_sample_at_4_lanes,74.37
 lazulite_tte,synth_cells,21467
 lazulite_tte,timed_endpoints,27331
 lazulite_tte,wire_length_um,247399
+lazulite_tte_1g,bench_cycles_per_sample,74.88
+lazulite_tte_1g,bench_lanes,4
+lazulite_tte_1g,bench_latency_max_cycles,9697
+lazulite_tte_1g,bench_latency_mean_cycles,5649.7
+lazulite_tte_1g,bench_latency_p99_cycles,9696
+lazulite_tte_1g,cell_area_um2,3985.59
+lazulite_tte_1g,core_area_um2,61882.7
+lazulite_tte_1g,die_area_um2,64634
+lazulite_tte_1g,excepted_endpoints,332
+lazulite_tte_1g,exceptions,16
+lazulite_tte_1g,hold_slack_ns,0.003382
+lazulite_tte_1g,max_delays_ns,1
+lazulite_tte_1g,period_ns,1
+lazulite_tte_1g,power_mw,205.055
+lazulite_tte_1g,setup_slack_ns,0.140552
+lazulite_tte_1g,sustained_cycles_per_sample_at_4_lanes,74.88
+lazulite_tte_1g,synth_cells,21580
+lazulite_tte_1g,timed_endpoints,27331
+lazulite_tte_1g,wire_length_um,256341
 lazulite_tte_b,bench_cycles_per_sample,74.88
 lazulite_tte_b,bench_lanes,4
 lazulite_tte_b,bench_latency_max_cycles,9697
