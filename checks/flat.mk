@@ -361,6 +361,7 @@ CLOCK_CASES := $(sort $(wildcard tests/cases/clock/*.sed)) $(sort $(wildcard tes
 test-clock-check: $(call flat_netlists,lazulite_tte) $(call flat_spef_files,lazulite_tte,SS)
 	@mkdir -p $(CLOCK_BUILD)/cases
 	@if [ -z "$(CLOCK_CASES)" ]; then echo "clock cases: none in tests/cases/clock"; exit 1; fi; \
+	status=0; \
 	for case_file in $(CLOCK_CASES); do \
 	  name=$$(basename $$case_file .sed); \
 	  input=$$(sed -n 's/^# input: //p' $$case_file); \
@@ -385,10 +386,10 @@ test-clock-check: $(call flat_netlists,lazulite_tte) $(call flat_spef_files,lazu
 	  script=$$case_file; \
 	  case $$input in \
 	    spef:*) script=$(abspath $(CLOCK_BUILD))/cases/$$name.resolved.sed; \
-	      $(PYTHON) scripts/spef_names.py --spef $$original --script $$case_file > $$script || exit 1 ;; \
+	      $(PYTHON) scripts/spef_names.py --spef $$original --script $$case_file > $$script || { status=1; continue; } ;; \
 	  esac; \
 	  sed -f $$script $$original > $$changed || exit 1; \
-	  if cmp -s $$original $$changed; then echo "clock cases: $$case_file changed nothing"; exit 1; fi; \
+	  if cmp -s $$original $$changed; then echo "clock cases: $$case_file changed nothing, a miss"; status=1; continue; fi; \
 	  case $$input in \
 	    sdc) sdc=$$changed ;; \
 	    *) netlists=$$(echo " $$netlists " | sed "s| $$original | $$changed |"); \
@@ -401,10 +402,10 @@ test-clock-check: $(call flat_netlists,lazulite_tte) $(call flat_spef_files,lazu
 	  log=$(abspath $(CLOCK_BUILD))/cases/$$name.log; \
 	  echo "clock cases: $$case_file with the bounds of $(CLOCK_LEVEL), expecting '$$expect'"; \
 	  if ( $(call clock_bounds,$(CLOCK_LEVEL)) $(call flat_run,lazulite_tte,func,SS,$$sdc,$$netlists,$$spefs,$$log) ); then \
-	    grep -E '^clock: (u_|lazulite_tte|boundary)' $$log; echo "clock cases: $$case_file passed, but it must fail"; exit 1; \
+	    grep -E '^clock: (u_|lazulite_tte|boundary)' $$log; echo "clock cases: $$case_file passed, but it must fail"; status=1; continue; \
 	  fi; \
 	  if ! grep -q -- "^clock: fault, .*$$expect" $$log || ! grep -q '^FAIL clock' $$log; then \
-	    grep '^clock: fault\|^FAIL' $$log | head -n 10; echo "clock cases: $$case_file failed, but not with '$$expect'"; exit 1; \
+	    grep '^clock: fault\|^FAIL' $$log | head -n 10; echo "clock cases: $$case_file failed, but not with '$$expect'"; status=1; continue; \
 	  fi; \
 	  grep -E '^clock: boundary .*worst pair' $$log; \
 	  grep -- "^clock: fault, .*$$expect" $$log; \
@@ -415,12 +416,13 @@ test-clock-check: $(call flat_netlists,lazulite_tte) $(call flat_spef_files,lazu
 	    ( $(call clock_bounds,lazulite_tte) $(call flat_run,lazulite_tte,func,SS,$$sdc,$$netlists,$$spefs,$$log) ); \
 	    if grep -q -- "^clock: fault, .*$$expect" $$log || ! grep -q '^clock: boundary .*worst pair' $$log; then \
 	      grep '^clock: fault\|^FAIL' $$log | head -n 10; \
-	      echo "clock cases: $$case_file fails '$$expect' with the bounds of lazulite_tte too, or was not measured"; exit 1; \
+	      echo "clock cases: $$case_file fails '$$expect' with the bounds of lazulite_tte too, or was not measured"; status=1; continue; \
 	    fi; \
 	    grep -E '^clock: boundary .*worst pair' $$log; \
 	    grep '^PASS clock\|^FAIL clock' $$log; \
 	  fi; \
-	done
+	done; \
+	if [ $$status -ne 0 ]; then echo "clock cases: FAIL, a bad input was not caught"; exit 1; fi
 	@echo "clock cases: every bad input was caught"
 
 .NOTPARALLEL: clock-check test-clock-check
