@@ -14,7 +14,9 @@ and gave DR-23 to DR-26. The plan for release 1.2, which puts spare cells
 into both levels and makes the B stepping a metal-only ECO, was read against
 release 1.1 as built (run r11) and gave DR-27 to DR-31. The plan for release
 1.3, which fixes the hold delay cells at their causes, was read against release
-1.2 as built (run r12) and gave DR-32 to DR-36. The test names below are
+1.2 as built (run r12) and gave DR-32 to DR-36. The plan for release 1.4, a 1 GHz
+speed grade of the B stepping, was read against release 1.3 as built (run
+r13) and gave DR-37 to DR-41. The test names below are
 testbench runs selected by their ``test=`` plusarg.
 
 At this revision both levels and the B stepping are routed. Every testbench
@@ -444,4 +446,74 @@ run named below passes, and the README gives the state of each sign-off run.
        attempt.
      - the trial report of each attempt in run r13
      - passes: 8.83 um and at most 134.9 ps of C0 in every attempt (run r13)
-
+   * - DR-37
+     - The floorplan scripts size each core from its synthesized cells at 46%
+       starting utilization, so the grade's netlist, 0.4% larger, gets a die
+       one row of sites wider (94.014 against 93.744 um for the cluster,
+       517.050 against 515.916 um for the top), which leaves release 1.3's
+       slot. At the grade's power the 1.3 top grid, which dropped 1.82% of
+       the 2% allowed, would pass 2%.
+     - serious
+     - The grade's settings fix 1.3's core (``CORE_SIZE``) and top region
+       (``REGION_WIDTH``), and its starting utilization is measured (46.2%
+       and 45.0%). The grade's top has its M8 and M9 straps at half the
+       pitch.
+     - the floorplan check on both grade levels, and the sign-off command's
+       die goal and IR check at ``tte_cluster_1g`` and ``lazulite_tte_1g``
+     - passes: die 10,124 and 64,634 um2, IR drop at most 0.56% and 1.21% (run r14)
+   * - DR-38
+     - The grade shares the flow scripts, the level settings and the make
+       rules with the 800 MHz steppings, so a change made for 1 GHz (period,
+       budgets, grid, pin balance) can change the released layouts unseen.
+     - serious
+     - Every change of the grade lives in its own constraints, settings,
+       sign-off configurations and bound rows. The shared scripts take them
+       only through variables (``SDC_DIR``, ``LEVEL_SETTINGS_DIR``,
+       ``SIGNOFF_SUFFIX``, ``CORE_SIZE``, ``REGION_WIDTH``,
+       ``BOUNDARY_TARGETS``) that the 800 MHz builds leave unset.
+     - a rebuild of both 800 MHz steppings from main, compared with release
+       1.3's final DEFs and the B stepping's mask lists
+     - passes: all four DEFs and both mask lists identical (run r14)
+   * - DR-39
+     - A grade that changes the RTL for timing without a path that calls for
+       it, or whose netlists drift from its RTL, ships a function that the
+       locked testbench never ran, and a fifth node-loop stage would break
+       the walk's 4-cycle limit for every thread.
+     - serious
+     - The grade's RTL is the base RTL, the B patch and a patch of the
+       grade's own only where a trial path calls for one. The trial called
+       for none. Every netlist of the grade is proved equal to its RTL, and
+       the locked testbench runs on that RTL and its netlists at the release
+       bars.
+     - ``make grade-1g-equiv`` (synthesized, placed, tree-stage and final
+       netlists), the sign-off command's bench, coverage, mutants and gate
+       simulation at both grade levels, and the cluster's arbitration bench
+     - passes (run r14)
+   * - DR-40
+     - The register handshake and the reset inputs are bounded at one
+       ``ck_core`` period so that data has settled when the second
+       synchronizer flop uses it. Kept at 1,250 ps in the grade, the bound
+       lets data arrive 250 ps after that flop has sampled it.
+     - serious
+     - Both modes of the grade bound them at 1,000 ps, from the one-period
+       rule of Clock-domain crossing.
+     - the sign-off command's crossings and SDC checks and the grade's timing
+       at SS and FF
+     - passes: +802.2, +821.8 and +982.8 ps at SS (run r14)
+   * - DR-41
+     - Every budget that follows from the 1.25 ns period is wrong at 1.0 ns.
+       With 950 ps outside each cluster port, a boundary path leaves the
+       cluster 1,000 - 950 - 35 = 15 ps, and the clock check and the
+       floorplan check would hold the grade to bounds derived for 1.25 ns.
+     - serious
+     - The boundary split (450 ps top, 250 ps cluster, 250 ps kept, 50 ps
+       spare), the cluster's port budgets (750 ps outside), the clock check's
+       bounds (250 ps boundary, 215 ps skew), the lane-to-bank bound (100 um)
+       and the C0 budget are derived again for the grade (Lazulite-TTE
+       specification, 1 GHz speed grade), and each check takes its bound per
+       level from one table.
+     - bad inputs that fail the grade's bound and pass the 800 MHz bound:
+       a lane 105 um from a bank (``make test-check-floorplan``) and a
+       cluster clock pin that uses 287.6 ps of a boundary (``make
+       grade-1g-test-clock-check``)
+     - passes (run r14)

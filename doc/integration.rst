@@ -298,7 +298,8 @@ Steppings
 ---------
 
 Release 1.3 delivers two steppings of the same block, and its views replace
-those of both steppings of release 1.2. The RTL is that of releases 1.1 and
+those of both steppings of release 1.2. Release 1.4 keeps both and adds the
+1 GHz speed grade of the B stepping (see 1 GHz speed grade below). The RTL is that of releases 1.1 and
 1.2, but the layout is new: the clock trees meet at the clusters' pins in
 balance at FF, and the hold delay cells are fewer (see Cluster clock pins and
 hold delay cells above). Do not mix views of the releases.
@@ -344,6 +345,102 @@ register holds the stepping. If your SoC must report it, record it in the
 SoC's own revision or chip ID register, set for the GDS that you integrate.
 Both steppings run the same software.
 
+1 GHz speed grade
+-----------------
+
+Release 1.4 adds a speed grade of the B stepping that runs ``ck_core`` at
+1 GHz (1.0 ns) in ``func``. It has the B stepping's function, ports, pins,
+outline, modes and scan chains, and it fits the same slot of your floorplan.
+Its layout is its own, built on all layers, so its views replace neither
+stepping's. Take its hand-off folder, ``build/grade_1g/handoff/``, whole.
+
+Everything else stays as for the 800 MHz steppings: the stream ports take
+500 ps of input delay and 550 ps of output delay on ``ck_core``, the register
+port 4 ns each way on ``ck_reg`` at 100 MHz, and scan shifts at 100 MHz. The
+register handshake and the reset inputs are bounded at one ``ck_core`` period,
+1,000 ps, in both modes (see Clocks and resets).
+
+Cluster clock pins
+~~~~~~~~~~~~~~~~~~
+
+The grade's clusters reach the registers behind their ports as follows. The
+top balances each cluster pin with SLVT delay buffers at FF, to targets
+measured on the grade's own routed wires (see Lazulite-TTE specification,
+1 GHz speed grade).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``ck_core`` pin to the port registers, mean (range)
+     - the view's latest clock-tree path, rise, over its input slews
+   * - SS
+     - 131.7 ps (129.1 to 140.7)
+     - 147.5 to 170.7 ps
+   * - TT
+     - 101.5 ps (99.1 to 111.5)
+     - 114.3 to 130.4 ps
+   * - FF
+     - 85.6 ps (82.9 to 96.9)
+     - 99.7 to 111.9 ps
+
+If you time the block flat, or rebuild the top, keep the delay buffers at
+the cluster pins (``u_clusterN_clock_delay*``, dont_touch), as in the
+800 MHz steppings.
+
+Port timing
+~~~~~~~~~~~
+
+The constraints and budgets at the ports are those of the 800 MHz steppings
+with the shorter period. The views' arcs differ, since the top's tree
+reaches its registers about 46 ps later at FF (mean 274.1 ps against
+228.2 ps) and the grade's repair ends on other paths. The largest figures of
+the slow view, over its input slews and loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc at SS
+     - 800 MHz, release 1.3
+     - 1 GHz grade
+   * - hold of the stream inputs (``s_axis_*``)
+     - 279.3 ps
+     - 327.0 ps
+   * - hold of the register-port inputs (``reg_*``)
+     - 67.8 ps
+     - 48.5 ps
+   * - clock to ``m_axis_tdata``
+     - 721.4 ps
+     - 815.1 ps
+   * - clock to ``reg_rdata``
+     - 569.1 ps
+     - 427.1 ps
+   * - setup of ``scan_en`` on ``ck_core``
+     - 742.2 ps
+     - 1,374.3 ps
+
+The port budgets count from the registers' mean clock arrival, as before, so
+a source that meets 500 ps of input delay and a sink that takes 550 ps of
+output delay at 1.0 ns meet the grade. ``scan_en`` is held constant in both
+modes, as for the 800 MHz steppings.
+
+Power and grid
+~~~~~~~~~~~~~~
+
+Power on the testbench's workload is 205.1 mW at TT (165.3 mW for release
+1.3 at 800 MHz), 43.9 mW of it in each cluster. The grid analysis takes
+1.875 mW for each 128x64 macro and 3.75 mW for each 64x256 macro, the 800 MHz
+figures scaled with the access rate. These are estimates.
+
+The grade's top has twice the M9 straps of the 800 MHz steppings: 47 of each
+net, 1.6 um wide at 10.8 um pitch, from x = 8.96 um (``VDD``) and
+x = 6.16 um (``VSS``), from y = 2.151 to 123.129 um. Every other strap lies
+where an 800 MHz strap lies, so a grid that reaches the 800 MHz straps
+reaches a subset of the grade's. The static IR drop, with every M9 strap as
+a source, is 1.04% (VDD) and 1.21% (VSS) in the top's grid and 0.56% in each cluster. Connect your
+bumps or grid to every strap. With only the 800 MHz positions connected, the
+top's drop was not measured.
+
 Spare cells
 -----------
 
@@ -375,8 +472,10 @@ A metal-only fix takes free spares near the logic that it changes, then:
 Hand-off views
 --------------
 
-``make views`` writes the base's views into ``build/handoff/``, and ``make
-b-stepping`` writes the B stepping's into ``build/b_stepping/handoff/``. Each
+``make views`` writes the base's views into ``build/handoff/``, ``make
+b-stepping`` writes the B stepping's into ``build/b_stepping/handoff/``, and
+``make grade-1g-views`` writes the 1 GHz grade's into
+``build/grade_1g/handoff/``. Each
 level's folder (``lazulite_tte`` and ``tte_cluster``) holds the same files,
 with their checksums in ``SHA256SUMS``. You integrate the top, and the
 cluster's folder is there for flat timing and debug.

@@ -3,7 +3,8 @@ Lazulite-TTE specification
 
 Lazulite-TTE classifies sensor samples of 32 signed 8-bit features with a
 boosted or random-forest ensemble of up to 8,192 node records and 8 classes.
-It is built in ASAP7 at 800 MHz as two levels. The top level,
+It is built in ASAP7 at 800 MHz as two levels, and a 1 GHz speed grade of
+its B stepping is built from the same RTL (see 1 GHz speed grade). The top level,
 ``lazulite_tte``, parses the input stream, buffers samples and results, and
 adds the class scores. Four copies of the hardened cluster ``tte_cluster``
 hold the trees and walk them. What you can see at the block's ports is
@@ -1030,7 +1031,8 @@ These are the specification's targets. Setup is checked at SS (0.63 V,
    * - item
      - target
    * - ``ck_core``
-     - 800 MHz (1.25 ns) in ``func``, 100 MHz in ``shift``
+     - 800 MHz (1.25 ns) in ``func``, 100 MHz in ``shift``; 1 GHz (1.0 ns)
+       in ``func`` for the 1 GHz speed grade
    * - ``ck_reg``
      - 100 MHz (10 ns), asynchronous to ``ck_core``
    * - setup uncertainty
@@ -1364,3 +1366,189 @@ The B stepping's GDS differs from the base's on M2 to M6 and V1 to V5 only
 (the mask list in its hand-off). New wires are drawn on M2 to M4, and M5, M6,
 V4 and V5 change only where the old wiring of four changed nets is taken out
 (seven in B 1.2).
+
+1 GHz speed grade
+-----------------
+
+The 1 GHz speed grade is the B stepping's function at a shorter ``ck_core``
+period: the base RTL with the B patch, implemented as a full-layer base with
+``ck_core`` at 1.0 ns, in the same slot of the chip and with the same ports,
+modes, die and pins. Everything else is as for the 800 MHz steppings: setup at
+SS and hold at SS and FF, 35 ps setup and 10 ps hold uncertainty on
+``ck_core``, 300 ps setup uncertainty on ``ck_reg`` at 100 MHz, 5% OCV, scan
+shift at 100 MHz, stream budgets of 500 ps in and 550 ps out and the register
+port at 4 ns each way on ``ck_reg``. Its levels are ``tte_cluster_1g`` and
+``lazulite_tte_1g``, and it has its own constraints, settings and sign-off
+configurations. The 800 MHz steppings read none of them (DR-38).
+
+Its RTL is the base RTL, then the B patch, then a patch of the grade's own
+where a timing report calls for one. The trial at 1.0 ns called for none
+(run r14), so the node loop keeps its four cycles and the throughput its
+figure. The B mask is synthesized with the arbiters, so the grade holds no
+C0 reserve for a mask built from spares (DR-39).
+
+Budgets
+~~~~~~~
+
+Every budget of the 800 MHz steppings that follows from the period is
+derived again for 1.0 ns (DR-41). The rest stand as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - 800 MHz
+     - 1 GHz grade
+   * - boundary path: top, cluster, kept, spare
+     - 600, 300, 300, 50 ps
+     - 450, 250, 250, 50 ps
+   * - cluster port delay outside, func and shift
+     - 950 ps
+     - 750 ps
+   * - cluster scan ports in shift mode
+     - 2,000 ps
+     - 2,000 ps
+   * - clock check, boundary pair (kept part)
+     - 300 ps
+     - 250 ps
+   * - clock check, skew inside a level
+     - 265 ps
+     - 215 ps
+   * - lane-to-bank path (floorplan check)
+     - 110 um
+     - 100 um
+   * - C0 setup reserve
+     - 210 ps
+     - none (setup slack only)
+   * - crossing and reset bound (``set_max_delay``)
+     - 1,250 ps
+     - 1,000 ps
+
+*Boundary split.* A boundary path runs from a register in one level to a
+register in the other. The kept part covers the 35 ps setup uncertainty, the
+5% OCV on the two trees below their common point (about 30 ps at the grade's
+latencies) and the difference between the cluster's registers and the band's.
+Release 1.3 used at most 87.7 ps of its 300, so 250 still leaves about 160 ps.
+In the trial the cluster's inputs used 98 ps of their 250 and its outputs
+116 ps, and the band stages met with more than 660 ps to spare at ideal
+clocks. The cluster's ports therefore get 750 ps outside in both modes, and
+the clock check holds each boundary to 250 ps and each level's skew to 250 ps
+less the uncertainty.
+
+*Lane-to-bank paths.* C0 crosses the channel with the most logic. At SS,
+1,000 ps less 35 ps of uncertainty, 63 ps of register launch, 50 ps of SRAM
+address setup and about 420 ps of mask, arbiter and address mux leaves about
+430 ps, and 410 ps after 5% OCV. With half of it kept for the clock tree, the
+hold buffers on the SRAM inputs and detours, a path may spend about 205 ps
+on wire and repeaters, which at up to 1.9 ps/um allows 108 um. The floorplan
+check holds every lane-to-bank path to 100 um, about 10 um over the grade's
+longest (90.2 um at placement), so that a lane or a bank that drifts outward
+is caught before the loop runs short.
+
+*C0 with the mask in the RTL.* The trial's worst C0 paths at placement, SS,
+ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - request to the bank pins
+     - request through the grant into a lane
+   * - request register, clock to output
+     - 63.0 ps
+     - 60.9 ps
+   * - B mask and its wire to the arbiter
+     - 101.7 ps
+     - 70.2 ps
+   * - arbiter and grant
+     - 336.2 ps
+     - 321.6 ps
+   * - address mux and wire to the pin, or grant return into the lane
+     - 74.3 ps
+     - 303.7 ps
+   * - setup (SRAM or register)
+     - 50.0 ps
+     - 44.1 ps
+   * - uncertainty
+     - 35 ps
+     - 35 ps
+   * - slack
+     - 326.4 ps
+     - 164.5 ps
+
+The grade's C0 check asks only for setup slack at SS on the routed cluster.
+
+Threshold voltage plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The plan of the 800 MHz steppings carries over: LVT registers, SLVT clock
+trees and boundary delay buffers, and SLVT logic where synthesis or repair
+takes it. The repair stops at the 20 ps setup margin, so SLVT goes only where
+a path needs it.
+
+Floorplan and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.3's die at both levels (DR-37). Its settings fix the
+cluster's core at 89.424 x 103.68 um and the top region at 96.282 um, where
+the floorplan scripts of the steppings size them from the synthesized cells.
+The grade's cells then start at 46.2% of the cluster's core left after the
+banks (46 +/- 1) and 45.0% of the top region (45 +/- 1, at most 50).
+
+The grade's cluster grid is the cluster's own and drops 0.56% at the grade's
+power. The top draws about a quarter more current than at 800 MHz, where its
+grid dropped 1.82% of the 2% allowed, so the grade's top has its M8 and M9
+straps at 10.8 um instead of 21.6 um. They carry no signals, and the M9
+straps stay at the 800 MHz positions with one more between each pair, so a
+grid that reaches the 800 MHz straps reaches a subset of the grade's.
+
+Clock trees and hold
+~~~~~~~~~~~~~~~~~~~~
+
+The top balances each cluster's ``ck_core`` pin at FF as the 800 MHz
+steppings do, but to a target of its own. The 800 MHz pins aim 7 ps late on
+the placement estimate, an offset measured on their routed wires. On the
+grade's first routed top that offset left the pins' mean pair differences at
+-0.6 to +10.7 ps at FF. Each pin's target is therefore the routed mean that
+is wanted (0 ps) plus that pin's own difference between the estimate and
+its routed mean, measured on the grade's routed top and written to the
+grade's settings by ``make grade-1g-boundary-targets``. The hold
+uncertainty (10 ps), the 5% OCV and the 5 ps repair margin are those of the
+800 MHz steppings.
+
+As built
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at 1.0 ns
+     - cluster
+     - top
+   * - setup at SS
+     - +36.0 ps
+     - +140.6 ps (+44.1 ps flat across the hierarchy)
+   * - hold at FF
+     - +3.5 ps
+     - +3.4 ps (+5.1 ps flat)
+   * - C0, to the bank pins and through the grant
+     - +240.1, +142.7 ps
+     -
+   * - cluster pins' mean pair difference at FF
+     -
+     - +1.2 to +6.4 ps (aimed at +5 ps)
+   * - static IR drop, VDD and VSS
+     - 0.55%, 0.56%
+     - 1.04%, 1.21%
+   * - SLVT share
+     - 1.11%
+     - 1.18% of the whole block
+   * - power on the workload at TT
+     - 43.9 mW
+     - 205.1 mW for the block
+   * - cycles per sample at 4 lanes
+     -
+     - 74.88
+
+The figures are from the grade's sign-off runs (run r14). Its SS setup
+slack lets the layouts run to about 1.04 GHz at SS.
