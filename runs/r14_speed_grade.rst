@@ -245,3 +245,381 @@ A note on order: a check of the floorplan run for this record rebuilt the
 grade's cluster to its final layout, since its top's placement asked for the
 routed cluster's views. That layout was not read before this section was
 written, and the closure runs below start again from synthesis.
+
+Budgets
+-------
+
+Every budget that follows from the period was derived again for 1.0 ns
+(Lazulite-TTE specification, 1 GHz speed grade, Budgets). The own checks
+take their bounds per sign-off level from ``checks/bounds.tsv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - 800 MHz
+     - grade
+     - bad input that fails the grade's bound and passes the 800 MHz one
+   * - boundary path: top, cluster, kept, spare
+     - 600, 300, 300, 50 ps
+     - 450, 250, 250, 50 ps
+     -
+   * - cluster port delay outside
+     - 950 ps
+     - 750 ps
+     -
+   * - clock check, boundary and skew
+     - 300, 265 ps
+     - 250, 215 ps
+     - 36.5 kohm before ``u_cluster0/ck_core``: the boundary uses 287.6 ps
+   * - lane-to-bank path
+     - 110 um
+     - 100 um
+     - lane 0 105.0 um from bank 4
+   * - C0 setup reserve
+     - 210 ps
+     - none (slack only)
+     -
+   * - crossing and reset bound
+     - 1,250 ps
+     - 1,000 ps
+     -
+
+The grade's clock case names its net through the SPEF's name map, so it
+serves any build of the grade (274.2 ps on run 2, 287.6 ps on run 4). The
+locked clock case of the 800 MHz steppings names SPEF nets by number of an
+earlier cluster build and no longer changes today's parasitics, so ``make
+test-clock-check`` reports it as a miss ("changed nothing") in every build,
+runs the other cases and fails at the end. It stays as a listed miss.
+
+Closure runs
+------------
+
+Each run rebuilt what its change touched, and the grade's cluster was built
+once (run 1) and kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - cluster SS setup, FF hold (flat of the cluster)
+     - top SS setup, FF hold (flat across the hierarchy)
+     - cluster pins' mean pair difference at FF, routed
+   * - 1
+     - grade RTL, budgets and die, pins aimed at the 800 MHz 7 ps offset
+     - +33.8, +5.2 ps
+     - +44.1, +4.9 ps
+     - -0.6, +5.1, +10.7, +10.1 ps
+   * - 2
+     - each pin aimed at a target from run 1's routed wires
+     - unchanged
+     - +44.1, +2.9 ps
+     - +0.2, -4.0, -6.1, -3.7 ps
+   * - 3
+     - the top's M8 and M9 straps at half the pitch
+     - unchanged
+     - +44.1, +2.7 ps
+     - 0.0, -4.1, -6.3, -3.8 ps
+   * - 4
+     - each pin aimed 5 ps late, with targets from run 3's routed wires
+     - unchanged
+     - +44.1, +5.1 ps
+     - +4.9, +1.2, +6.4, +3.5 ps
+
+Run 1 balanced the pins on the placement estimate to within tolerance of
+the 7 ps target (4.3 to 7.7 ps), but the routed means spread from -0.6 to
++10.7 ps. Where the 800 MHz builds' routed wires came out 3 to 17 ps
+earlier than the estimate, the grade's came out 0.8 to 3.2 ps later at three
+pins and 5.4 ps earlier at one. ``scripts/boundary_targets.py`` took each
+pin's own offset (estimate less routed mean) and wrote targets of 5.4, -0.8,
+-3.2 and -2.4 ps, for a routed mean of 0 ps, into
+``flow/grade_1g/lazulite_tte_boundary.tcl``. Run 2 then came out within
+6.3 ps of the aim at every pin.
+
+Run 3 was made for the top's IR drop. At 800 MHz the top dropped 1.82% of
+its 2% at the clusters' pins, and the grade draws about a quarter more
+current. The M8 and M9 straps carry no signals, so they went to half the
+pitch (10.8 um). Placement, the trees and the pins' balance came out as in
+run 2. Its sign-off run passed every check, with 1.04% and 1.21% of IR drop,
+but its hold at FF came to +0.1 ps on a result port:
+
+::
+
+  slack hold/func/FF 0.000134 ns (at least 0), u_cluster2/res_sum[14] to u_band2.res_sum_out[14]$_DFF_P_/D
+
+With the pins at 0 to -6.3 ps the clusters launch their result ports early
+against the band registers. The flow repaired those paths to its 5 ps margin
+(19 hold delay cells), and the top's sign-off, which times the clusters
+through their views, read them about 5 ps worse than the flat timing
+(+5.5 ps). Release 1.3's pins sat at +4.6 to +8.8 ps, where the boundary set
+neither level's hold. Run 4 therefore aims each pin 5 ps late, with targets
+of 9.8, 7.7, 6.4 and 6.7 ps from run 3's own offsets, and its pins came out
+at +1.2 to +6.4 ps. Its flat pair report, from both levels' parasitics of one
+build:
+
+::
+
+  boundary            corner  pairs  mean_difference  widest_difference  worst_difference  ocv   common_latency  used  bound
+  u_band0-u_cluster0  SS      123    22.1             34.3               34.3              23.7  166.2           92.9  250.0
+  u_band1-u_cluster1  SS      123    11.4             23.5               23.5              22.6  166.2           81.1  250.0
+  u_band2-u_cluster2  SS      123    22.9             35.3               35.3              23.1  166.2           93.3  250.0
+  u_band3-u_cluster3  SS      123    18.1             28.4               28.4              23.6  166.2           87.0  250.0
+  u_band0-u_cluster0  FF      123    4.9              18.5               18.5              17.2  118.3           70.7  250.0
+  u_band1-u_cluster1  FF      123    1.2              16.5               16.5              15.0  118.3           66.5  250.0
+  u_band2-u_cluster2  FF      123    6.4              20.6               20.6              15.4  118.3           71.0  250.0
+  u_band3-u_cluster3  FF      123    3.5              14.8               14.8              16.4  118.3           66.2  250.0
+
+The offsets moved by up to 3.5 ps between runs whose placement is the same
+(from -0.8 to +2.7 ps at ``u_cluster1``), which is the resolution that one
+delay buffer and the routing leave. The top's flat FF hold (+5.1 ps) is set
+by the stream inputs again, as in release 1.3.
+
+Hold delay cells
+----------------
+
+``make grade-1g-hold-census`` on run 4, beside release 1.3's census (r13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, class
+     - r13 cells
+     - grade cells
+     - grade worst before repair
+     - cause of a growth
+   * - cluster, scan input
+     - 2
+     - 3
+     - -23.3 ps
+     - one end point more; the need without the clock difference is 2, as
+       in r13
+   * - cluster, SRAM pins
+     - 5
+     - 9
+     - -13.0 ps
+     - the grade's tree reaches the banks later against the lanes' request
+       registers (clock share 9.8 ps against 4.7 ps); without the clock
+       difference the need is 4
+   * - cluster, command port
+     - 92
+     - 74
+     - -24.5 ps
+     -
+   * - cluster, result port and top flops
+     - 3
+     - 2
+     - -17.7 ps
+     -
+   * - top, SRAM pins
+     - 12
+     - 2
+     - -7.4 ps
+     -
+   * - top, cluster to band
+     - 0
+     - 0
+     -
+     - (19 in run 3, with the pins at 0 to -6.3 ps)
+   * - top, stream inputs
+     - 129
+     - 188
+     - -35.3 ps
+     - the grade's top tree reaches its registers about 46 ps later at FF
+       (mean 274.1 ps against 228.2 ps), and the stream registers
+       later than the mean that the input delay counts from, so the clock
+       share (11.4 against 7.8 ps) and the OCV (30.8 against 25.4 ps) both
+       grow
+   * - top, register-port inputs
+     - 24
+     - 27
+     - -14.8 ps
+     - 23 end points under the margin against 17, on wire from the pins to
+       ``u_reg_front``; the need is lower (23 against 34)
+   * - top, scan input and result queue
+     - 2
+     - 1
+     - -19.0 ps
+     -
+   * - total
+     - 102, 167
+     - 88, 218
+     -
+     -
+
+Two stream-input end points took cells although the estimate put them
+over the margin before repair. The estimate is loose at inputs, so they are
+listed and not counted as padding. The input hold gap (``make grade-1g-port-hold-gap-LEVEL``, flow slack
+less sign-off's at FF, each input on its own clock) stays within the 5 ps
+margin at every input, so the margin stays: -6.76 to +3.77 ps at the top's
+``ck_core`` inputs (r13: -1.87 to +3.36 ps), -1.83 to +2.03 ps at its
+``ck_reg`` inputs (r13: -1.57 to +1.52 ps) and -0.99 to +2.13 ps at the
+cluster's (r13: -0.81 to +1.25 ps).
+
+Crossings
+---------
+
+The grade bounds the ``ck_core`` and ``ck_reg`` handshake and the reset
+inputs at 1,000 ps in both modes, by the one-period rule of the
+specification's crossing section, and the locked limits bound every
+``set_max_delay`` of the top to 1.0 ns. The sign-off command's crossing and
+SDC checks pass at ``lazulite_tte_1g``, and its timing of the bounded paths
+has them at +802.2 ps (``ck_core`` to ``ck_reg``), +821.8 ps (``ck_reg``
+to ``ck_core``) and +982.8 ps (the reset inputs) at SS in ``func``.
+
+The 800 MHz steppings
+---------------------
+
+Every change of the grade lives in its own constraints, settings,
+configurations and bound rows, and the shared scripts read them only when a
+grade build names them. Both 800 MHz steppings were rebuilt from main
+(commit 58288be) in the ordinary build folder and compared with release
+1.3's final layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - against release 1.3
+   * - ``tte_cluster`` final DEF
+     - identical
+   * - ``lazulite_tte`` final DEF
+     - identical
+   * - ``tte_cluster_b`` final DEF
+     - identical
+   * - ``lazulite_tte_b`` final DEF
+     - identical
+   * - the B stepping's mask lists, both levels
+     - identical (M2 to M6 and V1 to V5)
+
+No new base freeze was needed.
+
+Sign-off of the grade
+---------------------
+
+Whole ``--record`` runs of both grade levels (cluster on run 1, top on
+run 4) ended in ``SIGNOFF PASS``: 28 checks at ``tte_cluster_1g`` and 29 at
+``lazulite_tte_1g``. Lines from the top's report:
+
+::
+
+  slack setup/func/SS 0.14055 ns (at least 0), s_axis_tvalid to u_stream_in.spare_data[9]$_DFFE_PP_/D
+  slack hold/func/FF 0.003382 ns (at least 0), s_axis_tvalid to u_stream_in.spare_valid$_DFF_P_/D
+  ir drop/VDD 1.0373 % (at most 2), 7.26 mV at u_result_queue.u_ram.u_macro (10.52, 12.96)
+  ir drop/VSS 1.2104 % (at most 2), 8.47 mV at u_cluster3 (466.872, 67.38)
+  power total 205.1 mW on the run test=workload, mode func, corner TT
+  goals sustained_cycles_per_sample_at_4_lanes 74.88 (at most 80)
+
+Every own check of release 1.3 passed on the grade: flat timing in both
+modes at SS and FF, scan shift through all five chains, the reset check on
+the RTL and the netlists, the clock check, SLVT share, the floorplan check
+(starting utilization 46.2% and 45.0%, channels 10.08 um, lane to bank
+90.2 um against 100 um), the C0 check (240.1 and 142.7 ps against setup
+slack only), the hold census, the input hold gap and the spare list, and
+``make grade-1g-equiv`` proved the synthesized, placed, tree-stage and final
+netlists of both levels equal to the grade's RTL.
+
+Worst setup path of each class on the routed grade, SS, extracted wires
+(``make grade-1g-path-classes-LEVEL PATHS_STAGE=6_final``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - trial (placement)
+     - routed
+   * - C0, request register to the bank pins
+     - 326.4 ps
+     - 240.1 ps
+   * - C0, through the grant into a lane
+     - 164.5 ps
+     - 142.7 ps
+   * - C3, record select to the next request
+     - 179.8 ps
+     - 145.3 ps
+   * - class-sum add
+     - 99.3 ps
+     - 44.1 ps
+   * - compare to the direction bit
+     - 123.2 ps
+     - 50.7 ps
+   * - cluster input ports, output ports
+     - 117.2, 98.6 ps
+     - 33.8, 58.8 ps
+   * - top, stream inputs, stream outputs
+     - 189.6, 80.8 ps
+     - 137.9, 175.1 ps
+   * - top, cluster to band, band to cluster
+     - 761.5, 661.0 ps
+     - 294.2, 578.1 ps
+
+Before and after
+----------------
+
+The r13 figures are release 1.3's at 1.25 ns (run r13, base stepping unless
+marked B). The grade's are from the runs above, at 1.0 ns. Power and leakage
+are the sign-off command's, on the workload at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r13, 1.25 ns
+     - grade, 1.0 ns
+   * - setup at SS, cluster and top
+     - +88.3, +361.8 ps
+     - +36.0, +140.6 ps
+   * - setup at SS, flat across the hierarchy
+     - +81.0 ps
+     - +44.1 ps
+   * - hold at FF, cluster and top
+     - +5.1, +3.1 ps
+     - +3.5, +3.4 ps
+   * - hold at FF, flat
+     - +5.0 ps
+     - +5.1 ps
+   * - SLVT share, cluster and whole block
+     - 1.33%, 1.44%
+     - 1.11%, 1.18%
+   * - static IR drop, cluster (VDD, VSS)
+     - 0.45%
+     - 0.55%, 0.56%
+   * - static IR drop, top (VDD, VSS)
+     - 1.66%, 1.82%
+     - 1.04%, 1.21%
+   * - cells, cluster and top
+     - 17,015, 24,064
+     - 17,487, 24,525
+   * - cell area, cluster and top
+     - 3,128.1, 3,964.4 um2
+     - 3,153.3, 3,985.6 um2
+   * - leakage at TT, cluster and top cells
+     - 1.064, 0.425 mW
+     - 1.064, 0.426 mW
+   * - power on the workload at TT
+     - 165.33 mW (B 165.35)
+     - 205.1 mW
+   * - cycles per sample at 4 lanes
+     - 74.37 (B 74.88)
+     - 74.88
+   * - samples per second on the workload
+     - 10.76 million (B 10.68)
+     - 13.35 million
+   * - hold delay cells, cluster and top
+     - 102, 167
+     - 88, 218
+   * - global-route overflow after repair, top
+     - 18 tracks
+     - 25 tracks
+
+The grade's SS setup is its own period's: at 1.0 ns the cluster keeps
++36.0 ps and the flat hierarchy +44.1 ps, so the grade's layouts run to
+about 1.04 GHz at SS. The rate per sample is the B stepping's, and the grade
+gives 25% more samples per second than the B stepping at 800 MHz for 24%
+more power.
+
+Fallback
+--------
+
+Not needed: the first closure run met 1.0 ns at both levels, and the later
+runs changed only the pins' balance and the top's grid.
