@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - engine clock, 800 MHz
+     - engine clock, 800 MHz (1 GHz in the 1 GHz speed grade)
    * - ``ck_reg``
      - in
      - 1
