@@ -582,7 +582,7 @@ are the sign-off command's, on the workload at TT.
      - 1.33%, 1.44%
      - 1.11%, 1.18%
    * - static IR drop, cluster (VDD, VSS)
-     - 0.45%
+     - 0.44%, 0.45%
      - 0.55%, 0.56%
    * - static IR drop, top (VDD, VSS)
      - 1.66%, 1.82%
