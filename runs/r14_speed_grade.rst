@@ -425,7 +425,9 @@ Hold delay cells
      - 129
      - 188
      - -35.3 ps
-     - the grade's top tree reaches its registers about 46 ps later at FF
+     - the grade's top tree (176 buffers, 129 of them BUFx8, against 149
+       with 117 BUFx12 and BUFx16f in r13; the cause of the choice was not
+       traced) reaches its registers about 46 ps later at FF
        (mean 274.1 ps against 228.2 ps), and the stream registers
        later than the mean that the input delay counts from, so the clock
        share (11.4 against 7.8 ps) and the OCV (30.8 against 25.4 ps) both
