@@ -20,8 +20,12 @@ G_BOUNDARY_AIM := 5
 G_BOUNDARY_RUN ?= the current build
 
 # A make of the grade's own folder
+# The scan shift check holds the chains against the grade's own stitch
+# reports, since the grade stitches its own layout.
 g_make = $(MAKE) BUILD=$(G_ROOT) BUILD_ROOT=$(G_ROOT) RTL_DIR=$(G_ROOT)/rtl SDC_DIR=$(G_SDC_DIR) \
   LEVEL_SETTINGS_DIR=$(CURDIR)/$(G_SETTINGS_DIR) SIGNOFF_SUFFIX=_1g OWN_BUILD=$(G_ROOT)/own_checks \
+  OWN_SCAN_REPORT_tte_cluster=$(G_ROOT)/tte_cluster/scan_chains.rpt \
+  OWN_SCAN_REPORT_lazulite_tte=$(G_ROOT)/lazulite_tte/scan_chains.rpt \
   CENSUS_BUILD=$(G_ROOT) CENSUS_OUT=$(G_ROOT)/hold_census GAP_BUILD=$(G_ROOT) GAP_SIGNOFF=$(G_ROOT)/signoff \
   GAP_OUT=$(G_ROOT)/port_hold_gap
 
