@@ -189,6 +189,19 @@ and DRC before routing.
      - 18
      - 0
      - 3,128.1 (cluster), 3,964.4 (top), spares included
+   * - r14
+     - 35635ba (closure runs 81de6bc)
+     - 1 GHz grade, both levels
+     - release 1.4, the B stepping at 1.0 ns: trial at placement, four
+       closure runs, whole ``--record`` runs, then ``make grade-1g-signoff``
+       at the release bars from a clean checkout beside both 800 MHz
+       steppings, SIGNOFF PASS at all six
+     - +36.0 (cluster), +140.6 (top)
+     - 0
+     - +3.5 (cluster), +3.4 (top)
+     - 25
+     - 0
+     - 3,153.3 (cluster), 3,985.6 (top), spares included
 
 The records are r01 (trial synthesis and the lane count), r02 (sustained
 throughput of the workload), r03 (first placement of both levels), r04
@@ -198,13 +211,17 @@ second review's cases, and both levels signed off again), r08 (the B
 stepping), r09 (both steppings signed off from a clean checkout), r10
 (release 1.0 at the release bars) and r11 (release 1.1, with the scan chains
 stitched again by clock leaf), r12 (release 1.2, with spare cells and a
-metal-only B stepping) and r13 (release 1.3, with the hold delay cells fixed
-at their causes). ``signoff.csv`` holds the figures of the
+metal-only B stepping), r13 (release 1.3, with the hold delay cells fixed
+at their causes) and r14 (release 1.4, a 1 GHz speed grade of the B
+stepping). ``signoff.csv`` holds the figures of the
 last whole sign-off run of each level and stepping, written by the command's
 ``--record``, with the workload's latency figures added before r10. For
 r11, whole runs of both base levels and runs of the B stepping's changed
 checks renewed it before the release run. For r12 and r13, whole runs of
-all four renewed it before the release run.
+all four renewed it before the release run. For r14, whole runs of the two
+grade levels added their rows, and the rows of the 800 MHz steppings stand,
+since their layouts are release 1.3's; the release run's comparison with the
+record passed at all six.
 
 The layout pictures in this folder are made by ``make picture-LEVEL`` (placed)
 and ``make picture-final-LEVEL`` (routed) with ``PICTURE_WIDTH`` set to 500
@@ -214,4 +231,6 @@ shows the B stepping's cluster with its macros in grey, its free spare gates
 in blue and the 60 that the B stepping uses in red. ``lazulite_tte_clock.png``
 is made by ``make picture-clock-boundary`` and shows the top at
 ``u_cluster1``'s clock pin (the cluster above, the band stage below) with the
-clock nets as the only wires.
+clock nets as the only wires. ``tte_cluster_1g_final.png`` and
+``lazulite_tte_1g_final.png`` are the 1 GHz grade's routed levels, made by
+``make grade-1g-picture-final-LEVEL`` at the same widths.

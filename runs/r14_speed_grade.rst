@@ -620,8 +620,139 @@ about 1.04 GHz at SS. The rate per sample is the B stepping's, and the grade
 gives 25% more samples per second than the B stepping at 800 MHz for 24%
 more power.
 
+Release run
+-----------
+
+A first release run, of commit 7125f55, passed ``make signoff`` (tte_cluster
+and lazulite_tte) and the B stepping's cluster, but ``make
+grade-1g-signoff``, in a checkout that built only the grade, stopped in its
+own checks: the scan shift check looked for the chains' stitch reports in
+the 800 MHz build folder (``build/tte_cluster/scan_chains.rpt``). In the
+shared build folder of runs 1 to 4 it had read the 800 MHz reports, which
+are identical to the grade's (2,551 and 2,551 flops in the cluster, 3,104,
+3,105 and 89 in the top), so those runs' verdicts stand; but the check held
+the grade against the wrong reference. Commit 35635ba gives the grade's make
+its own reports, and the grade's remaining own checks then passed in that
+build. The first run's other results are not used below.
+
+A clean checkout of commit 35635ba then ran ``make signoff`` and then ``make
+b-stepping-signoff``, and a second clean checkout of the same commit ran
+``make grade-1g-signoff`` beside it. The tops' whole sign-off runs were
+taken one at a time; a cluster's, which needs about 5 GB, could run beside a
+top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - configuration
+     - verdict at the release bars
+     - setup at SS, hold at FF
+   * - ``make signoff`` (63 min)
+     - ``tte_cluster``
+     - ``SIGNOFF PASS``, 28 checks passed
+     - +88.3 ps, +5.1 ps at 1.25 ns
+   * -
+     - ``lazulite_tte``
+     - ``SIGNOFF PASS``, 29 checks passed
+     - +361.8 ps, +3.1 ps at 1.25 ns
+   * - ``make b-stepping-signoff`` (72 min)
+     - ``tte_cluster_b``
+     - ``SIGNOFF PASS``, 29 checks passed
+     - +88.3 ps, +5.1 ps at 1.25 ns
+   * -
+     - ``lazulite_tte_b``
+     - ``SIGNOFF PASS``, 30 checks passed
+     - +361.8 ps, +3.1 ps at 1.25 ns
+   * - ``make grade-1g-signoff`` (99 min, beside the others)
+     - ``tte_cluster_1g``
+     - ``SIGNOFF PASS``, 28 checks passed
+     - +36.0 ps, +3.5 ps at 1.0 ns
+   * -
+     - ``lazulite_tte_1g``
+     - ``SIGNOFF PASS``, 29 checks passed
+     - +140.6 ps, +3.4 ps at 1.0 ns
+
+The checks that were not applicable are ``lock`` (below), ``antenna`` and
+``rebuilt`` at every level, ``frozen`` at the full-layer levels, ``levels``
+at the clusters and ``faults`` everywhere, as in release 1.3. The grade's
+figures equal run 4's: workload power 43.90 mW per cluster and 205.05 mW
+for the block, cell area 3,153.3 and 3,985.6 um2, 74.88 cycles per sample.
+
+Every own check passed in all three builds. The base and the grade ran scan
+shift through every chain against their own stitch reports, the reset check on
+the RTL and the netlists, SLVT share, flat timing in both modes at SS and FF,
+the clock check, the C0 check, the floorplan check, the hold census and the
+input hold gap at both levels. The B stepping ran its own set, as in release
+1.3: the frozen-parts check, the clock arrivals against the base, scan shift,
+the reset check, SLVT share, flat timing, the clock check and the C0 check.
+``make grade-1g-equiv`` proved the grade's synthesized, placed, tree-stage and
+final netlists of both levels equal to its RTL. Every hand-off folder was
+written and its constraints were checked in fresh sessions.
+
+The release checkouts stand outside the project's folder, where the
+sign-off command finds no lock to compare, so its ``lock`` group was not
+applicable there. ``signoff run CONFIG --only lock`` on a checkout of
+7125f55 inside the project's folder passed at all six configurations, and
+commit 35635ba changes no locked file.
+
+Each whole run compares its figures with ``runs/signoff.csv`` at the release
+bars (its ``record`` group), and all six passed that comparison. The rows of
+the 800 MHz steppings are those that release 1.3's whole ``--record`` runs
+wrote, of the same layouts; the grade's rows come from the whole
+``--record`` runs of run 4, whose layouts and figures the release run
+rebuilt. No further ``--record`` runs were made, since the command refuses
+``--record`` together with ``--release`` and the release comparison found
+the record current.
+
+Release 1.3 was rebuilt from its commit, f91530f, on the same machine, to
+its final layouts and the B stepping's hand-off (``make final-tte_cluster
+final-lazulite_tte``, then ``make b-stepping``), and compared with the
+release run's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - release run against release 1.3 rebuilt
+   * - ``tte_cluster`` and ``lazulite_tte`` final DEFs
+     - identical
+   * - ``tte_cluster_b`` and ``lazulite_tte_b`` final DEFs
+     - identical
+   * - the B stepping's hand-off folders, both levels, with the mask lists
+     - all 16 checksums of each identical (M2 to M6 and V1 to V5)
+
+No new base freeze was needed.
+
 Fallback
 --------
 
 Not needed: the first closure run met 1.0 ns at both levels, and the later
 runs changed only the pins' balance and the top's grid.
+
+What was not checked
+--------------------
+
+- The pins' balance has the resolution of one delay buffer and the routing:
+  the offsets between the placement estimate and the routed wires moved by
+  up to 3.5 ps between builds of one placement, and the pins came out at
+  +1.2 to +6.4 ps at FF for an aim of +5 ps. No build with other pins'
+  targets was made to narrow it.
+- Why the tree builder took BUFx8 for most of the grade's top tree, where
+  release 1.3's took BUFx12 and BUFx16f, was not traced. The later tree is
+  what grows the stream inputs' hold delay cells (188 against 129).
+- The top's IR drop was measured with all 47 M9 straps of each net as
+  sources. With only the 24 positions of the 800 MHz steppings connected, it
+  was not measured; the integration notes ask for every strap.
+- The reset check simulates the grade's netlists without delays, at the
+  800 MHz steppings' clock period. That the period does not change what a
+  simulation without delays shows follows from reasoning and was not run at
+  1.0 ns.
+- The locked clock case of the 800 MHz steppings changes nothing in today's
+  builds and stays a listed miss of ``make test-clock-check``; the grade's own
+  clock case is caught.
+- The census's slack before repair is an estimate, which undoes only the
+  hold delay cells. Two stream-input end points with cells met the margin by
+  that estimate and are listed, not explained.
+- The grade is signed off at 1.0 ns only. Its flat SS setup slack of
+  +44.1 ps suggests about 1.04 GHz, which no run checked.
