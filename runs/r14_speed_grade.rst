@@ -678,6 +678,20 @@ The checks that were not applicable are ``lock`` (below), ``antenna`` and
 at the clusters and ``faults`` everywhere, as in release 1.3. The grade's
 figures equal run 4's: workload power 43.90 mW per cluster and 205.05 mW
 for the block, cell area 3,153.3 and 3,985.6 um2, 74.88 cycles per sample.
+The verdict lines of the six runs and the three targets' last lines:
+
+::
+
+  SIGNOFF PASS tte_cluster: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS lazulite_tte: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  signoff: every level and every own check passed
+  SIGNOFF PASS tte_cluster_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS lazulite_tte_b: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  eco: B stepping signed off
+  SIGNOFF PASS tte_cluster_1g: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS lazulite_tte_1g: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  signoff: every level and every own check passed
+  grade: 1 GHz speed grade signed off
 
 Every own check passed in all three builds. The base and the grade ran scan
 shift through every chain against their own stitch reports, the reset check on
