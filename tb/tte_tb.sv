@@ -54,6 +54,12 @@ module tte_tb;
   localparam int CORE_GATE_EDGES = 2;
   localparam int REG_ACT_EDGES = 3;
   localparam int RELEASE_EDGES = 4;
+  localparam int ANSWER_WATCH_EDGES = 40;
+
+  // waits at a full result queue, in ck_core cycles
+  localparam int IMAGE_WAIT_CYCLES = 5000;
+  localparam int HEADER_HOLD_CYCLES = 2000;
+  localparam int FULL_QUEUE_IMAGE_BEATS = 100;
 
   // m_axis_tready patterns
   localparam int READY_ALWAYS = 0;
@@ -718,6 +724,7 @@ module tte_tb;
     reply_error = 1'b1;
     @(posedge ck_reg);
     #(reg_drive);
+    falls = reg_falls;
     reg_active = 1'b1;
     reg_we = request_write;
     reg_addr = address[11:2];
@@ -726,10 +733,10 @@ module tte_tb;
 
     // Wait for the acknowledge, which a register reset holds off. An
     // acknowledge in the edges between the fall of rst_reg_n and the reset
-    // taking effect is left, and the request is served again after it.
+    // taking effect answers the request, which is not served again.
     forever begin
       @(posedge ck_reg);
-      if (rst_reg_n !== 1'b1 || reg_ack_cleared()) begin
+      if (reg_ack_cleared()) begin
         waited = 0;
         continue;
       end
@@ -764,7 +771,6 @@ module tte_tb;
     // Hold the request a little while the acknowledge stays up, which it
     // must also do until a register reset takes effect.
     #(reg_drive);
-    falls = reg_falls;
     repeat ($urandom_range(2)) begin
       @(posedge ck_reg);
       if ((falls == reg_falls || !reg_ack_cleared()) &&
@@ -1182,6 +1188,158 @@ module tte_tb;
     ready_mode = READY_ALWAYS;
     check_counters("after back-pressure");
     expect_status(16'h0, "after back-pressure");
+
+    full_queue_headers();
+  endtask
+
+  // Fill the result queue with m_axis_tready held at 0, and wait until no
+  // sample is left in the engine.
+  task automatic fill_result_queue(string what);
+    logic [31:0] data;
+    bit complete;
+    int count;
+    ready_mode = READY_STALL;
+    core_wait(2);
+    count = QUEUE_SLOTS - (samples_sent - results_seen);
+    if (count > 0) begin
+      $display("%s: %0d samples to fill the result queue", what, count);
+      send_samples(count, 1'b0, complete);
+      if (!complete)
+        fail($sformatf("%s: samples cut off", what));
+    end
+    wait_idle(what);
+    reg_read(ADDR_STATUS, data);
+    if (data !== 32'h2 || samples_sent - results_seen != QUEUE_SLOTS)
+      fail($sformatf("%s: STATUS reads %08h with %0d results held, expected 00000002 with %0d", what, data,
+                     samples_sent - results_seen, QUEUE_SLOTS));
+  endtask
+
+  // Offer the packet with results waiting. A packet not taken in time is
+  // let through by taking results, so that the later checks still run.
+  task automatic send_while_full(string what, output bit complete);
+    longint start = core_cycle;
+    packet_requests++;
+    while (packet_replies != packet_requests && core_cycle - start < IMAGE_WAIT_CYCLES)
+      core_wait(1);
+    if (packet_replies != packet_requests) begin
+      fail($sformatf("%s: %0d of %0d beats taken in %0d cycles with %0d results waiting", what, beats_taken,
+                     packet.size(), IMAGE_WAIT_CYCLES, samples_sent - results_seen));
+      ready_mode = READY_ALWAYS;
+      wait (packet_replies == packet_requests);
+      ready_mode = READY_STALL;
+    end
+    complete = packet_complete;
+  endtask
+
+  // Build a node image of the first pair words of a cluster.
+  task automatic build_first_words(int cluster);
+    packet.delete();
+    packet.push_back({1'b0, node_header(cluster, 0, FULL_QUEUE_IMAGE_BEATS)});
+    for (int beat = 0; beat < FULL_QUEUE_IMAGE_BEATS; beat++)
+      packet.push_back({beat == FULL_QUEUE_IMAGE_BEATS - 1, image_a[cluster * PAIR_WORDS + beat]});
+  endtask
+
+  // Node images and bad headers are taken while the result queue is full,
+  // and a sample header waits in the input buffer until a result leaves.
+  task automatic full_queue_headers();
+    logic [31:0] data;
+    bit complete;
+    int spoiled = (used_a[0] < FULL_QUEUE_IMAGE_BEATS) ? used_a[0] : FULL_QUEUE_IMAGE_BEATS;
+    int held;
+    longint start;
+    gap_percent = 0;
+
+    // write cluster 0 from pair word 0 with its own image
+    $display("backpressure: node images with the result queue full");
+    fill_result_queue("node images");
+    build_first_words(0);
+    send_while_full("node image with the result queue full", complete);
+    if (!complete)
+      fail("node image with the result queue full cut off");
+    fill_result_queue("after the node image");
+    expect_status(16'h2, "after a node image with the result queue full");
+
+    // Spoil cluster 0 and write it again at once, so that the later results
+    // show whether the image sent last was written.
+    packet.delete();
+    packet.push_back({1'b0, node_header(0, 0, spoiled)});
+    for (int beat = 0; beat < spoiled; beat++)
+      packet.push_back({beat == spoiled - 1, garbage_word()});
+    send_while_full("garbage image with the result queue full", complete);
+    build_first_words(0);
+    send_while_full("second node image with the result queue full", complete);
+    if (!complete)
+      fail("second node image with the result queue full cut off");
+    fill_result_queue("after the node images");
+    expect_status(16'h2, "after node images with the result queue full");
+
+    // drop bad headers at once
+    $display("backpressure: bad headers with the result queue full");
+    build_sample(next_sample);
+    packet[0][63:48] = MARKER ^ 16'h0100;
+    send_while_full("bad marker with the result queue full", complete);
+    dropped_sent++;
+    fill_result_queue("bad headers");
+    build_sample(next_sample);
+    packet[0][47:44] = 4'd3;
+    send_while_full("bad type with the result queue full", complete);
+    dropped_sent++;
+    fill_result_queue("bad headers");
+    packet.delete();
+    packet.push_back({1'b0, node_header(2, 1000, 25)});
+    for (int beat = 0; beat < 25; beat++)
+      packet.push_back({beat == 24, garbage_word()});
+    send_while_full("node image out of range with the result queue full", complete);
+    dropped_sent++;
+    fill_result_queue("after the bad headers");
+    reg_expect(ADDR_ERRORS, ERR_MARKER | ERR_RANGE, "ERRORS after bad headers with the result queue full");
+    reg_expect(ADDR_DROPPED, dropped_sent, "DROPPED after bad headers with the result queue full");
+    reg_write(ADDR_ERRORS, ERR_MARKER | ERR_RANGE);
+
+    // hold a sample header until one result leaves
+    $display("backpressure: sample header with the result queue full");
+    held = results_seen;
+    fork
+      send_samples(1, 1'b0, complete);
+      begin
+        core_wait(HEADER_HOLD_CYCLES);
+        reg_read(ADDR_STATUS, data);
+        $display("backpressure: %0d beats of the sample taken, STATUS %08h, s_axis_tready %b", beats_taken, data,
+                 s_axis_tready);
+        if (packet_replies == packet_requests || beats_taken > 2 || s_axis_tready !== 1'b0)
+          fail($sformatf("a sample went past its header and one beat with the result queue full (%0d beats taken)",
+                         beats_taken));
+        if (data !== 32'h2)
+          fail($sformatf("STATUS reads %08h with a sample header waiting at a full result queue, expected 00000002",
+                         data));
+        reg_expect(ADDR_SAMPLES, samples_sent, "SAMPLES with a sample header waiting");
+        ready_mode = READY_ALWAYS;
+        wait (results_seen != held);
+        ready_mode = READY_STALL;
+        start = core_cycle;
+        while (packet_replies != packet_requests && core_cycle - start < IMAGE_WAIT_CYCLES)
+          core_wait(1);
+        if (packet_replies != packet_requests) begin
+          fail("the waiting sample was not taken after a result left");
+          ready_mode = READY_ALWAYS;
+        end
+      end
+    join
+    if (!complete)
+      fail("sample at a full result queue cut off");
+    if (results_seen != held + 1)
+      fail($sformatf("%0d results left to let one sample in, expected 1", results_seen - held));
+    fill_result_queue("after the waiting sample");
+
+    // drain, then run on the image written with the queue full
+    $display("backpressure: draining the full queue");
+    ready_mode = READY_ALWAYS;
+    wait_results(20000);
+    check_counters("after the full queue");
+    reg_expect(ADDR_ERRORS, 32'h0, "after the full queue");
+    expect_status(16'h0, "after the full queue");
+    run_samples(sample_count, 1'b0, "image written with the result queue full");
+    check_counters("after samples on the image written with the result queue full");
   endtask
 
   // reload node images between samples
@@ -2083,15 +2241,25 @@ module tte_tb;
         reset_under_acknowledge();
       end
     join
+
+    // answered and waiting writes across short and long register resets
+    $display("reset_reg: register resets under raised write requests");
+    reset_after_answered_write(0.004);
+    reset_after_answered_write(reg_period * 2.1);
+    wait_idle("before the waiting writes");
+    reset_before_answer(0.004, (config_now[1] == 32'h3) ? 32'h5 : 32'h3);
+    reset_before_answer(reg_period * 2.1, (config_now[1] == 32'h6) ? 32'h2 : 32'h6);
     check_counters("after the register resets");
     check_config("after the register resets");
     reg_expect(ADDR_ERRORS, 32'h0, "after the register resets");
   endtask
 
-  // The acknowledge holds at the edges before the reset takes effect, and
-  // the request, still raised, is served again after the release.
+  // The acknowledge holds at the edges before the reset takes effect. The
+  // request, still raised, has been answered, so it is not served again
+  // after the release, and the next request is served normally.
   task automatic reset_under_acknowledge();
     logic [31:0] held_data;
+    logic [31:0] data;
     bit held_error;
     int waited = 0;
     @(posedge ck_reg);
@@ -2113,34 +2281,173 @@ module tte_tb;
     #(reg_period - 0.1);
     $display("rst_reg_n falls with reg_ack high at %0.3f ns", $realtime);
     rst_reg_n = 1'b0;
+    expect_ack_held(held_data, held_error);
+    reg_wait(3);
+    rst_reg_n = 1'b1;
+
+    // keep the answered request raised past the answer bound
+    expect_no_second_ack("read of ID");
+    drop_request("read of ID");
+    reg_read(ADDR_ID, data);
+    if (data[31:8] !== ID_PREFIX)
+      fail($sformatf("read of ID after an answered request across a register reset gave %08h", data));
+  endtask
+
+  // Check the acknowledge at the edges between the fall of rst_reg_n and
+  // the reset taking effect.
+  task automatic expect_ack_held(logic [31:0] held_data, bit held_error);
     for (int edge_number = 1; edge_number <= REG_ACT_EDGES; edge_number++) begin
       @(posedge ck_reg);
       if (reg_ack !== 1'b1 || reg_rdata !== held_data || reg_err !== held_error)
         fail($sformatf("the acknowledge changed at ck_reg edge %0d after rst_reg_n fell: reg_ack %b, reg_err %b, %08h",
                        edge_number, reg_ack, reg_err, reg_rdata));
     end
-    reg_wait(3);
-    rst_reg_n = 1'b1;
+  endtask
 
-    // serve the raised request again
-    waited = 0;
-    do begin
+  // An answered request gets no second acknowledge, however long it stays
+  // raised after the release.
+  task automatic expect_no_second_ack(string what);
+    while (rst_reg_n !== 1'b1 || reg_rise_edge < reg_fall_edge ||
+           reg_edges - reg_rise_edge < ANSWER_WATCH_EDGES) begin
       @(posedge ck_reg);
-      waited++;
-    end while (reg_ack !== 1'b1 && waited <= RELEASE_EDGES + ACK_CYCLES);
-    if (reg_ack !== 1'b1 || reg_err !== 1'b0 || reg_rdata !== held_data)
-      fail($sformatf("read of ID after the register reset: reg_ack %b, reg_err %b, %08h after %0d cycles", reg_ack, reg_err,
-                     reg_rdata, waited));
+      if (reg_edges - reg_fall_edge > REG_ACT_EDGES && reg_ack !== 1'b0) begin
+        fail($sformatf("%s: reg_ack is %b %0d ck_reg edges after rst_reg_n rose, for a request answered before the reset",
+                       what, reg_ack, reg_edges - reg_rise_edge));
+        break;
+      end
+    end
+  endtask
+
+  // Drop a request held by the bench and wait for reg_ack to fall.
+  task automatic drop_request(string what);
+    int waited = 0;
     #(reg_drive);
     reg_req = 1'b0;
-    waited = 0;
+    reg_we = $urandom_range(1);
+    reg_addr = $urandom;
+    reg_wdata = $urandom;
     do begin
       @(posedge ck_reg);
       waited++;
     end while (reg_ack !== 1'b0 && waited <= ACK_CYCLES);
     if (reg_ack !== 1'b0)
-      fail("reg_ack stays 1 after the request fell");
+      fail($sformatf("%s: reg_ack stays 1 after the request fell", what));
     reg_active = 1'b0;
+  endtask
+
+  // drop a header with a bad marker and tlast
+  task automatic send_marker_header();
+    packet.delete();
+    packet.push_back({1'b1, 16'h1234, TYPE_SAMPLE, 12'd4, reserved_bits(32'hFFFF_FFFF)});
+    send_dropped("header with a bad marker");
+  endtask
+
+  // A write of ERRORS answered before a register reset, with its request
+  // still raised, is not done again after the release, so the error that
+  // came after the write stays set.
+  task automatic reset_after_answered_write(real low_ns);
+    logic [31:0] held_data;
+    bit held_error;
+    int falls;
+    int waited = 0;
+    $display("reset_reg: register reset under an answered write of ERRORS");
+    send_marker_header();
+    reg_expect(ADDR_ERRORS, ERR_MARKER, "ERRORS after a bad marker");
+
+    // clear ERRORS and keep the request raised
+    @(posedge ck_reg);
+    #(reg_drive);
+    reg_active = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = ADDR_ERRORS[11:2];
+    reg_wdata = ERR_MARKER;
+    reg_req = 1'b1;
+    do begin
+      @(posedge ck_reg);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited <= ACK_CYCLES);
+    held_data = reg_rdata;
+    held_error = reg_err;
+    if (reg_ack !== 1'b1 || held_error !== 1'b0 || held_data !== 32'h0)
+      fail($sformatf("write of ERRORS: reg_ack %b, reg_err %b, %08h after %0d cycles", reg_ack, held_error, held_data,
+                     waited));
+    $display("write of ERRORS answered after %0d ck_reg cycles, request held", waited);
+
+    // set MARKER again behind the answered write
+    send_marker_header();
+    core_wait(20);
+
+    // pulse the reset under the raised request
+    falls = reg_falls;
+    fork
+      pulse_reg_reset(low_ns);
+      begin
+        wait (reg_falls != falls);
+        expect_ack_held(held_data, held_error);
+      end
+    join
+    expect_no_second_ack("write of ERRORS");
+    drop_request("write of ERRORS");
+
+    // read the error that came after the write
+    reg_expect(ADDR_ERRORS, ERR_MARKER, "ERRORS after a register reset under an answered write");
+    reg_expect(ADDR_DROPPED, dropped_sent, "DROPPED after a register reset under an answered write");
+    reg_write(ADDR_ERRORS, ERR_MARKER);
+  endtask
+
+  // A write of CLASSES still waiting for its answer when rst_reg_n pulses is
+  // served once after the release, as a new access.
+  task automatic reset_before_answer(real low_ns, logic [31:0] value);
+    int releases = reg_releases;
+    int acks = 0;
+    int ack_edge = -1;
+    bit level = 1'b0;
+    @(posedge ck_reg);
+    #(reg_drive);
+    reg_active = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = ADDR_CLASSES[11:2];
+    reg_wdata = value;
+    reg_req = 1'b1;
+    fork
+      begin
+        #(reg_period * 0.3 + 0.011);
+        $display("rst_reg_n low for %0.3f ns at %0.3f ns, with a write of CLASSES waiting", low_ns, $realtime);
+        rst_reg_n = 1'b0;
+        #(low_ns);
+        rst_reg_n = 1'b1;
+      end
+
+      // count acknowledges up to well past the answer bound after the release
+      begin
+        while (reg_releases == releases || reg_edges - reg_rise_edge < ANSWER_WATCH_EDGES) begin
+          @(posedge ck_reg);
+          if (reg_ack === 1'b1 && !level) begin
+            acks++;
+            if (ack_edge < 0)
+              ack_edge = reg_edges;
+            if (reg_err !== 1'b0 || reg_rdata !== 32'h0)
+              fail($sformatf("write of CLASSES across a register reset: reg_err %b, %08h", reg_err, reg_rdata));
+          end
+          level = reg_ack === 1'b1;
+        end
+      end
+    join
+    $display("write of CLASSES across a register reset: %0d acknowledges, the first %0d ck_reg edges after the release",
+             acks, ack_edge - reg_rise_edge);
+    if (acks != 1)
+      fail($sformatf("write of CLASSES waiting across a register reset of %0.3f ns got %0d acknowledges", low_ns,
+                     acks));
+    if (ack_edge >= 0 && ack_edge - reg_fall_edge <= REG_ACT_EDGES)
+      fail("write of CLASSES answered before the register reset took effect, so it was not waiting");
+    if (ack_edge - reg_rise_edge > RELEASE_EDGES + ACK_CYCLES)
+      fail($sformatf("write of CLASSES answered %0d ck_reg edges after rst_reg_n rose, over the answer bound",
+                     ack_edge - reg_rise_edge));
+    if (reg_ack !== 1'b1)
+      fail("write of CLASSES across a register reset: reg_ack fell with the request raised");
+    drop_request("write of CLASSES");
+    reg_expect(ADDR_CLASSES, value, "CLASSES written once after a register reset");
+    reg_write(ADDR_CLASSES, config_now[1]);
   endtask
 
   // run whole cases

@@ -35,6 +35,7 @@ module tte_reg_front
   state_t state;
   logic [1:0] settle;
   logic request;
+  logic answered;
   logic ack_seen;
   logic in_reset_seen;
   logic is_id;
@@ -102,6 +103,16 @@ module tte_reg_front
       settle <= {settle[0], 1'b1};
   end
 
+  // Mark a request that has been answered until the controller drops it.
+  // The mark has no reset, so that a ck_reg reset under a raised request
+  // serves it again only if it was still waiting for its answer.
+  always_ff @(posedge ck_reg) begin
+    if (!reg_req)
+      answered <= 1'b0;
+    else if (reg_ack)
+      answered <= 1'b1;
+  end
+
   // Raise a core request only once the core's last answer has gone back to
   // 0, and answer it with an error if the core is seen in reset first.
   always_ff @(posedge ck_reg) begin
@@ -114,7 +125,7 @@ module tte_reg_front
     end else begin
       case (state)
         IDLE: begin
-          if (settle[1] && request) begin
+          if (settle[1] && request && !answered) begin
             if (is_id || is_reset_status || !is_core || in_reset_seen) begin
               state <= HOLD;
               reg_ack <= 1'b1;

@@ -52,7 +52,6 @@ module tte_stream_in
 
   logic ready;
   logic accept;
-  logic expect_header;
   logic main_valid;
   logic [63:0] main_data;
   logic main_last;
@@ -61,7 +60,6 @@ module tte_stream_in
   logic spare_last;
   logic main_load;
   logic spare_next;
-  logic expect_next;
   logic engine_full;
 
   state_t state;
@@ -97,27 +95,25 @@ module tte_stream_in
   assign s_axis_tready = ready & rst_n_sync;
   assign accept = s_axis_tvalid & s_axis_tready;
 
-  // Count a sample from its header to its result, so that a header is held
-  // back at the port while the engine or the result queue is full.
+  // Count a sample from its header to its result. A sample header waits in
+  // the skid buffer while the engine or the result queue is full, and the
+  // beat after it fills the spare register and takes s_axis_tready low.
   assign engine_full = (samples_in_engine == 8'(SAMPLE_SLOTS)) | ((samples_in_engine == 8'(SAMPLE_SLOTS - 1)) & sample_open) | results_full;
 
   // skid buffer control
   assign main_load = pop | ~main_valid;
   assign spare_next = main_load ? 1'b0 : (spare_valid | accept);
-  assign expect_next = accept ? s_axis_tlast : expect_header;
 
   always_ff @(posedge ck_core) begin
     if (rst) begin
       main_valid <= 1'b0;
       spare_valid <= 1'b0;
       ready <= 1'b0;
-      expect_header <= 1'b1;
     end else begin
       if (main_load)
         main_valid <= spare_valid | accept;
       spare_valid <= spare_next;
-      ready <= ~spare_next & ~(expect_next & engine_full);
-      expect_header <= expect_next;
+      ready <= ~spare_next;
     end
   end
 

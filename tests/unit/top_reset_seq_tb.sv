@@ -213,8 +213,8 @@ module top_reset_seq_tb;
     wait_ready();
   endtask
 
-  // The same for the register port reset, with an ID read held raised so
-  // that reg_ack shows when the front end's reset acts.
+  // The same for the register port reset, with an answered ID read held
+  // raised so that reg_ack shows when the front end's reset acts.
   task automatic reg_pulse(int fall_offset, int rise_offset, int held_cycles);
     int fall_base;
     int rise_base;
@@ -236,12 +236,25 @@ module top_reset_seq_tb;
     expect_edge($sformatf("reg_ack (fall at +%0d ps) low", fall_offset), ack_fall - fall_base, 3);
     expect_edge($sformatf("register reset (rise at +%0d ps) released", rise_offset), reg_net_rise - rise_base, 4);
 
-    // the raised request is served after the reset
+    // leave the answered request unserved while it stays raised
     while (reg_ack !== 1'b1 && reg_edges - rise_base < 30)
+      @(posedge ck_reg);
+    if (reg_ack !== 1'b0) begin
+      failures++;
+      $error("ID read answered before the register reset was served again after it");
+    end
+    @(negedge ck_reg);
+    reg_req = 1'b0;
+    repeat (2) @(posedge ck_reg);
+
+    // serve the next request
+    @(negedge ck_reg);
+    reg_req = 1'b1;
+    while (reg_ack !== 1'b1 && reg_edges - rise_base < 60)
       @(posedge ck_reg);
     if (reg_ack !== 1'b1 || reg_rdata !== {ID_PREFIX, 8'(LANES)}) begin
       failures++;
-      $error("raised ID read after the register reset gave ack %b data %h", reg_ack, reg_rdata);
+      $error("ID read after the register reset gave ack %b data %h", reg_ack, reg_rdata);
     end
     @(negedge ck_reg);
     reg_req = 1'b0;

@@ -46,6 +46,7 @@ module top_stream_in_tb;
   logic [3:0] last_target;
   logic [9:0] written_address [$];
   logic [63:0] written_data [$];
+  int beats_taken;
   int seed = 1;
 
   always #625 ck_core = ~ck_core;
@@ -93,6 +94,11 @@ module top_stream_in_tb;
     .write_valid(write_valid),
     .write_address(write_address)
   );
+
+  // count the beats taken at the port
+  always @(posedge ck_core)
+    if (s_axis_tvalid && s_axis_tready)
+      beats_taken++;
 
   // record what the parser gives
   always @(posedge ck_core) begin
@@ -186,6 +192,28 @@ module top_stream_in_tb;
     end
   endtask
 
+  // send a whole sample packet in the background
+  task automatic offer_sample(logic [15:0] tag);
+    fork
+      begin
+        beat(header(MARKER, TYPE_SAMPLE, 12'd4, 32'(tag)), 1'b0);
+        for (int n = 1; n <= 4; n++)
+          beat(64'(n), n == 4);
+      end
+    join_none
+  endtask
+
+  // A waiting sample header may take at most one beat behind it into the
+  // buffer, and then holds s_axis_tready at 0.
+  task automatic expect_held(string name, int start);
+    repeat (20) @(posedge ck_core);
+    @(negedge ck_core);
+    if (beats_taken - start > 2 || s_axis_tready || commits != 0) begin
+      failures++;
+      $error("%s: %0d beats taken, s_axis_tready %b, %0d commits", name, beats_taken - start, s_axis_tready, commits);
+    end
+  endtask
+
   task automatic pulse_reset();
     @(posedge ck_core);
     rst <= 1'b1;
@@ -214,6 +242,7 @@ module top_stream_in_tb;
   endtask
 
   initial begin
+    int start;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     clear_counts();
@@ -399,27 +428,17 @@ module top_stream_in_tb;
     @(posedge ck_core);
     result_written <= 1'b0;
 
-    // Fill the engine. The 129th sample header is held at the port.
+    // Fill the engine. The 129th sample header waits in the buffer.
     for (int n = 0; n < SAMPLE_SLOTS; n++)
       sample(16'(n), 4, 4);
     expect_counts("128 samples", 128, 0, 0, 0, 0);
-    s_axis_tdata <= header(MARKER, TYPE_SAMPLE, 12'd4, 32'd999);
-    s_axis_tlast <= 1'b0;
-    s_axis_tvalid <= 1'b1;
-    repeat (20) begin
-      @(negedge ck_core);
-      if (s_axis_tready) begin
-        failures++;
-        $error("sample header taken with %0d samples in the engine", samples_in_engine);
-      end
-    end
+    start = beats_taken;
+    offer_sample(16'd999);
+    expect_held("sample header with 128 samples in the engine", start);
     result_written <= 1'b1;
     @(posedge ck_core);
     result_written <= 1'b0;
-    wait_taken();
-    s_axis_tvalid <= 1'b0;
-    for (int n = 1; n <= 4; n++)
-      beat(64'(n), n == 4);
+    wait fork;
     expect_counts("header held while full", 1, 0, 0, 0, 0);
 
     // A node header waits until the engine is empty.
@@ -442,24 +461,20 @@ module top_stream_in_tb;
     wait fork;
     expect_counts("node header behind samples", 0, 0, 0, 0, 1);
 
-    // results queue full holds the header back too
+    // A full result queue holds back a sample header alone. A node image
+    // and a header with a bad marker are taken at once.
     results_full <= 1'b1;
     @(posedge ck_core);
-    s_axis_tdata <= header(MARKER, TYPE_SAMPLE, 12'd4, 32'd1);
-    s_axis_tlast <= 1'b0;
-    s_axis_tvalid <= 1'b1;
-    repeat (10) begin
-      @(negedge ck_core);
-      if (s_axis_tready) begin
-        failures++;
-        $error("sample header taken while the result queue is full");
-      end
-    end
+    beat(header(MARKER, TYPE_NODE, 12'd1, 32'd0), 1'b0);
+    beat(64'hBEEF, 1'b1);
+    expect_counts("node image while results are full", 0, 0, 0, 0, 1);
+    beat(header(16'h1234, TYPE_SAMPLE, 12'd4, 32'd0), 1'b1);
+    expect_counts("bad marker while results are full", 0, 1, 0, 0, 0);
+    start = beats_taken;
+    offer_sample(16'd1);
+    expect_held("sample header while results are full", start);
     results_full <= 1'b0;
-    wait_taken();
-    s_axis_tvalid <= 1'b0;
-    for (int n = 1; n <= 4; n++)
-      beat(64'(n), n == 4);
+    wait fork;
     expect_counts("header held while results are full", 1, 0, 0, 0, 0);
 
     if (failures == 0)
