@@ -137,6 +137,9 @@ credit pulse is never sent for a lane that was free at reset.
 
 While ``rst`` is 1, ``credit_valid`` and ``res_valid`` are 0, every lane is
 free, the staging and holding registers are empty, and the result credit
-count returns to two. The top resets the clusters first and leaves its own
-logic in reset for four more cycles, so nothing sent by a cluster before or
-during its reset is seen by the top after its own.
+count returns to two. The top releases ``rst`` 4 cycles before its own
+reset, and both ``rst`` and the commands pass k + 1 band stages to reach
+cluster k, so ``cmd_valid`` and ``res_credit`` stay 0 for at least 5 cycles
+after ``rst`` falls. The order in which the levels leave reset, and why no
+pulse from before a reset reaches the top after it, are given in
+Lazulite-TTE specification, Resets.

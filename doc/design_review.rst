@@ -83,9 +83,11 @@ run named below passes, and the README gives the state of each sign-off run.
        of reset, and a sample is lost or the results shift by one.
      - serious
      - Reset sequencer that stretches every ``ck_core`` reset to at least
-       16 cycles and releases the clusters first and the top 4 cycles later.
-       Credits start at ``LANES``, and a cluster owes them only for lanes
-       that become free and for a staging register that holds a sample.
+       16 cycles and releases the clusters' reset 4 cycles before the top's,
+       and band stages that clear their pulses with the reset that passes
+       them. Credits start at ``LANES``, and a cluster owes them only for
+       lanes that become free and for a staging register that holds a
+       sample.
      - ``test=reset_core``, with a single-cycle reset pulse in mid-traffic
        followed by checked traffic
      - passes

@@ -151,12 +151,20 @@ hold delay cells only up to its own 5 ps margin against the port budgets,
 which count from the registers' mean clock arrival.
 
 The two resets are independent, and you can assert and release them in any
-order. Keep ``ck_core`` running through a ``ck_core`` reset and after it,
-until ``s_axis_tready`` rises. Only the reset synchronizers reset without a
-clock, and every other flop, the clusters included, resets on ``ck_core``
-edges. In the same way ``ck_reg`` must run for the register port to leave its
-reset. ``rst_core_n`` and ``rst_reg_n`` are timed only by a maximum delay of
-one ``ck_core`` period to their synchronizers, with no hold check.
+order. Only the reset synchronizers reset without a clock, and every other
+flop, the clusters included, resets on edges of its clock. You may stop
+``ck_reg`` while no register access is open, and ``ck_core`` while the engine
+is idle (``STATUS.busy`` is 0) and no access to a ``ck_core`` register is
+open, but neither during a reset of its own domain. A ``ck_core`` reset lasts
+until ``s_axis_tready`` rises. ``rst_core_n`` and ``rst_reg_n`` are timed only
+by a maximum delay of one ``ck_core`` period to their synchronizers, with no
+hold check.
+
+After power-up and after scan test, keep ``reg_req`` at 0 through the next
+``ck_reg`` reset. The
+register port's record of an answered request has no reset, so a request
+raised across that reset may otherwise not be answered until ``reg_req``
+falls.
 
 Cluster clock pins and hold delay cells
 ---------------------------------------
@@ -239,10 +247,13 @@ Samples and node images arrive on ``s_axis`` and results leave on
 ``m_axis``. Both are 64-bit AXI4-Stream on ``ck_core``, without ``tkeep`` or
 ``tuser``. You must load every cluster with a whole node image before the
 first sample, because node memory is not cleared by a reset and its contents
-after power-up are unknown. Until each cluster has taken one, samples are
-dropped with ``ERRORS.IMAGE``, and ``STATUS`` shows which clusters still wait
-for an image. A node image that is cut off or has the wrong length leaves the
-same state, and you must send it again.
+after power-up are unknown. The ``incomplete`` flags are unknown after
+power-up as well, so ``STATUS`` 19:16 does not show which clusters still need
+an image, and a sample sent before every cluster is loaded may be walked on
+unknown node memory instead of being dropped. A node image that is cut off or
+has the wrong length sets its cluster's flag, and samples are then dropped
+with ``ERRORS.IMAGE`` until you send it again whole (see Lazulite-TTE
+interface, Node image state).
 
 The register port is a four-phase request/acknowledge handshake on
 ``ck_reg``, meant for the always-on controller. The controller raises

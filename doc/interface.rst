@@ -238,15 +238,17 @@ with ``tlast`` on exactly its last payload beat. A short or long node image,
 or one cut off by a ``ck_core`` reset, therefore leaves the flag set. A node
 image with ``tlast`` on its header fails a header check, writes nothing and
 leaves the flag as it was. A whole node image whose last beat is taken in the
-eight ``ck_core`` cycles before a ``ck_core`` reset takes effect may leave its
-flag set, since its last writes may not reach the banks. Neither reset changes
-the flags otherwise, which keep the state of node memory, and like node memory
-they are unknown after power-up.
+eight ``ck_core`` cycles before a ``ck_core`` reset takes effect, at the third
+``ck_core`` edge after ``rst_core_n`` falls, may leave its flag set, since its
+last writes may not reach the banks. Neither reset changes the flags
+otherwise, which keep the state of node memory, and like node memory they are
+unknown after power-up.
 
 While any flag is set, every sample that passes the other checks is dropped
 with ``ERRORS.IMAGE``. Node images are still taken, since no sample is then
-in the engine, and a whole image for the cluster clears its flag. After
-power-up, load each cluster with a whole image before the first sample.
+in the engine. A whole image clears its cluster's flag whatever pairs it
+covers, so send a cut image again whole. After power-up, load each cluster
+with a whole image before the first sample.
 
 Note that a payload beat whose bits 63:32 look like a valid header is taken
 as one when the parser expects a header, after a reset in mid-packet for
@@ -256,8 +258,9 @@ packet, so its damage is limited to one wrong packet.
 Samples and results
 -------------------
 
-Each accepted sample gives exactly one result beat on ``m_axis``. Results
-leave in the order in which their samples were accepted.
+A sample is accepted at the beat that carries its ``tlast``, once the packet
+has passed every check. Each accepted sample gives exactly one result beat on
+``m_axis``. Results leave in the order in which their samples were accepted.
 
 .. list-table:: Result beat
    :header-rows: 1
@@ -278,9 +281,11 @@ leave in the order in which their samples were accepted.
 
 The engine holds at most 128 samples between their acceptance and their
 result's entry into the result queue, and the result queue holds 128
-results. When either is full, ``s_axis_tready`` stays 0 at the next sample
-header. A node image header waits in the same way until no sample is in the
-engine (see `Concurrent requests`_).
+results. A sample header waits while either is full. The header and at most
+one beat after it are taken, and then ``s_axis_tready`` stays 0 until neither
+is full. A node image header waits in the same way until no sample is in the
+engine, and never for room in the result queue (see `Concurrent requests`_). A
+header with a wrong marker or type never waits and is dropped at once.
 
 Ensemble evaluation
 -------------------
@@ -384,10 +389,12 @@ Registers
 Every access is a four-phase handshake on ``ck_reg``. The controller raises
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block
 raises ``reg_ack`` with ``reg_rdata`` and ``reg_err`` valid, and holds them
-until the controller drops ``reg_req``, after which it drops ``reg_ack``. The
-controller raises ``reg_req`` again only once ``reg_ack`` is 0. The block
-answers within 16 ``ck_reg`` cycles. ``reg_rdata`` is 0 on a write and on any
-access that completes with ``reg_err``.
+until the controller drops ``reg_req``, after which it drops ``reg_ack`` at the
+second ``ck_reg`` edge. The controller raises ``reg_req`` again only once
+``reg_ack`` is 0. The block answers within 16 ``ck_reg`` cycles of the request,
+or of the release of a ``ck_reg`` reset that came while the request waited.
+``reg_rdata`` is 0 on a write and on any access that completes with
+``reg_err``.
 
 Addresses below are byte addresses (``reg_addr`` carries bits 11:2). ``ID``
 and ``RESET_STATUS`` are in the ``ck_reg`` domain, all others in the
@@ -459,6 +466,11 @@ is 1 while the result queue holds a result. The sample count in ``STATUS``
 saturates at 255. The ``incomplete`` bits keep their value over a reset, so
 the reset value of ``STATUS`` applies to its other fields.
 
+``STATUS``, ``ERRORS`` and the counters show an event within 8 ``ck_core``
+cycles of the beat or result that causes it. For a header that waits (see
+`Samples and results`_), and for the beat taken behind it, the 8 cycles count
+from the end of the wait.
+
 An access completes with ``reg_err`` and changes nothing when:
 
 - its address is not in the table
@@ -480,9 +492,9 @@ Resets
 
 The two resets are asynchronous, active low, and independent. Inside the
 block each acts on its own clock only. The domain's reset is asserted at the
-second edge of that clock after the pin falls, so that its logic is reset at
-the third, and is released at the fourth edge after the pin rises. No output changes between the edges of its clock, whenever a
-reset pin moves.
+second edge of that clock after the pin falls, so that it takes effect at the
+third, and is released at the fourth edge after the pin rises. No output
+changes between the edges of its clock, whenever a reset pin moves.
 
 .. list-table::
    :header-rows: 1
@@ -504,9 +516,11 @@ reset pin moves.
      - ``reg_ack`` is 0 after the third ``ck_reg`` edge that follows the fall
        of the pin, and requests wait. The engine goes on, and no sample,
        result or configuration is lost.
-     - A request that is already raised is served. A write to a ``ck_core``
-       register that was in progress when the reset came may or may not have
-       taken effect.
+     - A request that was waiting for its answer when the reset came is
+       served after the release, as a new access. A request that was answered
+       before the reset is not served again. A write to a ``ck_core``
+       register that was waiting when the reset came may also have taken
+       effect before it.
 
 A ``ck_core`` reset of any length, down to one cycle, is stretched inside the
 block to at least 16 cycles. A register access to a ``ck_core`` register that
@@ -542,7 +556,9 @@ Where two requests meet on one resource, the outcome is fixed as follows.
    * - a node image header behind samples
      - the header and at most one beat after it are taken, and then
        ``s_axis_tready`` stays 0 until no sample is in the engine, so the new
-       image serves every sample behind it and none ahead
+       image serves every sample behind it and none ahead. The header is
+       checked only then, and only then sets its cluster's flag, its
+       ``ERRORS`` bit or its ``DROPPED`` count.
    * - a sample header behind a node image
      - it is accepted once the image's last beat is written, and is walked
        on the new image
@@ -552,12 +568,11 @@ Where two requests meet on one resource, the outcome is fixed as follows.
      - ``reg_err`` for a ``ck_core`` register. ``ID`` and ``RESET_STATUS``
        answer normally.
    * - ``m_axis_tready`` held at 0
-     - results stay in the queue. Once it is full, the engine stops taking
-       samples, and nothing is lost.
+     - results stay in the queue. Once it is full, the engine takes no
+       further sample but still takes node images, and nothing is lost.
    * - lane credits across a ``ck_core`` reset
-     - the clusters and the top are reset together, the clusters first, and
-       every lane starts free. No credit from before the reset reaches the
-       top after it.
+     - the clusters and the top are reset together, and every lane starts
+       free. No credit from before the reset reaches the top after it.
 
 Throughput
 ----------
@@ -565,6 +580,7 @@ Throughput
 With 128 trees of 8 records on average and four lanes in each cluster, the
 engine sustains at least one sample every 80 ``ck_core`` cycles while
 ``m_axis_tready`` is 1. With one sample offered every 80 cycles, a result
-beat leaves about 360 cycles after its sample's last beat. Samples offered
-faster than that wait in the sample buffer, which holds 128, and their latency
-grows with the queue ahead of them.
+beat leaves about 360 cycles after its sample's last beat. That figure is a
+typical mean for such an image, not a bound. Samples offered faster than that
+wait in the sample buffer, which holds 128, and their latency grows with the
+queue ahead of them.

@@ -60,10 +60,13 @@ written part of its payload, and those words stay. The stream input keeps an
 ``incomplete`` flag for each cluster, set by every node image that passes its
 header checks and cleared only by one that ends on exactly its declared
 length. The flags have no reset, like the memory whose state they describe.
-While any flag is set, sample packets are dropped with ``ERRORS.IMAGE``, so no
-sample is walked on a mixed image and the engine stays empty for the repairing
-image (DR-18). Independently, each lane bounds its walks (see The node loop),
-so an image that holds a loop, whatever its origin, cannot hang the engine.
+While any flag is set, sample packets are dropped with ``ERRORS.IMAGE``, so the
+engine stays empty for the repairing image (DR-18). A flag does not record
+which pairs were cut, and a whole image clears it whatever pairs it covers.
+Samples are therefore kept off a mixed image only when the image that clears
+the flag covers the cut pairs, as the cut image sent again whole does.
+Independently, each lane bounds its walks (see The node loop), so an image
+that holds a loop, whatever its origin, cannot hang the engine.
 
 Top units
 ---------
@@ -696,15 +699,22 @@ its clock (DR-19). The reset acts two edges later than the pin would have it
 alone, and is released two edges later.
 
 The ``ck_core`` reset sequencer stretches every reset to at least 16 cycles,
-however short the pulse on the pin. The clusters get their reset through the
-band's pipeline and are released first. The top's own logic is released
-4 cycles after them, so the boundary registers are empty when the top leaves
-reset and nothing that a cluster sent before or during its reset reaches the
-top after its own (DR-5). The top's credit counters start at ``LANES`` at
-reset. A cluster owes a credit for every lane that becomes free, and one more
-for its staging register while it holds any sample (see Cluster boundary).
-The top can then send ``LANES`` + 1 samples to an empty cluster, and the
-counter never rises above ``LANES``.
+however short the pulse on the pin, and releases the clusters' reset 4 cycles
+before the top's own. Cluster k receives it through k + 1 band stages and its
+own reset register, so clusters 0 and 1 leave reset 2 cycles and 1 cycle
+before the top's logic, cluster 2 with it and cluster 3 one cycle after it.
+Nothing that a cluster sent before or during its reset reaches the top after
+the top's own, because a cluster sends nothing while its reset is 1 and each
+band stage clears its pulses with the reset that passes it. A command from
+the top reaches cluster k through the same k + 1 band stages and the
+cluster's boundary register, so the first command after a reset reaches
+every cluster at least 4 cycles after it has left reset (DR-5).
+
+The top's credit counters start at ``LANES`` at reset. A cluster owes a
+credit for every lane that becomes free, and one more for its staging
+register while it holds any sample (see Cluster boundary). The top can then
+send ``LANES`` + 1 samples to an empty cluster, and the counter never rises
+above ``LANES``.
 
 ``s_axis_tready`` is gated by the domain's reset, from the second plain flop,
 so that no beat is taken at an edge where the parser is reset (DR-6). Beats
@@ -714,8 +724,12 @@ header after every reset, and the header marker and length check limit the
 damage of a packet cut off by the reset to that packet (DR-4).
 
 A ``ck_reg`` reset alone clears the register port front end, and the engine
-goes on. What each reset does at the ports is given in Lazulite-TTE interface,
-Resets.
+goes on. The front end marks a request as answered in a flop without reset,
+which is cleared while ``reg_req`` is 0, so that after a ``ck_reg`` reset it
+serves a raised request only if that request was still waiting for its
+answer. After power-up the mark is unknown until ``reg_req`` has been 0 at a
+``ck_reg`` edge (see Lazulite-TTE integration notes, Clocks and resets). What
+each reset does at the ports is given in Lazulite-TTE interface, Resets.
 
 Clock-domain crossing
 ---------------------
@@ -1098,6 +1112,16 @@ and is listed here with that reason.
      - a failing testbench run: an image out of range with a short or long
        payload, or with ``tlast`` on its header, set ``LENGTH`` where the
        order of the packet checks gives ``RANGE``
+   * - the register port front end marks an answered request in a flop
+       without reset and serves a raised request after a ``ck_reg`` reset
+       only while that mark is clear
+     - a report from the block's ports: a write to ``ERRORS`` that had been
+       answered was served again after a ``ck_reg`` reset under the still
+       raised request, and cleared an error set after the completed clear
+   * - ``s_axis_tready`` held at 0 only by a full input buffer, so that a
+       full engine or result queue holds back a sample header alone
+     - a report from the block's ports: with 128 results waiting and no
+       sample in the engine, a node image header waited until a result left
 
 Spare cells
 -----------
@@ -1287,6 +1311,10 @@ base layer of the A stepping and needs new masks for metal and via layers
 only. The base RTL and scripts stay as they are, and the base database can
 still be rebuilt from them. The ECO is proved equivalent to the changed RTL
 and signed off again at the same limits.
+
+Release 1.5 lays out the top again on all layers, in both steppings and the
+1 GHz grade, for the two changes of the top's RTL listed under RTL freeze.
+The clusters and the B stepping's metal-only ECO are unchanged.
 
 Release 1.1 was a new freeze of the base, whose layout stitches the scan
 chains again by clock-tree leaf (see Scan), and its B stepping added 60 new
