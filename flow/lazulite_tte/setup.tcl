@@ -57,6 +57,8 @@ set SUPPLY_PIN_LAYER M9
 
 # Scan
 set SCAN_ENABLE_PORT scan_en
+# Repair the enable's tree at global route with the enable free
+set SCAN_ENABLE_REPAIR 1
 set SCAN_CHAINS {
   {scan_in[0] scan_out[0] ck_core scan_in[0] scan_out[0]}
   {scan_in[1] scan_out[1] ck_core scan_in[1] scan_out[1]}

@@ -16,6 +16,16 @@ report_stage 5_1_routed
 # more than the cluster pins, so hold repaired here overshoots at the boundary.
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
+
+# Repair the scan enable's buffers with the enable free
+# The functional constraints hold the enable at 0, so setup repair sizes its
+# buffers for area alone and no repair sees their slew, which sign-off
+# checks in both modes.
+if {$SCAN_ENABLE_REPAIR} {
+  unset_case_analysis [get_ports $SCAN_ENABLE_PORT]
+  repair_design
+  set_case_analysis 0 [get_ports $SCAN_ENABLE_PORT]
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/5_1_grt.repair.congestion.rpt

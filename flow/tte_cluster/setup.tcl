@@ -44,6 +44,9 @@ set SUPPLY_PIN_LAYER M6
 
 # Scan
 set SCAN_ENABLE_PORT scan_en
+# Left off in the cluster, whose enable tree meets its limits and whose
+# layout the B stepping's metal-only ECO starts from
+set SCAN_ENABLE_REPAIR 0
 set SCAN_CHAINS {
   {scan_in[0] scan_out[0] ck_core}
   {scan_in[1] scan_out[1] ck_core}
