@@ -924,15 +924,15 @@ lie below the estimates (see Lane count).
    * - item
      - size
    * - cluster die, core
-     - 92.72 x 108.00 um, 88.40 x 103.68 um
+     - 93.74 x 108.00 um, 89.42 x 103.68 um
    * - cluster starting utilization
      - 46.0% of the core left after the banks
    * - top region width, utilization
-     - 95.85 um, 45%
+     - 96.28 um, 45%
    * - strip die
-     - 511.38 x 125.28 um (10,014 um2 a cluster, 64,066 um2 in all), 4.08 to 1
+     - 515.92 x 125.28 um (10,124 um2 a cluster, 64,634 um2 in all), 4.12 to 1
    * - channels between clusters
-     - 10.05 to 10.10 um
+     - 10.08 um
 
 The top region is wider than the plan's 74 um because the top has about
 25,000 placed cells against the estimate of 15,000, and its fences need room
@@ -1518,8 +1518,9 @@ Floorplan and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade keeps release 1.3's die at both levels (DR-37). Its settings fix the
-cluster's core at 89.424 x 103.68 um and the top region at 96.282 um, where
-the floorplan scripts of the steppings size them from the synthesized cells.
+cluster's core at 89.424 x 103.68 um, where the steppings' floorplan script
+sizes it from the synthesized cells, and the top region at 96.282 um, which
+the steppings' top keeps as well.
 The grade's cells then start at 46.2% of the cluster's core left after the
 banks (46 +/- 1) and 45.0% of the top region (45 +/- 1, at most 50).
 

@@ -26,8 +26,8 @@ BLOCK_VIEWS_lazulite_tte := $(addprefix $(BUILD_ROOT)/tte_cluster/tte_cluster, .
 # Run one stage of one level: level, stage, stage inputs
 define layout_stage
 $(BUILD_ROOT)/$(1)/$(2).sha: FORCE $$(filter $(BUILD_ROOT)/%,$(3)) $$(BLOCK_VIEWS_$(1))
-	@scripts/stamp.sh $$@ $(3) $(FLOW_COMMON) flow/lib/$(2).tcl flow/$(1)/setup.tcl $(call level_settings,$(1)) \
-	  $$(SDC_$(1)) $$(BLOCK_VIEWS_$(1)) $$(PNR_REPAIR_HOOK) --vars $$(PNR_RUN) $$(FLOW_HOME)
+	@scripts/stamp.sh $$@ $(3) $(FLOW_COMMON) flow/lib/$(2).tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/boundary_targets.tcl) \
+	  $(call level_settings,$(1)) $$(SDC_$(1)) $$(BLOCK_VIEWS_$(1)) $$(PNR_REPAIR_HOOK) --vars $$(PNR_RUN) $$(FLOW_HOME)
 
 $(BUILD_ROOT)/$(1)/$(2).odb: $(BUILD_ROOT)/$(1)/$(2).sha
 	@echo "layout: $(1) $(2)"
@@ -366,3 +366,16 @@ path-classes-$(1):
 	@grep '^path classes' $(PATHS_OUT)/$(1).log
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call path_classes_level,$(level))))
+
+# Measure the cluster clock pins' targets on the routed top
+# The tree stage's estimate after balancing and the clock check's routed mean
+# give each pin its own offset, written to the top's settings.
+BOUNDARY_AIM := 7
+BOUNDARY_RUN ?= the current build
+
+.PHONY: boundary-targets
+boundary-targets:
+	@$(MAKE) --no-print-directory clock-check
+	@$(PYTHON) scripts/boundary_targets.py --tree-log $(BUILD_ROOT)/lazulite_tte/4_1_cts.log \
+	  --clock-summary $(BUILD_ROOT)/clock_check/summary.rpt --aim $(BOUNDARY_AIM) \
+	  --run "$(BOUNDARY_RUN)" --out flow/lazulite_tte/boundary_targets.tcl

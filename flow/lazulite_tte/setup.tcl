@@ -12,6 +12,10 @@ set ASYNC_RESET_PORTS {rst_core_n rst_reg_n}
 # Floorplan
 set SITE asap7sc7p5t
 set TOP_UTILIZATION 45
+# Keep the released die, a top region 96.282 um wide, so that the block's
+# outline and pins stay as chip integration placed them. The utilization
+# follows from the cells.
+set REGION_WIDTH 96.282
 set CORE_MARGIN 2.16
 set BAND_HEIGHT 12.42
 set CHANNEL_WIDTH 10.08
@@ -125,6 +129,8 @@ set BOUNDARY_DELAY_BUFFERS {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75
 set BOUNDARY_TARGET 7.0
 set BOUNDARY_TOLERANCE 2.0
 set BOUNDARY_MAX_BUFFERS 6
+# Each pin's own target, measured on the routed wires of a build
+source [file join [file dirname [info script]] boundary_targets.tcl]
 
 # Repair margins from the tree on, in ps
 # The hold delay cells are freed as in the cluster. The hold margin also
