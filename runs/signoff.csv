@@ -1,61 +1,61 @@
 name,figure,value
 lazulite_tte,bench_cycles_per_sample,74.37
 lazulite_tte,bench_lanes,4
-lazulite_tte,bench_latency_max_cycles,9692
-lazulite_tte,bench_latency_mean_cycles,5642.52
-lazulite_tte,bench_latency_p99_cycles,9683
-lazulite_tte,cell_area_um2,3964.39
+lazulite_tte,bench_latency_max_cycles,9694
+lazulite_tte,bench_latency_mean_cycles,5642.82
+lazulite_tte,bench_latency_p99_cycles,9685
+lazulite_tte,cell_area_um2,3971.56
 lazulite_tte,core_area_um2,61882.7
 lazulite_tte,die_area_um2,64634
 lazulite_tte,excepted_endpoints,332
 lazulite_tte,exceptions,16
-lazulite_tte,hold_slack_ns,0.003087
+lazulite_tte,hold_slack_ns,0.001415
 lazulite_tte,max_delays_ns,1.25
 lazulite_tte,period_ns,1.25
 lazulite_tte,power_mw,165.328
-lazulite_tte,setup_slack_ns,0.361783
+lazulite_tte,setup_slack_ns,0.423893
 lazulite_tte,sustained_cycles_per_sample_at_4_lanes,74.37
-lazulite_tte,synth_cells,21467
+lazulite_tte,synth_cells,21370
 lazulite_tte,timed_endpoints,27331
-lazulite_tte,wire_length_um,247399
+lazulite_tte,wire_length_um,258930
 lazulite_tte_1g,bench_cycles_per_sample,74.88
 lazulite_tte_1g,bench_lanes,4
-lazulite_tte_1g,bench_latency_max_cycles,9697
-lazulite_tte_1g,bench_latency_mean_cycles,5649.7
-lazulite_tte_1g,bench_latency_p99_cycles,9696
-lazulite_tte_1g,cell_area_um2,3985.59
+lazulite_tte_1g,bench_latency_max_cycles,9699
+lazulite_tte_1g,bench_latency_mean_cycles,5650
+lazulite_tte_1g,bench_latency_p99_cycles,9698
+lazulite_tte_1g,cell_area_um2,3971.31
 lazulite_tte_1g,core_area_um2,61882.7
 lazulite_tte_1g,die_area_um2,64634
 lazulite_tte_1g,excepted_endpoints,332
 lazulite_tte_1g,exceptions,16
-lazulite_tte_1g,hold_slack_ns,0.003382
+lazulite_tte_1g,hold_slack_ns,0.002525
 lazulite_tte_1g,max_delays_ns,1
 lazulite_tte_1g,period_ns,1
-lazulite_tte_1g,power_mw,205.055
-lazulite_tte_1g,setup_slack_ns,0.140552
+lazulite_tte_1g,power_mw,205.095
+lazulite_tte_1g,setup_slack_ns,0.060955
 lazulite_tte_1g,sustained_cycles_per_sample_at_4_lanes,74.88
-lazulite_tte_1g,synth_cells,21580
+lazulite_tte_1g,synth_cells,21511
 lazulite_tte_1g,timed_endpoints,27331
-lazulite_tte_1g,wire_length_um,256341
+lazulite_tte_1g,wire_length_um,253054
 lazulite_tte_b,bench_cycles_per_sample,74.88
 lazulite_tte_b,bench_lanes,4
-lazulite_tte_b,bench_latency_max_cycles,9697
-lazulite_tte_b,bench_latency_mean_cycles,5649.7
-lazulite_tte_b,bench_latency_p99_cycles,9696
-lazulite_tte_b,cell_area_um2,3964.39
+lazulite_tte_b,bench_latency_max_cycles,9699
+lazulite_tte_b,bench_latency_mean_cycles,5650
+lazulite_tte_b,bench_latency_p99_cycles,9698
+lazulite_tte_b,cell_area_um2,3971.56
 lazulite_tte_b,core_area_um2,61882.7
 lazulite_tte_b,die_area_um2,64634
 lazulite_tte_b,excepted_endpoints,332
 lazulite_tte_b,exceptions,16
-lazulite_tte_b,hold_slack_ns,0.003087
+lazulite_tte_b,hold_slack_ns,0.001415
 lazulite_tte_b,max_delays_ns,1.25
 lazulite_tte_b,period_ns,1.25
 lazulite_tte_b,power_mw,165.353
-lazulite_tte_b,setup_slack_ns,0.361783
+lazulite_tte_b,setup_slack_ns,0.423893
 lazulite_tte_b,sustained_cycles_per_sample_at_4_lanes,74.88
-lazulite_tte_b,synth_cells,21467
+lazulite_tte_b,synth_cells,21370
 lazulite_tte_b,timed_endpoints,27331
-lazulite_tte_b,wire_length_um,247399
+lazulite_tte_b,wire_length_um,258930
 tte_cluster,bench_cycles_per_sample,74.37
 tte_cluster,bench_lanes,4
 tte_cluster,bench_latency_max_cycles,9692
