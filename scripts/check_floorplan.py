@@ -513,9 +513,10 @@ def check_chains(design, macros, settings, block_masters):
             net_of[term] = net
     components = design["components"]
 
+    # Repair may pass a chain through a pair of clock inverters, as CKINVDC
     def is_buffer(inst):
         master = components[inst]["master"]
-        return master.startswith(("BUF", "INV", "HB"))
+        return master.startswith(("BUF", "INV", "CKINV", "HB"))
 
     def next_net(inst, pin_out):
         return net_of.get((inst, pin_out))
