@@ -11,6 +11,7 @@ if {$flop eq "NULL"} {
 set cell [odb::dbInst_create $block [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L] u_stream_in.spare_hold]
 [$cell findITerm A] connect [[$flop findITerm QN] getNet]
 [$cell findITerm Y] connect [odb::dbNet_create $block u_stream_in.spare_hold_out]
+$cell setOrient [$flop getOrient]
 $cell setLocation {*}[$flop getLocation]
 $cell setPlacementStatus PLACED
 global_connect
