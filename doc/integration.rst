@@ -6,8 +6,9 @@ a strip between the audio DSP to the north and the application cores to the
 south, with its long edges facing them. Every signal, clock and scan pin is on
 the west edge, and the block obstructs every metal layer up to M9, so you
 cannot route over it. The figures in these notes are read from the hand-off
-views of release 1.2 (run r12), and both steppings give the same ones unless
-a section says otherwise.
+views of release 1.5 (run r15), whose clusters' views are those of release
+1.4, unchanged. Both steppings give the same figures unless a section says
+otherwise.
 
 The ports, packets, registers and reset behaviour are given in Lazulite-TTE
 interface. The design, its targets and the derivation of its sizes are in
@@ -79,11 +80,11 @@ the top straps of its grid, on M9.
 Each ``VSS`` strap lies 2.8 um west of its ``VDD`` strap, and all straps run
 from y = 2.151 to 123.129 um. Connect your bumps or your top grid to every
 strap from the pad layer. The block's static IR drop (0.45% in each
-cluster and 1.82% in the top's grid, run r12) was measured with every M9
+cluster and 1.82% in the top's grid, run r15) was measured with every M9
 strap as a source, so the drop in your grid up to the straps comes on top and
 must be budgeted by the SoC within the 3% of each rail.
 
-Power on the testbench's workload is 165.4 mW at TT (run r12). Most of it is
+Power on the testbench's workload is 165.3 mW at TT (run r15). Most of it is
 the SRAM macros' power, taken from their views and the specification's fixed
 figures (1.5 mW for each 128x64 and 3 mW for each 64x256 macro), which are
 not characterized.
@@ -121,34 +122,35 @@ tree can balance to it.
      - largest hold at a functional input
    * - ``ck_core``
      - SS
-     - 264.4 to 371.3 ps
-     - 396.7 to 549.2 ps
-     - 262.2 ps (``s_axis_tdata[12]``)
+     - 285.2 to 399.4 ps
+     - 407.4 to 515.5 ps
+     - 284.7 ps (``s_axis_tvalid``)
    * - ``ck_core``
      - TT
-     - 213.3 to 293.6 ps
-     - 309.5 to 415.9 ps
-     - 218.6 ps (``s_axis_tdata[54]``)
+     - 227.1 to 314.5 ps
+     - 315.1 to 387.6 ps
+     - 231.6 ps (``s_axis_tvalid``)
    * - ``ck_core``
      - FF
-     - 186.2 to 252.7 ps
-     - 262.3 to 342.5 ps
-     - 196.2 ps (``s_axis_tdata[54]``)
+     - 196.0 to 268.9 ps
+     - 264.3 to 318.7 ps
+     - 202.7 ps (``s_axis_tvalid``)
    * - ``ck_reg``
      - SS
-     - 72.8 to 80.2 ps
-     - 182.7 to 304.6 ps
-     - 49.9 ps (``reg_wdata[19]``)
+     - 72.3 to 80.4 ps
+     - 181.5 to 288.3 ps
+     - 56.5 ps (``reg_addr[8]``)
 
 Clock to output and hold are the Liberty figures at the smallest slew and
 load. The last column leaves out the scan inputs, of which only ``scan_en``
 can need more hold (see Timing constraints). The hold needs at the stream
 inputs are large because the block's ``ck_core`` tree is long and its input
 paths are short. Balance your ``ck_core`` to the block's insertion delay, or
-give those inputs the hold delay yourself. They are about 25 ps larger than
-in release 1.2 (237.2 ps at SS), because the block's input paths now carry
-hold delay cells only up to its own 5 ps margin against the port budgets,
-which count from the registers' mean clock arrival.
+give those inputs the hold delay yourself. They are about 22 ps larger than
+in release 1.4 (262.2 ps at SS), because the top's new ``ck_core`` tree is
+longer. The block's input paths carry hold delay cells only up to its own
+5 ps margin against the port budgets, which count from the registers' mean
+clock arrival.
 
 The two resets are independent, and you can assert and release them in any
 order. Only the reset synchronizers reset without a clock, and every other
@@ -208,7 +210,7 @@ misses the 5 ps repair margin, at SS or FF:
      - 102
    * - top
      - stream and register-port inputs, SRAM inputs, scan inputs
-     - 167
+     - 117
 
 Most serve the block's inputs, whose hold budgets count from the
 registers' mean clock arrival. Each group of spare gates also holds one free
@@ -233,9 +235,9 @@ clock gate that is held open, so in scan shift every register behind a gate
 goes untimed without a warning. Remove that condition in your run-time copy
 of the view, as the block's own checks do.
 
-``scan_en`` has a setup arc longer than the ``ck_core`` period (1,344.1 ps at
-SS), and at SS it also needs the most hold of any input (257.3 ps on
-``ck_core`` and 44.0 ps on ``ck_reg``). Both modes' constraints hold it
+``scan_en`` has a setup arc longer than the ``ck_core`` period (1,446.3 ps at
+SS), and at SS it also needs the most hold of any input on ``ck_core``
+(363.7 ps), and none on ``ck_reg``. Both modes' constraints hold it
 constant, at 0 in ``func`` and at 1 in ``shift``. Hold it at 0 in functional
 timing, and meet its arcs in your own scan timing where it changes between
 shift and capture.
@@ -289,12 +291,12 @@ flops first, which was wrong.
      - not inverted
    * - ``scan_in[1]`` to ``scan_out[1]``
      - ``ck_core``
-     - 13,309 (2,551 in each cluster's chain 1, then 3,105 in the top)
-     - inverted
+     - 13,308 (2,551 in each cluster's chain 1, then 3,104 in the top)
+     - not inverted
    * - ``scan_in[2]`` to ``scan_out[2]``
      - ``ck_reg``
-     - 89, all in the top
-     - inverted
+     - 90, all in the top
+     - not inverted
 
 The four reset synchronizer flops have asynchronous resets, which no ASAP7
 scan flop has, so they are on no chain.
@@ -308,12 +310,14 @@ cluster instance. The header of the file explains its fields.
 Steppings
 ---------
 
-Release 1.3 delivers two steppings of the same block, and its views replace
-those of both steppings of release 1.2. Release 1.4 keeps both and adds the
-1 GHz speed grade of the B stepping (see 1 GHz speed grade below). The RTL is that of releases 1.1 and
-1.2, but the layout is new: the clock trees meet at the clusters' pins in
-balance at FF, and the hold delay cells are fewer (see Cluster clock pins and
-hold delay cells above). Do not mix views of the releases.
+Release 1.5 delivers both 800 MHz steppings and the 1 GHz speed grade of
+the B stepping (see 1 GHz speed grade below), and its views replace those of
+release 1.4. It corrects two faults of the top's RTL. A register request
+that had been answered was served again after a ``ck_reg`` reset, and a node
+image header waited at the port while the result queue was full (see the
+Registers and the Samples and results sections of Lazulite-TTE interface).
+The top is laid out again on all layers, on the same die and pins and with
+the same LEF. The clusters are unchanged. Do not mix views of the releases.
 
 The B stepping changes the bank arbitration inside each cluster (see
 Lazulite-TTE specification, B stepping) and nothing at the top. Since
@@ -376,8 +380,8 @@ Cluster clock pins
 
 The grade's clusters reach the registers behind their ports as follows. The
 top balances each cluster pin with SLVT delay buffers at FF, to targets
-measured on the grade's own routed wires (see Lazulite-TTE specification,
-1 GHz speed grade).
+measured on the grade's routed wires of release 1.4 (see Lazulite-TTE
+specification, 1 GHz speed grade).
 
 .. list-table::
    :header-rows: 1
@@ -404,31 +408,31 @@ Port timing
 
 The constraints and budgets at the ports are those of the 800 MHz steppings
 with the shorter period. The views' arcs differ, since the top's tree
-reaches its registers about 46 ps later at FF (mean 274.1 ps against
-228.2 ps) and the grade's repair ends on other paths. The largest figures of
+reaches its registers about 24 ps later at FF (mean 262.8 ps against
+239.0 ps) and the grade's repair ends on other paths. The largest figures of
 the slow view, over its input slews and loads:
 
 .. list-table::
    :header-rows: 1
 
    * - arc at SS
-     - 800 MHz, release 1.3
+     - 800 MHz
      - 1 GHz grade
    * - hold of the stream inputs (``s_axis_*``)
-     - 279.3 ps
-     - 327.0 ps
+     - 309.7 ps
+     - 316.7 ps
    * - hold of the register-port inputs (``reg_*``)
-     - 67.8 ps
-     - 48.5 ps
+     - 70.4 ps
+     - 52.5 ps
    * - clock to ``m_axis_tdata``
-     - 721.4 ps
-     - 815.1 ps
+     - 623.4 ps
+     - 777.2 ps
    * - clock to ``reg_rdata``
-     - 569.1 ps
-     - 427.1 ps
+     - 451.1 ps
+     - 564.8 ps
    * - setup of ``scan_en`` on ``ck_core``
-     - 742.2 ps
-     - 1,374.3 ps
+     - 1,476.5 ps
+     - 928.0 ps
 
 The port budgets count from the registers' mean clock arrival, as before, so
 a source that meets 500 ps of input delay and a sink that takes 550 ps of
@@ -438,8 +442,8 @@ modes, as for the 800 MHz steppings.
 Power and grid
 ~~~~~~~~~~~~~~
 
-Power on the testbench's workload is 205.1 mW at TT (165.3 mW for release
-1.3 at 800 MHz), 43.9 mW of it in each cluster. The grid analysis takes
+Power on the testbench's workload is 205.1 mW at TT (165.3 mW at
+800 MHz), 43.9 mW of it in each cluster. The grid analysis takes
 1.875 mW for each 128x64 macro and 3.75 mW for each 64x256 macro, the 800 MHz
 figures scaled with the access rate. These are estimates.
 

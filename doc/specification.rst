@@ -607,10 +607,13 @@ fences. The cluster's view step writes its latency to the register behind
 each port (``tte_cluster_ff.ports``), and the tree stage delays each pin by
 SLVT buffers placed at the pin, inside the band's fence, until the mean
 arrival difference of the pin's register pairs (cluster minus band) reaches
-7 ps. The placement estimate puts a pin 3 to 17 ps later against its band
-registers than the routed wires do, which the 7 ps offsets. Once routed, the
-mean pair difference at FF is +4.6 to +8.8 ps and at SS +8.9 to +27.2 ps
-(run r13), well inside the 265 ps that the boundary keeps for skew and OCV.
+the pin's target. The placement estimate puts a pin 1 to 17 ps later against
+its band registers than the routed wires do, and differently at each pin, so
+each pin's target is the routed mean that is wanted (7 ps) plus that pin's
+own difference between the estimate and its routed mean, measured on a
+routed top (``make boundary-targets``). Once routed, the mean pair
+difference at FF is +6.5 to +13.1 ps and at SS -6.2 to +27.9 ps (run r15),
+well inside the 265 ps that the boundary keeps for skew and OCV.
 
 Hold repair
 ~~~~~~~~~~~
@@ -632,14 +635,17 @@ serve (``make hold-census``):
      - cells, release 1.2
      - bar
      - cells, release 1.3
+     - cells, release 1.5
    * - cluster
      - scan input
      - 76
      - 8
      - 2
+     - 2
    * - cluster
      - SRAM pins
      - 134
+     - 5
      - 5
      - 5
    * - cluster
@@ -647,19 +653,23 @@ serve (``make hold-census``):
      - 747
      - 183
      - 95
+     - 95
    * - top
      - scan input
      - 27
      - 3
      - 1
+     - 0
    * - top
      - SRAM pins
      - 444
      - 346
      - 12
+     - 0
    * - top
      - cluster to band, band to cluster
      - 462
+     - 0
      - 0
      - 0
    * - top
@@ -667,15 +677,18 @@ serve (``make hold-census``):
      - 316
      - 232
      - 153
+     - 116
    * - top
      - flop D and other end points
      - 306
      - 3
      - 1
+     - 1
 
 The cluster's command port needs most of its cells for its input budgets,
 which count from the registers' mean clock arrival. The bars come from release
-1.2's own paths (run r13).
+1.2's own paths (run r13). Release 1.5's cells are run r15's, and its clusters
+are release 1.3's.
 
 Resets
 ------
@@ -1535,13 +1548,11 @@ Clock trees and hold
 ~~~~~~~~~~~~~~~~~~~~
 
 The top balances each cluster's ``ck_core`` pin at FF as the 800 MHz
-steppings do, but to a target of its own. The 800 MHz pins aim 7 ps late on
-the placement estimate, an offset measured on their routed wires. On the
-grade's first routed top that offset left the pins' mean pair differences at
--0.6 to +10.7 ps at FF. Each pin's target is therefore the routed mean that
-is wanted (0 ps) plus that pin's own difference between the estimate and
-its routed mean, measured on the grade's routed top and written to the
-grade's settings by ``make grade-1g-boundary-targets``. The hold
+steppings do, but to targets of its own. Each pin's target is the routed
+mean that is wanted (5 ps) plus that pin's own difference between the
+estimate and its routed mean, measured on the grade's routed top of release
+1.4 and written to the grade's settings by ``make
+grade-1g-boundary-targets``. The hold
 uncertainty (10 ps), the 5% OCV and the 5 ps repair margin are those of the
 800 MHz steppings.
 
@@ -1556,22 +1567,22 @@ As built
      - top
    * - setup at SS
      - +36.0 ps
-     - +140.6 ps (+44.1 ps flat across the hierarchy)
+     - +61.0 ps (+24.5 ps flat across the hierarchy)
    * - hold at FF
      - +3.5 ps
-     - +3.4 ps (+5.1 ps flat)
+     - +2.5 ps (+6.1 ps flat)
    * - C0, to the bank pins and through the grant
      - +240.1, +142.7 ps
      -
    * - cluster pins' mean pair difference at FF
      -
-     - +1.2 to +6.4 ps (aimed at +5 ps)
+     - +7.1 to +14.7 ps (aimed at +5 ps)
    * - static IR drop, VDD and VSS
      - 0.55%, 0.56%
      - 1.04%, 1.21%
    * - SLVT share
      - 1.11%
-     - 1.18% of the whole block
+     - 1.07% of the whole block
    * - power on the workload at TT
      - 43.9 mW
      - 205.1 mW for the block
@@ -1579,5 +1590,5 @@ As built
      -
      - 74.88
 
-The figures are from the grade's sign-off runs (run r14). Its SS setup
-slack lets the layouts run to about 1.04 GHz at SS.
+The figures are from the grade's sign-off runs (run r15). Its flat SS
+setup slack lets the layouts run to about 1.02 GHz at SS.

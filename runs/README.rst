@@ -202,6 +202,20 @@ and DRC before routing.
      - 25
      - 0
      - 3,153.3 (cluster), 3,985.6 (top), spares included
+   * - r15
+     - d0d8bf0 (floorplan check and the checks after it 1847c9d)
+     - top, all three configurations
+     - release 1.5, two mends of the top's RTL: the top laid out again four
+       times for the scan enable's slew, the released die and the pins'
+       targets, the record of the three tops renewed, then ``make signoff``,
+       ``make b-stepping-signoff`` and ``make grade-1g-signoff`` at the
+       release bars from a clean checkout, SIGNOFF PASS at all six
+     - +423.9 (top), +61.0 (grade's top)
+     - 0
+     - +1.4 (top), +2.5 (grade's top)
+     - 38, 31
+     - 0
+     - 3,971.6 (top), 3,971.3 (grade's top), spares included
 
 The records are r01 (trial synthesis and the lane count), r02 (sustained
 throughput of the workload), r03 (first placement of both levels), r04
@@ -212,8 +226,9 @@ stepping), r09 (both steppings signed off from a clean checkout), r10
 (release 1.0 at the release bars) and r11 (release 1.1, with the scan chains
 stitched again by clock leaf), r12 (release 1.2, with spare cells and a
 metal-only B stepping), r13 (release 1.3, with the hold delay cells fixed
-at their causes) and r14 (release 1.4, a 1 GHz speed grade of the B
-stepping). ``signoff.csv`` holds the figures of the
+at their causes), r14 (release 1.4, a 1 GHz speed grade of the B
+stepping) and r15 (release 1.5, two mends of the top's RTL and the top laid
+out again). ``signoff.csv`` holds the figures of the
 last whole sign-off run of each level and stepping, written by the command's
 ``--record``, with the workload's latency figures added before r10. For
 r11, whole runs of both base levels and runs of the B stepping's changed
@@ -221,7 +236,10 @@ checks renewed it before the release run. For r12 and r13, whole runs of
 all four renewed it before the release run. For r14, whole runs of the two
 grade levels added their rows, and the rows of the 800 MHz steppings stand,
 since their layouts are release 1.3's; the release run's comparison with the
-record passed at all six.
+record passed at all six. For r15, ``--record`` runs renewed the rows of
+the three tops before the release run: a whole run of the grade's, and runs
+of every group that carries a recorded figure but power at the 800 MHz
+tops, whose power rows stand from r13.
 
 The layout pictures in this folder are made by ``make picture-LEVEL`` (placed)
 and ``make picture-final-LEVEL`` (routed) with ``PICTURE_WIDTH`` set to 500
