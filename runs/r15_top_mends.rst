@@ -268,6 +268,37 @@ steppings' census bar is 0. Those 25 end points stood at +2.0 ps before
 repair at worst, under the 5 ps margin. The census reports; it holds no
 level to a bar, and the grade was not compared with the 800 MHz bars.
 
+Lines of the three tops' release reports (``report.json``, items of the
+slack, ir, electrical and record groups):
+
+::
+
+  lazulite_tte: verdict PASS
+    slack setup/func/SS pass: 0.42389 ns (at least 0), u_reg_core.results[0]$_DFFE_PP_/QN to u_reg_core.results[31]$_DFFE_PP_/D
+    slack hold/func/FF pass: 0.001415 ns (at least 0), u_result_path.pair[15]$_DFF_P_/QN to u_result_path.g_fifo[2].u_fifo.sums[14][2]$_DFFE_PP_/SI
+    ir drop/VDD pass: 1.6613 % (at most 2), 11.6 mV at u_cluster1 (259.224, 67.764)
+    ir drop/VSS pass: 1.8163 % (at most 2), 12.7 mV at u_cluster3 (466.872, 67.38)
+    electrical slew/func/SS pass: 0 pins over; worst u_reg_front.request_wdata[9]$_DFF_P_/D 0.2505 ns (at most 0.32)
+    record setup_slack_ns pass: 0.42389, recorded as 0.42389 (within 0.025)
+    record wire_length_um pass: 2.5893e+05, recorded as 2.5893e+05 (within 5.18e+03)
+  lazulite_tte_b: verdict PASS
+    slack setup/func/SS pass: 0.42389 ns (at least 0), u_reg_core.results[0]$_DFFE_PP_/QN to u_reg_core.results[31]$_DFFE_PP_/D
+    slack hold/func/FF pass: 0.001415 ns (at least 0), u_result_path.pair[15]$_DFF_P_/QN to u_result_path.g_fifo[2].u_fifo.sums[14][2]$_DFFE_PP_/SI
+    ir drop/VDD pass: 1.6616 % (at most 2), 11.6 mV at u_cluster1 (259.224, 67.764)
+    ir drop/VSS pass: 1.8167 % (at most 2), 12.7 mV at u_cluster3 (466.872, 67.38)
+    electrical slew/func/SS pass: 0 pins over; worst u_reg_front.request_wdata[9]$_DFF_P_/D 0.2505 ns (at most 0.32)
+    record setup_slack_ns pass: 0.42389, recorded as 0.42389 (within 0.025)
+    record wire_length_um pass: 2.5893e+05, recorded as 2.5893e+05 (within 5.18e+03)
+  lazulite_tte_1g: verdict PASS
+    slack setup/func/SS pass: 0.060955 ns (at least 0), s_axis_tvalid to u_stream_in.spare_data[43]$_DFFE_PP_/D
+    slack hold/func/FF pass: 0.002525 ns (at least 0), u_cluster1/res_sum[27] to u_band1.res_sum_out[27]$_DFF_P_/D
+    ir drop/VDD pass: 1.0369 % (at most 2), 7.26 mV at u_result_queue.u_ram.u_macro (10.52, 12.96)
+    ir drop/VSS pass: 1.2104 % (at most 2), 8.47 mV at u_cluster3 (466.872, 67.38)
+    electrical slew/func/SS pass: 0 pins over; worst u_tag_fifo.tags[126][0]$_DFFE_PP_/SE 0.2826 ns (at most 0.32)
+    record setup_slack_ns pass: 0.060955, recorded as 0.060955 (within 0.02)
+    record wire_length_um pass: 2.5305e+05, recorded as 2.5305e+05 (within 5.06e+03)
+
+
 Before and after
 ----------------
 

@@ -257,7 +257,7 @@ class Tracer:
                         ends.append(("cell", index, parity))
                     elif pin == "A" and re.match(r"(BUF|HB)", cell):
                         queue.append((pin_net(module, index, "Y"), parity))
-                    elif pin == "A" and cell.startswith("INV"):
+                    elif pin == "A" and cell.startswith(("INV", "CKINV")):
                         queue.append((pin_net(module, index, "Y"), parity ^ 1))
                     elif cell in self.modules and pin.startswith(SCAN_IN + "["):
                         ends.append(("block", (index, pin), parity))
