@@ -268,6 +268,18 @@ steppings' census bar is 0. Those 25 end points stood at +2.0 ps before
 repair at worst, under the 5 ps margin. The census reports; it holds no
 level to a bar, and the grade was not compared with the 800 MHz bars.
 
+Continuous integration then found two faults of the project's own checks on
+the placed top, which the release run, judging final netlists, had not met.
+The case that hangs an unloaded cell named like a spare beside
+``u_stream_in.spare_valid`` placed it unflipped in a flipped row, so the
+grid's connectivity check stopped it before the unloaded-cell check; it now
+copies the register's orientation (e13891c). The shared netlist tracer of
+the chain description and the scan shift check stopped at the same
+``CKINVDCx20`` in the placed netlist; it now passes ``CKINV`` cells with the
+inversion counted (3e0b7c6). The final netlists' chain descriptions are
+unchanged, since their chains hold no clock inverter: their bodies match
+the hand-off's line for line.
+
 Lines of the three tops' release reports (``report.json``, items of the
 slack, ir, electrical and record groups):
 
