@@ -399,7 +399,6 @@ What was not checked
 - The 800 MHz pins' targets come from one earlier build of this run, and the
   pins landed up to 6.1 ps above their aim.
 - Why both tops' trees took BUFx8 for most buffers was not traced.
-- The views' largest input hold was not measured again.
 - The reset check starts with ``reg_req`` at 0, so the answered mark's
   unknown power-up state is not simulated under a request held through the
   power-up reset.
