@@ -162,11 +162,9 @@ until ``s_axis_tready`` rises. ``rst_core_n`` and ``rst_reg_n`` are timed only
 by a maximum delay of one ``ck_core`` period to their synchronizers, with no
 hold check.
 
-After power-up and after scan test, keep ``reg_req`` at 0 through the next
-``ck_reg`` reset. The
-register port's record of an answered request has no reset, so a request
-raised across that reset may otherwise not be answered until ``reg_req``
-falls.
+The register port's record of an answered request has no reset. What
+``reg_req`` must do during the first ``ck_reg`` reset after power-up or scan
+test is given in Lazulite-TTE interface, Resets, row ``rst_reg_n``.
 
 Cluster clock pins and hold delay cells
 ---------------------------------------

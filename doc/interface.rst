@@ -515,7 +515,9 @@ changes between the edges of its clock, whenever a reset pin moves.
    * - ``rst_reg_n``
      - ``reg_ack`` is 0 after the third ``ck_reg`` edge that follows the fall
        of the pin, and requests wait. The engine goes on, and no sample,
-       result or configuration is lost.
+       result or configuration is lost. After power-up and after scan test,
+       ``reg_req`` must stay 0 until this reset has been released, or a
+       request may never be answered.
      - A request that was waiting for its answer when the reset came is
        served after the release, as a new access. A request that was answered
        before the reset is not served again. A write to a ``ck_core``

@@ -741,8 +741,9 @@ goes on. The front end marks a request as answered in a flop without reset,
 which is cleared while ``reg_req`` is 0, so that after a ``ck_reg`` reset it
 serves a raised request only if that request was still waiting for its
 answer. After power-up the mark is unknown until ``reg_req`` has been 0 at a
-``ck_reg`` edge (see Lazulite-TTE integration notes, Clocks and resets). What
-each reset does at the ports is given in Lazulite-TTE interface, Resets.
+``ck_reg`` edge. What each reset does at the ports, and what ``reg_req``
+must do during the reset that follows power-up, is given in Lazulite-TTE
+interface, Resets.
 
 Clock-domain crossing
 ---------------------
